@@ -1,0 +1,233 @@
+BWE interface
+=============
+
+This page gives what is seen at the ports and registers of ``bwe``, fully
+enough to verify the block from its ports.  Packet formats, the register map
+and the arithmetic are in the specification (``doc/plan.rst``).  A cycle is a
+period of ``core_clk`` unless a port of the ingress is meant.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.000 ns
+   * - ``core_rst_n``
+     - 1
+     - in
+     - asynchronous
+     - core reset, active low
+   * - ``fh_clk``
+     - 1
+     - in
+     -
+     - fronthaul clock, 2.560 ns
+   * - ``fh_rst_n``
+     - 1
+     - in
+     - asynchronous
+     - fronthaul reset, active low, shared with the decoder
+   * - ``fh_tdata``
+     - 64
+     - in
+     - ``fh_clk``
+     - ingress data
+   * - ``fh_tvalid``
+     - 1
+     - in
+     - ``fh_clk``
+     - ingress beat valid
+   * - ``fh_tlast``
+     - 1
+     - in
+     - ``fh_clk``
+     - last beat of a packet
+   * - ``fh_tready``
+     - 1
+     - out
+     - ``fh_clk``
+     - the block takes the beat; driven by a flop
+   * - ``bf_req_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - beamformer read request
+   * - ``bf_req_addr``
+     - 10
+     - in
+     - ``core_clk``
+     - line address ``{slot, column, k2}``
+   * - ``bf_rsp_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - response, three cycles after the request
+   * - ``bf_rsp_data``
+     - 128
+     - out
+     - ``core_clk``
+     - line data, lane ``j`` in bits ``32 j + 31 : 32 j``, I low
+   * - ``st_tdata``
+     - 32
+     - out
+     - ``core_clk``
+     - register value
+   * - ``st_tvalid``
+     - 1
+     - out
+     - ``core_clk``
+     - status beat valid
+   * - ``st_tlast``
+     - 1
+     - out
+     - ``core_clk``
+     - always 1 with ``st_tvalid``
+   * - ``st_tready``
+     - 1
+     - in
+     - ``core_clk``
+     - the controller takes the beat
+   * - ``scan_en``
+     - 1
+     - in
+     - shift clocks
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - 20
+     - in
+     - shift clocks
+     - scan chain inputs
+   * - ``scan_out``
+     - 20
+     - out
+     - shift clocks
+     - scan chain outputs; 0 in the RTL, which has no chains
+
+Ingress
+-------
+
+``fh_t*`` is an AXI4-Stream slave.  A beat is transferred at a rising edge of
+``fh_clk`` at which ``fh_tvalid`` and ``fh_tready`` are both 1.  ``fh_tready``
+comes from a flop and does not depend on ``fh_tvalid``.  The decoder must hold
+a beat until it is transferred.  Beats are taken at up to one per ``fh_clk``
+cycle while the FIFO has room.
+
+Beamformer port
+---------------
+
+The port has no ready signal.  Outside reset every request is accepted.  A
+request is sampled at a rising edge of ``core_clk`` at which ``bf_req_valid`` is
+1, and ``bf_rsp_valid`` is 1, with the line in ``bf_rsp_data``, in the cycle
+that follows the third rising edge after it (the beamformer samples it at the
+fourth).  Responses come in request order, one per request, and
+``bf_rsp_valid`` is 0 in every other cycle.  ``bf_rsp_data`` is not defined
+while ``bf_rsp_valid`` is 0.
+
+Status port
+-----------
+
+``st_*`` is an AXI4-Stream master of one-beat packets.  Once ``st_tvalid`` is
+1, it and ``st_tdata`` hold until a rising edge of ``core_clk`` at which
+``st_tready`` is 1.  Read packets are answered in the order of the stream.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two beams with one grid index in one beam ID, in different beats or in
+       one beat
+     - the later beam in packet order is kept (in one beat, bits 57:32)
+   * - a beamformer read of a line that the expander is writing
+     - the read returns either the old or the new line, never a mix: the
+       four lanes of a line are written in one cycle
+   * - beamformer reads of a slot that a beam ID is rewriting
+     - each line read is the old or the new one.  Every read whose request is
+       sampled after ``IDS_WRITTEN`` has counted that beam ID returns the new
+       line.
+   * - beamformer reads of one bank pair in every cycle
+     - reads always have priority and keep their latency.  Expander writes to
+       that pair wait, and the expander's throughput can fall
+   * - a register write while a beam ID is in flight
+     - the beam ID keeps the gain and slot enables sampled at its header.  The
+       write applies from the next header on.
+   * - a register read while ``st_tready`` is low
+     - the status beat is held.  Later packets wait in the FIFO, and the
+       ingress stops when the FIFO is full.  No read is lost or reordered.
+   * - a register read of a counter while beam IDs are in flight
+     - the value is the counter's at the time the parser executes the read,
+       which follows every earlier packet of the stream
+
+Resets
+------
+
+Each reset pin is taken into each clock domain by a two-flop synchronizer, so
+the block reacts to a reset edge between one and three rising edges of the
+domain's clock after it.  The edge counts below are rising edges of the named
+clock after the reset pin changes, at the slowest synchronizer case.  Each
+reset pin must stay low for at least 64 ns with both clocks running.
+
+.. list-table:: Core reset, ``core_rst_n``
+   :header-rows: 1
+
+   * - port
+     - while the reset acts
+   * - ``bf_rsp_valid``
+     - 0 from the 4th ``core_clk`` edge after the fall until requests are
+       answered again.  A request sampled at or after the fall is not answered.
+       Responses to requests sampled before the fall may be lost.
+   * - ``bf_req_*``
+     - requests sampled from the 4th ``core_clk`` edge after the rise are
+       answered.  Requests sampled at the 1st to the 3rd edge may or may not be.
+   * - ``st_tvalid``
+     - 0 from the 4th ``core_clk`` edge after the fall.  A pending status beat
+       is dropped.
+   * - ``fh_tready``
+     - 0 from the 4th ``fh_clk`` edge after the fall, until the fronthaul side
+       has left reset after the rise
+   * - registers
+     - back to their reset values.  The weight banks keep their contents.
+   * - ingress
+     - packets in the FIFO and a partly received packet are lost.  A packet
+       that was open at the port when the reset acted is discarded up to and
+       including its ``fh_tlast``, and the next packet is taken normally.
+
+.. list-table:: Fronthaul reset, ``fh_rst_n``
+   :header-rows: 1
+
+   * - port
+     - while the reset acts
+   * - ``fh_tready``
+     - 0 from the 4th ``fh_clk`` edge after the fall, until the fronthaul side
+       has left reset after the rise
+   * - ingress
+     - packets in the FIFO and a partly received packet are lost.  The first
+       beat after the reset starts a packet.
+   * - beam IDs
+     - a beam ID whose ``fh_tlast`` the parser has read is finished and
+       written.  A partly received beam ID is dropped, and none of its beams
+       reach a later beam ID.
+   * - ``bf_*``, ``st_*``, registers
+     - not affected
+
+A beat transferred at the port while either reset acts in the fronthaul
+domain is lost.  After both resets are released, the first beat transferred is
+taken as a header unless a packet was left open by a core reset alone.

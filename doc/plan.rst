@@ -1,0 +1,410 @@
+Beamspace weight expander: specification
+========================================
+
+The beamspace weight expander (BWE) turns a sparse beam description into the
+256 complex element weights of one slot of a 16 x 16 antenna array.  A beam ID
+arrives on the fronthaul stream as a header and up to 32 nonzero beams.  The
+beams are dequantized and scattered into a zero-filled 16 x 16 beam grid, a
+16-point inverse DFT is applied to every grid row and then to every column,
+and the 256 results are written to the weight banks.  The beamformer reads the
+banks 128 bits at a time through a fixed-latency port.  The radio unit carries
+two expanders, one per polarization.
+
+The block is implemented flat in ASAP7 at 1.0 GHz, with twelve SRAM macros, on
+an L-shaped outline fed from package bumps.  The ports and registers, with
+every case that verification needs, are given in the interface description
+(``doc/interface.rst``).  This document gives the function, the arithmetic,
+the memory maps, clocking, resets, test, floorplan and power.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   fh_t* -> ingress -> CDC FIFO -> parser -> dequant -> scatter -> grid (2 x 128x64)
+                                      |                                   |
+                                    regs -> st_*                     row engine
+                                                                          |
+   bf_* <-> weight banks (8 x 256x64) <- write queue <- column engine <- transpose (2 x 128x64)
+
+Every stage after the parser works on whole beam IDs and hands a buffer to the
+next stage when it is done with it.  The grid and the transpose buffer are
+double buffered, so scatter, row engine, column engine and bank writes work on
+four successive beam IDs at once.
+
+Packets
+-------
+
+A packet is a sequence of 64-bit beats ended by ``fh_tlast``.  Its first beat
+is the header, and bits 63:60 of the header give the packet type.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - type
+     - packet
+     - beats
+   * - 1
+     - beam ID
+     - header and ``ceil(count / 2)`` beam beats
+   * - 2
+     - register write
+     - header only
+   * - 3
+     - register read
+     - header only
+   * - 0, 4 to 15
+     - not defined
+     - discarded up to ``fh_tlast``
+
+.. list-table:: Header fields
+   :header-rows: 1
+
+   * - packet
+     - bits
+     - field
+   * - beam ID
+     - 3:0
+     - slot, 0 to 15
+   * - beam ID
+     - 7:4
+     - block exponent ``e``, 0 to 15
+   * - beam ID
+     - 13:8
+     - beam count, 0 to 32
+   * - write, read
+     - 7:0
+     - register address
+   * - write
+     - 47:16
+     - register data
+
+A beam beat carries two beams.  Beam ``2b`` of a packet lies in bits 25:0 of
+beat ``b + 1`` and beam ``2b + 1`` in bits 57:32.  Other bits are ignored.
+
+.. list-table:: Beam fields, relative to the beam's lowest bit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - grid index: row in bits 7:4, column in bits 3:0
+   * - 16:8
+     - I mantissa, signed
+   * - 25:17
+     - Q mantissa, signed
+
+The parser ends every packet at ``fh_tlast``, whatever its header says:
+
+- A beam ID takes the first ``count`` beams.  Beams and beats after them are
+  ignored (a late ``fh_tlast``).
+- A beam ID whose ``fh_tlast`` comes before ``count`` beams is processed with
+  the beams received, and the short-packet counter is incremented.
+- A beam ID with a count above 32 is discarded whole, and the count-error
+  counter is incremented.
+- A beam ID for a slot whose enable bit is 0 is discarded whole, and the
+  disabled-slot counter is incremented.
+- A write or read header with more beats after it is executed, and the extra
+  beats are ignored.
+- A packet of an undefined type is discarded, and the type-error counter is
+  incremented.
+
+Beams are written to the grid in packet order, so of two beams with one grid
+index in one beam ID the later one is kept, also within one beat.  A count of
+0 gives a grid of zeros and writes 256 zero weights, which clears a slot.
+
+Registers
+---------
+
+Registers are 32 bits wide and addressed by the 8-bit header field.  A write
+packet changes the register when the parser executes it, in stream order.  The
+gain and the slot enables are sampled at each beam ID header, so a write
+applies from the next beam ID on, whatever is still in flight.  A read packet
+returns one beat on the status port, ``st_tdata`` with the register's value at
+the time the parser executes it and ``st_tlast`` set.  The parser waits while a
+status beat is pending (``st_tvalid`` high and ``st_tready`` low), so no read
+is lost and reads are answered in order.  Writes to read-only or unused
+addresses are ignored, and reads of unused addresses return 0.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4257_4501
+     - block identifier and version
+   * - 0x01
+     - ``GAIN``
+     - read, write
+     - 0
+     - bits 2:0: output gain ``g`` of the column engine; bits 31:3 read 0
+   * - 0x02
+     - ``SLOT_ENABLE``
+     - read, write
+     - 0x0000_FFFF
+     - bit ``s`` enables slot ``s``; bits 31:16 read 0
+   * - 0x03
+     - ``IDS_ACCEPTED``
+     - read
+     - 0
+     - beam IDs received and passed on for processing (a valid count, an
+       enabled slot and ``fh_tlast`` read by the parser), modulo 2\ :sup:`32`
+   * - 0x04
+     - ``IDS_WRITTEN``
+     - read
+     - 0
+     - beam IDs whose 64 lines have all been written to the banks, modulo
+       2\ :sup:`32`
+   * - 0x05
+     - ``ERRORS``
+     - read
+     - 0
+     - four counters of 8 bits that stop at 255: bits 7:0 count errors,
+       15:8 disabled slots, 23:16 short packets, 31:24 type errors
+   * - 0x06
+     - ``STATUS``
+     - read
+     - 0
+     - bit 0: a beam ID is in flight (``IDS_ACCEPTED`` differs from
+       ``IDS_WRITTEN``);
+       bits 7:4: slot of the last beam ID written
+
+Dequantization
+--------------
+
+Each mantissa ``m`` (9-bit signed, -256 to 255) of a beam with block exponent
+``e`` becomes the 16-bit component
+
+.. code-block:: text
+
+   v = sat16(m * 2^e)
+
+where ``sat16`` clips to -32768 and 32767.  I and Q are handled alike.  The
+dequantized beam is written to grid point (row, column) of its index.  Points
+that no beam of the ID writes are zero.
+
+Inverse DFT
+-----------
+
+Both engines compute, for each of their 16-point inputs ``x[n]``, the inverse
+DFT ``X[k] = (1/16) sum x[n] W^(nk)``, with ``W = exp(+j 2 pi / 16)``, in two
+radix-4 stages and with fixed rounding points.  The index is split as
+``n = n1 + 4 n2`` and ``k = k2 + 4 k1``, with every part 0 to 3.  All shifts
+are arithmetic, so ``>>`` rounds toward minus infinity and the added constant
+makes the rounding half up.
+
+1. First stage, butterfly ``n1``: ``Y[n1][k2] = sum over n2 of
+   x[n1 + 4 n2] * j^(n2 k2)``.  The sums are exact, 19 bits signed.
+2. Twiddle: ``Z[n1][k2] = round(Y[n1][k2] * T(n1 k2) / 4)``, where ``T(m)``
+   is the constant ``cos(2 pi m / 16) + j sin(2 pi m / 16)`` with each part as
+   ``round(16384 * value)``, 16 bits signed.  For each part,
+   ``Z = (P + 2^15) >> 16`` where ``P`` is the exact real or imaginary part of
+   the complex product ``Y * T``.  ``T(0)`` is 16384 and the same rule
+   applies.  ``Z`` needs 17 bits signed.
+3. Second stage, butterfly ``k2``: ``V[k2 + 4 k1] = sum over n1 of
+   Z[n1][k2] * j^(n1 k1)``, exact, 19 bits signed.
+4. Output: ``X = sat16((V * 2^g + 2) >> 2)``.  The row engine uses ``g = 0``.
+   The column engine uses the gain that was sampled at the beam ID's header.
+
+The twiddle exponents that occur are 0, 1, 2, 3, 4, 6 and 9.  With this
+scaling one beam of value ``v`` at index 0 gives every weight ``v / 256`` at a
+gain of 0 (16384 gives 64), and a gain of ``g`` multiplies the weights by
+``2^g`` before saturation.
+
+.. list-table:: Twiddle constants
+   :header-rows: 1
+
+   * - m
+     - real
+     - imaginary
+   * - 0
+     - 16384
+     - 0
+   * - 1
+     - 15137
+     - 6270
+   * - 2
+     - 11585
+     - 11585
+   * - 3
+     - 6270
+     - 15137
+   * - 4
+     - 0
+     - 16384
+   * - 6
+     - -11585
+     - 11585
+   * - 9
+     - -15137
+     - -6270
+
+The row engine transforms each grid row ``r`` over the column index, giving
+``T[r][k]``.  The column engine transforms each column ``k`` of ``T`` over the
+row index, giving the weight of array element (row ``m``, column ``k``).  The
+bit-exact reference is ``model/bwe_model.py``.
+
+Memories
+--------
+
+All twelve memories are macros reached through wrappers: the grid and the
+transpose buffer use ``bwe_sram_1r1w_128x64`` (``fakeregfile_128x64``) and the
+banks ``bwe_sram_1rw_256x64`` (``fakeram_256x64``).  Read data is valid after
+the clock edge that samples the read address.  A point is 32 bits, I in the low
+16 bits.
+
+Grid
+~~~~
+
+Each of the two grid macros holds half of both buffers, and address bit 6
+selects the buffer.  Point (r, c) lies in macro ``c[2]``, at word
+``{buffer, r, c[1:0]}``, in half ``c[3]`` (bits 31:0 for 0).  One read of both
+macros at ``{buffer, r, n}`` returns points (r, n), (r, n + 4), (r, n + 8) and
+(r, n + 12), the inputs of first-stage butterfly ``n`` of row ``r``.  The
+scatter writes one point per macro per cycle through the write mask.
+
+A written-map of 256 flags for each buffer gives the zero fill: a point whose
+flag is 0 is read as zero.  The four flags of a read are sampled in the cycle
+that issues the read and travel with it, so clearing the map when the buffer
+is handed back to the scatter cannot reach the last row.  The map of the
+buffer being filled is cleared when a partly received beam ID is dropped.
+
+Transpose buffer
+~~~~~~~~~~~~~~~~
+
+A word holds points (r, k) and (r, k + 8) of one row engine output row.  It
+lies in macro ``k[2] XOR r[2]``, at word ``{buffer, r, k[1:0]}``.  A row engine
+output cycle holds columns k, k + 4, k + 8 and k + 12 of one row, so its two
+words go to different macros.  The column engine reads rows n and n + 4 in one
+cycle and rows n + 8 and n + 12 in the next, from different macros.  Reads and
+writes use separate ports of separate buffers, so they never collide.
+
+Because every transpose word holds two columns, the column engine receives
+butterfly ``n1`` of columns c and c + 8 together, and ``bwe_idft16`` computes
+two transforms interleaved cycle by cycle (A, B, A, B), with a reorder of
+2 x 16 points between its stages.  The row engine uses the same module and
+reads rows 2i and 2i + 1 alternately.
+
+Weight banks
+~~~~~~~~~~~~
+
+A line is 128 bits and holds four element weights of 32 bits, I low.  Line
+address ``L = {slot[3:0], column[3:0], k2[1:0]}`` holds the elements
+(row ``k2 + 4 j``, column) in lane ``j`` = 0 to 3, bits ``32 j + 31 : 32 j``.
+This is what one column engine output cycle produces.  Bank pair ``p = L[1:0]``
+holds the line, the low 64 bits in bank ``2p`` and the high 64 bits in bank
+``2p + 1``, at row ``L[9:2]``.  The beamformer address ``bf_req_addr`` is ``L``,
+so reads in address order visit the four pairs in turn.
+
+A beamformer request owns its pair in its access cycle.  The write queue holds
+four lines and issues up to two lines a cycle to pairs that differ from each
+other and from the pair being read.  Both halves of a line are written in one
+cycle, so a line is never seen half written.
+
+Throughput and latency
+----------------------
+
+Each stage handles 256 points in 256 / ``ENGINE_WIDTH`` cycles, 64 at the
+built width of 4, and hands its buffer over without an idle cycle.  The
+ingress needs at most 17 beats, 43.5 ns, for a beam ID.  The design processes
+one beam ID every 64 core cycles with the beamformer idle, and at most 72 with
+the beamformer reading every cycle in address order.  Both figures scale by
+4 / ``ENGINE_WIDTH``.  ``ENGINE_WIDTH`` is a parameter of ``bwe``; only 4 is
+built.
+
+A beamformer request sampled at a rising edge of ``core_clk`` is answered
+three cycles later: ``bf_rsp_valid`` and ``bf_rsp_data`` are driven after the
+third rising edge that follows and are sampled by the beamformer at the
+fourth.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.000 ns
+     - everything but the ingress
+   * - ``fh_clk``
+     - 2.560 ns, asynchronous
+     - ingress and the FIFO's write side
+
+In scan shift both clocks run at 10 ns.  The only data crossing is the ingress
+FIFO of 16 entries of 65 bits.  Its write pointer crosses into the core domain
+and its read pointer into the fronthaul domain, in Gray code, through two-flop
+synchronizers (``bwe_sync``).  The FIFO words are fronthaul flops read by the
+core through a multiplexer, qualified by the synchronized write pointer.
+Configuration and register reads travel in the same FIFO.
+
+Resets
+------
+
+Both resets are active low.  Each enters each clock domain through its own
+two-flop synchronizer (``bwe_reset_sync``) that synchronizes both edges, so
+every register sees a synchronous reset and the reset acts on all registers of
+a domain at one edge.  Four synchronized resets result.
+
+.. list-table:: What each reset clears
+   :header-rows: 1
+
+   * - reset
+     - fronthaul domain
+     - core domain
+   * - ``fh_rst_n``
+     - everything: skid register, FIFO write side, packet tracker
+     - FIFO read side and the parser.  A partly received beam ID is dropped,
+       with its beams still in the dequantizer and scatter, and the map of the
+       grid buffer being filled is cleared.  Beam IDs already received finish,
+       and configuration is kept.
+   * - ``core_rst_n``
+     - skid register and FIFO write side.  The packet tracker is kept.
+     - everything.  Configuration and counters return to their reset values.
+       The weight banks keep their contents.
+
+A packet counts as received when the parser has read its ``fh_tlast`` from the
+FIFO.  Packets accepted at the port and still in the FIFO when either reset
+acts, configuration included, are lost and must be sent again.
+
+Both sides of the FIFO are held cleared while either reset is active in their
+domain, and they stay cleared until both releases have passed, so no
+half-updated Gray pointer is read.  ``fh_tready`` is driven by a fronthaul flop
+and is low while either reset is active in the fronthaul domain, so the
+decoder and the block see the same handshake on every beat.
+
+The decoder shares ``fh_rst_n``, so after a fronthaul reset the first beat
+starts a packet.  A core reset does not reset the decoder.  The packet tracker
+follows packet boundaries at the port and is cleared only by ``fh_rst_n``: if
+a core reset acts while a packet is open at the port, the fronthaul side
+discards the rest of that packet, up to and including its ``fh_tlast``.
+
+Each reset must stay low for at least 64 ns with both clocks running.  This
+covers both synchronizers, the FIFO flush and the pointers' return through the
+other domain's synchronizer.
+
+In scan mode (``scan_mode`` = 1) the reset synchronizers pass the reset ports
+directly, so the tester controls the resets in capture.
+
+Test
+----
+
+Every flop but the eight reset synchronizer flops is a scan flop.  Chains are
+at most 600 flops long and stay within one clock domain, so no lockup latch is
+needed.  ASAP7 scan flops have only an inverted output, so each chain inverts.
+Clock gates (``bwe_clock_gate``) take ``scan_en`` as their test enable.  In
+functional mode ``scan_en`` and ``scan_mode`` are 0.  In shift mode
+``scan_mode`` is 1 and ``scan_en`` is a timed input.
+
+Clock gating is used for engine stages, FIFO entries, written-maps, write
+queue entries and registers.  A gate whose registers have a synchronous reset
+takes the domain's reset into its enable, so the reset acts on a gated
+register.
