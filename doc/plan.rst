@@ -104,8 +104,11 @@ The parser ends every packet at ``fh_tlast``, whatever its header says:
   counter is incremented.
 - A beam ID for a slot whose enable bit is 0 is discarded whole, and the
   disabled-slot counter is incremented.
-- A write or read header with more beats after it is executed, and the extra
-  beats are ignored.
+- A beam ID with a count above 32 for a disabled slot increments both
+  counters.
+- A short packet is counted only for a beam ID that is processed.
+- A write or read acts when the parser reads its header.  Extra beats after
+  it are ignored.
 - A packet of an undefined type is discarded, and the type-error counter is
   incremented.
 

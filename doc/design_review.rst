@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed twice against the customer's requirement, by reading
+only, before the RTL was written.  Each row below is a case that the reviews
+showed to fail, its severity, what was changed, and the test or run that
+covers it.  Test names are runs of the top-level testbench (``+test=NAME``) or
+make targets.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Each transpose word holds columns c and c + 8, so a one-transform column
+       engine combines butterflies of two columns with the wrong twiddles
+     - high
+     - ``bwe_idft16`` computes two transforms interleaved cycle by cycle, with
+       a 2 x 16-point reorder between its stages
+     - ``impulse`` (one beam at each of the 256 indices) and ``random``,
+       bit-exact against the reference model
+   * - Throughput averaged from the first beam ID hides pipeline fill, so 66
+       cycles per ID reads as 63.8
+     - medium
+     - the figures are measured in steady state, after the first IDs, over at
+       least 28 more, and the count of IDs used is printed
+     - ``workload`` and ``throughput``; an added idle cycle per hand-over must
+       fail the goal (planted fault)
+   * - The written-map of the last grid row is cleared when the buffer goes
+       back to the scatter, before the last read is masked
+     - low
+     - the four flags are sampled when the read is issued and travel with it
+     - ``impulse`` (back-to-back IDs with beams only at 0xFF and 0xF3)
+   * - A core reset in the middle of a packet leaves the rest of the packet to
+       be parsed as a header
+     - high
+     - the fronthaul side tracks packet boundaries, is cleared only by
+       ``fh_rst_n`` and discards the rest of a cut packet; the parser ends
+       every packet at ``fh_tlast``
+     - ``reset_core`` (a reset after each of beats 1 to 17)
+   * - A one-sided FIFO flush lets the core read a half-updated Gray pointer
+     - high
+     - each reset enters both domains through its own synchronizer, and both
+       FIFO sides stay cleared until both releases have passed
+     - ``reset_fh``, ``reset_core``, ``reset_both`` at many phases of the
+       other clock
+   * - Ports take a transfer after reset asserts, and the first answered
+       beamformer request after reset moves with the phase
+     - medium
+     - ``fh_tready`` comes from a fronthaul flop that the synchronized resets
+       clear; the interface names the edges at the slowest synchronizer case
+     - reset runs, with an access in the first cycle after each reset ends
+   * - SRAM power is counted twice (Liberty's internal power and the stated
+       macro power), about 75 mW instead of 32 mW
+     - high
+     - macros are analysed with power views without internal power tables,
+       made at build time
+     - sign-off power and IR runs, SRAM share of the power report
+   * - With the first bump 25 um inside the die, the east arm hangs on one VDD
+       bump
+     - high
+     - bump sites start at the die's south-west corner on a 50 um grid, the
+       sources are generated from the frozen outline, and the east arm gets
+       extra M8 and M9 straps
+     - grid-only IR run on the floorplan, then the sign-off IR check
+   * - FIFO words and reset flags cross between the clocks without a bound
+     - medium
+     - every path between the clocks is bounded by ``set_max_delay
+       -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``, by
+       clock pair
+     - sign-off timing and crossings in ``func``
+   * - A synchronous reset behind a closed clock gate never acts
+     - medium
+     - gates whose registers have a synchronous reset take the reset into
+       their enable
+     - four-state netlist simulation from X without traffic before reset;
+       ``reset_core`` followed by a read of every register
+   * - Plan figures that did not add up (112.5 mW, response register place,
+       logic area)
+     - low
+     - figures corrected; the outline is recomputed from the first synthesis
+     - floorplan check (distances, bump sites)
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``fh_tready`` dropped by an asynchronous reset path mid-cycle, so the
+       decoder and the block disagree on a beat
+     - high
+     - ``fh_tready`` is a fronthaul flop; the packet tracker sees every
+       handshake at the port, including the one at the edge where a reset
+       acts
+     - ``reset_core`` at many phases of ``fh_clk``
+   * - An asynchronous reset assertion reaches synchronously reset flops at
+       different times and can write a bank or keep half of a configuration
+       write
+     - high
+     - both edges of each reset are synchronized, so every register sees the
+       reset at one edge; SRAM controls come from registered state only
+     - reset runs at many phases; gate-level simulation
+   * - Beams of a beam ID dropped by a fronthaul reset stay in the grid and
+       join the next ID
+     - high
+     - a dropped ID cancels its beams in the dequantizer and scatter and
+       clears the written-map of the fill buffer
+     - ``reset_fh`` (the next ID uses other indices)
+   * - The inverse DFT's gain and rounding were not defined
+     - high
+     - the specification gives the dequantization, both radix-4 stages, the
+       twiddle format, every rounding point and the gain register
+     - model checks; ``impulse``, ``random``, ``registers`` (every gain)
+   * - Complete beam IDs still in the FIFO are lost by a fronthaul reset
+       although the plan said they finish
+     - medium
+     - a packet is received when the parser has read its ``fh_tlast``;
+       packets still in the FIFO are lost and must be sent again
+     - ``reset_fh``
+   * - The 28% SLVT limit was in no limit or check
+     - medium
+     - an own check counts SLVT cells in every netlist of the flow and fails
+       above 28%
+     - ``make vt-share`` in CI and in ``make signoff``
