@@ -12,34 +12,73 @@
     "rtl/bwe_regs.v",
     "rtl/bwe_dequant.v",
     "rtl/bwe_scatter.v",
+    "rtl/bwe_radix4.v",
+    "rtl/bwe_twiddle.v",
     "rtl/bwe_idft16.v",
     "rtl/bwe_row_engine.v",
     "rtl/bwe_transpose.v",
     "rtl/bwe_column_engine.v",
+    "rtl/bwe_write_queue.v",
     "rtl/bwe_weights.v",
     "rtl/bwe.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fh_clk", "period_ns": 2.56, "target_ns": 2.56}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fh_clk",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fh_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fh_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bwe_tb",
-    "files": ["tb/bwe_tb.sv"],
+    "files": [
+      "tb/bwe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/bwe_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bwe_func.sdc"]},
-  "goal": {"figure": "cycles_per_id", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bwe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_id",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -104,8 +104,8 @@ The parser ends every packet at ``fh_tlast``, whatever its header says:
   counter is incremented.
 - A beam ID for a slot whose enable bit is 0 is discarded whole, and the
   disabled-slot counter is incremented.
-- A beam ID with a count above 32 for a disabled slot increments both
-  counters.
+- A beam ID with a count above 32 for a disabled slot is a count error
+  only.
 - A short packet is counted only for a beam ID that is processed.
 - A write or read acts when the parser reads its header.  Extra beats after
   it are ignored.
@@ -389,6 +389,12 @@ starts a packet.  A core reset does not reset the decoder.  The packet tracker
 follows packet boundaries at the port and is cleared only by ``fh_rst_n``: if
 a core reset acts while a packet is open at the port, the fronthaul side
 discards the rest of that packet, up to and including its ``fh_tlast``.
+
+The core side of the FIFO stops within four core cycles (4 ns) of either
+reset pin falling, and the fronthaul side moves its write pointer no sooner
+than two fronthaul cycles (5.12 ns) after it.  That margin keeps the core from
+reading a pointer that the reset is changing, and it holds for the stated
+clocks only.
 
 Each reset must stay low for at least 64 ns with both clocks running.  This
 covers both synchronizers, the FIFO flush and the pointers' return through the

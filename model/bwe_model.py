@@ -317,12 +317,12 @@ class Expander:
             slot = header & 15
             count = (header >> 8) & 0x3F
             discard = False
-            # both checks count on their own, so a disabled slot with a bad count bumps both
+            # a bad count wins over a disabled slot
             if count > MAX_BEAMS:
                 self.count_errors = min(self.count_errors + 1, ERROR_LIMIT)
                 events.append(Discard("count", header))
                 discard = True
-            if not (self.slot_enable >> slot) & 1:
+            elif not (self.slot_enable >> slot) & 1:
                 self.disabled_slots = min(self.disabled_slots + 1, ERROR_LIMIT)
                 events.append(Discard("disabled", header))
                 discard = True

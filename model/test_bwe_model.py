@@ -417,9 +417,9 @@ class Packets(unittest.TestCase):
         self.assertEqual(reads(events), [1 << 8, 1, 4 << 4])
         self.assertEqual(expander.banks[3 << 6:4 << 6], [None] * 64)
 
-        # a bad count for a disabled slot counts in both fields
+        # a bad count for a disabled slot counts as a count error only
         events = run_packets(expander, bwe.beam_id_packet(3, 7, [], count=40), bwe.read_packet(bwe.REG_ERRORS))
-        self.assertEqual(reads(events), [(2 << 8) | 1])
+        self.assertEqual(reads(events), [(1 << 8) | 1])
 
     def test_gain_sampled_at_header(self):
         rng = random.Random(25)
