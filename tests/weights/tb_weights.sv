@@ -10,6 +10,7 @@ module tb_weights;
   localparam int READ_ORDER = 1;
   localparam int READ_PAIR = 2;
   localparam int READ_RANDOM = 3;
+  localparam int READ_CHASE = 4;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
@@ -117,7 +118,10 @@ module tb_weights;
   longint       edge_count = 0;
   int           errors = 0;
   int           responses = 0;
+  int           responses_open = 0;
+  int           responses_new = 0;
   int           writes = 0;
+  int           double_write_edges = 0;
   int           ids_written = 0;
   int           stall_cycles = 0;
   int           ready_low_cycles = 0;
@@ -178,6 +182,17 @@ module tb_weights;
     end
     reset_previous = reset_now;
 
+    // at most two lines per edge, and an entry is free at every edge that writes one
+    if ($countones(ce & we) > 4) begin
+      fail("more than two lines written at one edge");
+    end
+    if ($countones(ce & we) == 4 && powered) begin
+      double_write_edges++;
+    end
+    if ((ce & we) != 8'd0 && !reset_now && line_ready !== 1'b1) begin
+      fail("line_ready low at an edge that writes a line");
+    end
+
     // bank writes
     for (int p = 0; p < 4; p++) begin
       if (ce[2*p] !== ce[2*p+1] || we[2*p] !== we[2*p+1] || bank_address[2*p] !== bank_address[2*p+1]) begin
@@ -211,8 +226,10 @@ module tb_weights;
           end
           outstanding.delete(found);
         end
-        writes++;
-        pair_writes[p]++;
+        if (powered) begin
+          writes++;
+          pair_writes[p]++;
+        end
       end
     end
 
@@ -268,6 +285,12 @@ module tb_weights;
     else if (expect_pipe[3].valid) begin
       if (!contains(expect_pipe[3].allowed, bf_rsp_data)) begin
         fail($sformatf("response for line %03x is neither the old nor a new line", expect_pipe[3].address));
+      end
+      if (expect_pipe[3].allowed.size() > 1) begin
+        responses_open++;
+        if (bf_rsp_data !== expect_pipe[3].allowed[0]) begin
+          responses_new++;
+        end
       end
       responses++;
     end
@@ -384,6 +407,10 @@ module tb_weights;
       READ_RANDOM: begin
         bf_req_valid <= $urandom_range(0, 99) < read_percent;
         bf_req_addr <= 10'($urandom);
+      end
+      READ_CHASE: begin
+        bf_req_valid <= $urandom_range(0, 99) < read_percent;
+        bf_req_addr <= (outstanding.size() != 0 && $urandom_range(0, 1) == 1) ? outstanding[$urandom_range(0, outstanding.size() - 1)].address : line_address;
       end
       default: begin
         bf_req_valid <= 1'b0;
@@ -531,6 +558,21 @@ module tb_weights;
     run_cycles(8);
     $display("random traffic: %0d beam IDs written so far, max entries %0d, stalls %0d", ids_written, max_entries, stall_cycles);
 
+    // reads of lines that are queued or being offered
+    read_mode = READ_CHASE;
+    read_percent = 70;
+    stream(ENGINE_RANDOM, 8, 20);
+    while (engine_ids_left > 0) begin
+      @(posedge clk);
+    end
+    read_mode = READ_IDLE;
+    wait_drain();
+    run_cycles(8);
+    $display("reads of queued lines: %0d responses with a pending write so far, %0d of them new", responses_open, responses_new);
+    if (responses_open == 0 || responses_new == 0 || responses_new == responses_open) begin
+      fail("reads of queued lines did not see both old and new lines");
+    end
+
     // core reset in mid-traffic
     for (int trial = 0; trial < 40; trial++) begin
       int length;
@@ -555,7 +597,7 @@ module tb_weights;
 
     // settle every slot again and read back
     reset_counters();
-    engine_next_slot = 0;
+    engine_slot = 0;
     for (int slot = 0; slot < 16; slot++) begin
       engine_next_slot = (slot + 1) % 16;
       stream(ENGINE_STREAM, 1, 0);
@@ -563,6 +605,11 @@ module tb_weights;
     end
     check_banks_exact();
 
+    if (double_write_edges == 0) begin
+      fail("no edge wrote two lines");
+    end
+
+    $display("FIGURE weights_double_write_edges %0d", double_write_edges);
     $display("FIGURE weights_responses %0d", responses);
     $display("FIGURE weights_line_writes %0d", writes);
     $display("FIGURE weights_ids_written %0d", ids_written);
