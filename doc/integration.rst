@@ -1,0 +1,462 @@
+Integration notes
+=================
+
+The beamspace weight expander (``bwe``) is a flat hard block in ASAP7 that
+turns beam IDs from the fronthaul stream into the 256 complex element weights
+of one slot and keeps 16 slots in its weight banks.  The beamformer reads the
+banks 128 bits at a time, three core cycles after each request.  Registers are
+written and read with packets on the ingress stream, and read answers leave on
+the status stream.  The function and register map are given in the
+specification (``doc/plan.rst``), and the behaviour at the ports in the
+interface description (``doc/interface.rst``).
+
+The radio unit carries two instances, one per polarization of its 16 x 16
+array.  Each is an L-shaped block whose north-east quarter (the notch) holds
+the C-plane decoder that drives its ingress.  The beamformer lies across the
+channel south of the block, and the controller across the die, reached from
+the north end of the block's west edge.
+
+.. code-block:: text
+
+   y = H  +-------------------------+ . . . . . . . . . . . . .
+          |                         |                          .
+   west > |                         |   notch: C-plane decoder .
+   pins   |                         |                          .
+          |                         +-- ingress pins ----------+  y = H/2
+          |                                                    |
+          |                        bwe                         |
+          |                                                    |
+   y = 0  +--------------------- bf pins ----------------------+
+        x = 0                    x = W/2                     x = W
+                          south channel, beamformer
+
+Outline
+-------
+
+The die is the L's bounding box, with width and height in the ratio 5:3.  The
+notch runs from (W/2, H/2) to (W, H), with the origin at the die's south-west
+corner.  The size follows from a starting utilization of 54% over the L's core
+area, not over the bounding box.  The core is the die less a margin of
+2.16 um on every side, so the L's core area is
+
+.. code-block:: text
+
+   A = (W - 4.32)(H - 4.32) - (W/2 - 2.16)(H/2 - 2.16)    (um)
+
+and the die is the smallest 5:3 rectangle whose ``A`` holds the synthesized
+cell and macro area at 54%.  The width is rounded to 0.864 um and the height to
+4.32 um to put the notch corner on the sites, the rows and the routing
+tracks.  The floorplan step computes the outline from the netlist
+(``flow/outline.tcl``, ``flow/floorplan.tcl``) and prints the die, the L area
+and the notch in its log, on the lines that begin with ``outline:`` and
+``notch:``.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - width to height
+     - 5:3
+   * - starting utilization
+     - 54% of the L's core area
+   * - core margin
+     - 2.16 um on every side
+   * - die grid
+     - 0.864 um in x, 4.32 um in y
+   * - notch
+     - (W/2, H/2) to (W, H)
+   * - macros (kit LEF)
+     - 8 x 16.72 x 42.0 um and 4 x 8.36 x 33.6 um, 6,741.5 um\ :sup:`2`
+   * - estimate from the planned logic area (about 6,500 um\ :sup:`2`)
+     - ``A`` about 24,500 um\ :sup:`2`, die about 239 x 144 um
+
+The outline is frozen at RTL freeze, and the frozen figures are given in this
+section then.  The notch is a placement blockage with an obstruction on every
+routing layer.  It holds no rows, straps or bumps, and the hand-off LEF leaves
+it free for the decoder.
+
+Pins
+----
+
+``flow/pins.tcl`` places the pins from ``flow/pin_order.txt``, which gives each
+group its edge, its span, its layers and its ports in order of rising
+coordinate (south to north on the west edge, west to east on the others).
+Each pin lies on the free track nearest its place, reaches 1 um into the
+block, and takes the group's layers in turn.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - span
+     - layers
+     - order of rising coordinate
+   * - status, scan, core clock and reset (79 pins)
+     - west
+     - y from H - 24 to H - 2 um
+     - M4, M6
+     - ``scan_out[19]`` to ``scan_out[0]``, ``scan_in[19]`` to
+       ``scan_in[0]``, ``scan_mode``, ``scan_en``, ``st_tready``,
+       ``st_tlast``, ``st_tvalid``, ``st_tdata[0]`` to ``st_tdata[31]``,
+       ``core_rst_n``, ``core_clk``
+   * - beamformer (140 pins)
+     - south
+     - x from W/2 - 12 to W/2 + 12 um
+     - M5, M3
+     - ``bf_rsp_data[0]`` to ``bf_rsp_data[63]``, ``bf_rsp_valid``,
+       ``bf_req_valid``, ``bf_req_addr[0]`` to ``bf_req_addr[9]``,
+       ``bf_rsp_data[64]`` to ``bf_rsp_data[127]``
+   * - ingress, fronthaul clock and reset (69 pins)
+     - notch south edge, y = H/2
+     - x from W/2 + 2 to W/2 + 40 um
+     - M5, M3
+     - ``fh_clk``, ``fh_rst_n``, ``fh_tready``, ``fh_tvalid``, ``fh_tlast``,
+       ``fh_tdata[0]`` to ``fh_tdata[63]``
+
+The notch's west edge carries no pins.  The chip routes no signals over the
+block, because M1 to M7 are the block's and M8 and M9 carry only power.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - setup uncertainty
+     - hold uncertainty
+     - source
+   * - ``core_clk``
+     - 1.000 ns
+     - 10 ns
+     - 30 ps
+     - 10 ps
+     - chip clock, west edge
+   * - ``fh_clk``
+     - 2.560 ns (390.625 MHz)
+     - 10 ns
+     - 75 ps
+     - 10 ps
+     - decoder clock, notch edge
+
+The two clocks are asynchronous in functional mode.  The only crossing is the
+ingress FIFO, whose Gray pointers pass through two-flop synchronizers, and
+configuration and register reads travel in it too.  The constraints declare
+no clock groups and no full false path between the clocks.  Every path from
+one clock to the other (pointers, FIFO words and reset flags) is held to
+1.0 ns by ``set_max_delay -ignore_clock_latency`` and has no hold check
+(``set_false_path -hold``).  A chip-level timing run that reads the block flat
+must keep these bounds and must not group the two clocks, which would remove
+them.
+
+In shift mode both clocks are created at 10 ns with the same waveform, so the
+shift constraints time paths between the domains as synchronous.  They assume
+that the tester drives both clocks from one source with aligned edges.
+
+Resets
+------
+
+``core_rst_n`` and ``fh_rst_n`` are asynchronous and active low.  Each enters
+each clock domain through its own two-flop synchronizer, and the block reacts
+one to three edges of the domain's clock after a reset pin changes.  Each
+reset must stay low for at least 64 ns with both clocks running, alone or
+together with the other.  This covers both synchronizers, the FIFO flush and
+the return of the pointers through the other domain's synchronizer.  A clock
+that is stopped during a reset leaves its side of the FIFO uncleared.
+
+What each port does during and after each reset is given in the interface
+description (``doc/interface.rst``), section Resets.  The neighbours must act
+as follows.
+
+.. list-table:: Neighbours around a reset
+   :header-rows: 1
+
+   * - reset
+     - decoder
+     - beamformer
+     - configuration source
+   * - ``fh_rst_n`` alone
+     - is reset by the same pin and starts a packet with its first beat after
+       the release
+     - not affected
+     - sends again every packet that was still in the FIFO
+   * - ``core_rst_n`` alone
+     - is not reset and goes on sending.  The block discards the rest of a
+       packet that was open at the port.
+     - must not count on a response to a request sampled during the reset
+       or just before it.  Requests from the 4th ``core_clk`` edge after the
+       rise are answered, and the weight banks keep their contents.
+     - sends again every packet that was still in the FIFO, and writes
+       ``GAIN`` and ``SLOT_ENABLE`` again, which are back at their reset
+       values
+   * - both
+     - as for ``fh_rst_n``
+     - as for ``core_rst_n``
+     - as for ``core_rst_n``
+
+In functional mode each path from a reset pin is held to 1.0 ns inside the
+block and has no hold check.  In scan mode (``scan_mode`` = 1) the
+synchronizers pass the reset pins straight to the registers, and the tester
+controls the resets in capture.
+
+Port timing
+-----------
+
+Input and output delays count from the mean arrival of the port's clock at
+the block's registers, not from the clock pin.  The block's clock insertion
+delay is thus outside the neighbour's budget, and the chip-level tree must
+clock the neighbour's registers at that mean arrival, since any difference
+comes out of the neighbour's share.  Minimum delays are 0, and a neighbour
+clocked later than the mean arrival must fix the hold difference on its side.
+
+.. list-table:: Functional budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+     - output load
+   * - ``fh_tdata``, ``fh_tvalid``, ``fh_tlast``
+     - ``fh_clk``
+     - 900 ps
+     -
+     -
+   * - ``fh_tready``
+     - ``fh_clk``
+     -
+     - 900 ps
+     - 4 fF
+   * - ``bf_req_valid``, ``bf_req_addr``
+     - ``core_clk``
+     - 450 ps
+     -
+     -
+   * - ``bf_rsp_valid``, ``bf_rsp_data``
+     - ``core_clk``
+     -
+     - 450 ps
+     - 8 fF
+   * - ``st_tready``
+     - ``core_clk``
+     - 550 ps
+     -
+     -
+   * - ``st_tdata``, ``st_tvalid``, ``st_tlast``
+     - ``core_clk``
+     -
+     - 550 ps
+     - 8 fF
+   * - ``scan_en``, ``scan_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - ``core_clk``
+     - 300 ps
+     - 300 ps
+     - 4 fF
+   * - ``scan_in[19:17]``, ``scan_out[19:17]``
+     - ``fh_clk``
+     - 768 ps
+     - 768 ps
+     - 4 fF
+   * - ``core_rst_n``, ``fh_rst_n``
+     - asynchronous
+     - 1.0 ns bound inside the block
+     -
+     -
+
+Every input, the clocks included, is constrained as driven by
+``BUFx2_ASAP7_75t_R``, and the chip's drivers must be no weaker.  Every input
+net also carries 4 fF.  The scan budgets are 30% of the period of the chain's
+clock.  In shift mode every port has 3,000 ps in and out against the clock of
+its domain, and ``scan_en`` and both reset pins have it against both clocks.
+The constraints are ``constraints/bwe_func.sdc`` and
+``constraints/bwe_shift.sdc``.
+
+Scan
+----
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - 1.000 ns and 2.560 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns
+   * - capture
+     - 1
+     - 0
+     - both 10 ns
+
+Every flop but the eight reset synchronizer flops is a scan flop.  There are
+20 chains of at most 600 flops each, and chain ``n`` runs from ``scan_in[n]``
+to ``scan_out[n]``.  A chain stays within one clock domain and needs no
+lockup latch.  The constraints time chains 0 to 16 on ``core_clk`` and chains
+17 to 19 on ``fh_clk``.  Chains are stitched by location after placement, and
+the stitch step writes a chain report (``scan_chains.txt``) that gives each
+chain's domain, length and first and last flop.
+
+ASAP7 scan flops have only an inverted output, so every flop inverts the bit
+that it passes on, and a chain of odd length delivers the complement of what
+was shifted in.  The clock gates take ``scan_en`` as their test enable, which
+lets every gated register shift.
+
+Power
+-----
+
+The block has one supply, VDD with VSS, fed from package bumps on a 50 um
+grid whose first site is the die's south-west corner.  A site at
+(50 i, 50 j) um carries VDD where i + j is even and VSS elsewhere.  A site
+whose centre lies in the notch or on its edge has no bump.  Each bump has a
+16 um pad, and a site on the die's edge feeds the block only through the part
+of its pad inside the die.  ``flow/bump_sources.py`` writes the feed points on
+the M9 straps under each pad (``signoff/bwe_bumps.toml``) and a table of the
+sites from the floorplan.  The sites below hold for any die more than 200 and
+less than 250 um wide and more than 100 and less than 150 um high, which
+includes the estimate, and give 7 VDD and 6 VSS bumps.
+
+.. list-table:: Bump sites
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y
+     - x = 0
+     - x = 50 um
+     - x = 100 um
+     - x = 150 um
+     - x = 200 um
+   * - 100 um
+     - VDD
+     - VSS
+     - VDD
+     - notch
+     - notch
+   * - 50 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 0
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The straps of M8 (horizontal) and M9 (vertical) run under every bump row and
+column, two of each rail within each pad, with three more pairs in every
+50 um between them.  The block's VDD and VSS pins are its M9 straps.  M5 to
+M7 carry sparse straps, and M1 and M2 the cell rails.  Signals use M1 to M7,
+and M8 and M9 carry only power.  Because the straps are drawn from the die's
+south-west corner, each instance must be placed in its own orientation (R0)
+with that corner on a VDD site of the package's bump grid.
+
+The static drop limit is 3% of the supply at 1.25 times peak power.  Peak
+power is the workload of back-to-back full-scale 32-beam IDs with the
+beamformer reading every cycle.  Static drop is linear in current, so the
+limit equals 2.4% at the workload's own peak power (16.8 mV of 0.70 V), which
+is the limit that the block signs off against.  The limit covers the whole
+path from the bump to the cells and is shared between the levels of the
+hierarchy, whose drops add.  The chip-level grid therefore gets what the
+block's measured drop leaves of the 2.4%.
+
+.. list-table:: SRAM power for the drop analysis
+   :header-rows: 1
+
+   * - macro
+     - count
+     - power at 1 GHz
+   * - ``fakeram_256x64`` (weight banks)
+     - 8
+     - 2.5 mW each
+   * - ``fakeregfile_128x64`` (grid, transpose buffer)
+     - 4
+     - 3.0 mW each
+   * - total
+     - 12
+     - 32 mW
+
+The kit's macro Liberty also charges 1.345 pJ at each clock edge, about
+2.7 mW per clock pin at 1 GHz.  The macros are therefore analysed with power
+views that have no internal power tables, written at build time from the
+kit's files by ``flow/sram_power_views.py``.  A chip-level analysis that reads
+the kit's macro Liberty together with these figures counts the SRAM power
+twice.
+
+Hand-off views
+--------------
+
+The views are written by ``make handoff``, which is planned and not yet in the
+Makefile.  It reads the routed database that ``make signoff`` builds and
+checks, and the views therefore match the signed-off layout.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the routed block with the kit's cells.  The macro cells are empty,
+       because the kit has no layout for them.
+   * - LEF
+     - the bounding box as the macro size, the pins, VDD and VSS on M9, and
+       obstructions over the L.  The notch is free.
+   * - Liberty, SS
+     - timing model at the kit's SS corner (0.63 V, 100 C)
+   * - Liberty, FF
+     - timing model at the kit's FF corner (0.77 V, 0 C)
+   * - netlist
+     - the signed-off netlist, with its scan chains
+   * - SPEF
+     - parasitics of the routed block (the kit has one RC set)
+   * - SDC
+     - ``constraints/bwe_func.sdc`` and ``constraints/bwe_shift.sdc``.  Both
+       source the sign-off command's ``sdc.tcl`` for the mean clock arrival,
+       which must be at hand where they are read.
+   * - pin order
+     - ``flow/pin_order.txt``
+   * - IR maps
+     - static drop of VDD and of VSS at peak power
+   * - scan chain report
+     - each chain's domain, length and end flops
+
+No routed run of the block exists yet, and this page gives no measured
+timing, power or drop figure.  Those come with the views.
+
+Known limitations
+-----------------
+
+The ingress FIFO's reset margin holds for the stated clocks only.  The core
+side of the FIFO stops within four core cycles (4 ns) of a reset pin falling,
+and the fronthaul side moves its write pointer no sooner than two fronthaul
+cycles (5.12 ns) after it.  The margin needs four core periods to stay shorter
+than two fronthaul periods, which with ``fh_clk`` at 2.560 ns means a
+``core_clk`` period below 1.28 ns.  A slowed core clock or a faster fronthaul
+clock while a reset falls can let the core read a pointer that the reset is
+changing.
+
+A beamformer that reads one bank pair (one value of ``bf_req_addr[1:0]``) in
+every cycle keeps the expander from writing to that pair.  The reads keep
+their priority and latency, while writes to the pair wait and the expander's
+throughput falls.  The throughput of one beam ID in at most 72 core cycles
+with the beamformer reading every cycle holds only for reads in address
+order, which visit the four pairs in turn.
+
+The kit's macro timing views are typical only (0.7 V, 25 C), and the same
+view is read at the SS and FF corners.  The constraints derate the macros by
+10% early and late instead of the 5% on-chip variation of the other cells.
+Every figure that rests on a macro's timing, such as the slack of the bank
+read path into the response registers, is an estimate, at SS and at FF
+alike.  The macros have no layout in the kit, and their content is checked by
+neither DRC nor LVS at either level.
