@@ -1,5 +1,6 @@
 module bwe_idft16 #(
-  parameter TAG_WIDTH = 1
+  parameter TAG_WIDTH = 1,
+  parameter GAIN_INPUT = 1
 ) (
   input  wire                 clk,
   input  wire                 reset,
@@ -22,7 +23,6 @@ module bwe_idft16 #(
   reg                 r0_valid;
   reg [2:0]           input_phase;
   reg [2:0]           r0_phase;
-  reg [2:0]           r0_gain;
   reg [TAG_WIDTH-1:0] r0_tag;
   reg [127:0]         r0_data;
   wire                r0_clk;
@@ -48,7 +48,6 @@ module bwe_idft16 #(
 
   always @(posedge r0_clk) begin
     r0_phase <= input_phase;
-    r0_gain <= in_gain;
     r0_tag <= in_tag;
     r0_data <= in_data;
   end
@@ -82,7 +81,6 @@ module bwe_idft16 #(
 
   reg                 r1_valid;
   reg [2:0]           r1_phase;
-  reg [2:0]           r1_gain;
   reg [TAG_WIDTH-1:0] r1_tag;
   reg [17:0]          r1_real [0:3];
   reg [17:0]          r1_imag [0:3];
@@ -105,7 +103,6 @@ module bwe_idft16 #(
 
   always @(posedge r1_clk) begin
     r1_phase <= r0_phase;
-    r1_gain <= r0_gain;
     r1_tag <= r0_tag;
     for (int lane = 0; lane < 4; lane = lane + 1) begin
       r1_real[lane] <= y_real[lane];
@@ -116,7 +113,6 @@ module bwe_idft16 #(
   // twiddles, first multiply stage ends in r2
   reg                 r2_valid;
   reg [2:0]           r2_phase;
-  reg [2:0]           r2_gain;
   reg [TAG_WIDTH-1:0] r2_tag;
   reg [16:0]          r2_real;
   reg [16:0]          r2_imag;
@@ -143,7 +139,6 @@ module bwe_idft16 #(
 
   always @(posedge r2_clk) begin
     r2_phase <= r1_phase;
-    r2_gain <= r1_gain;
     r2_tag <= r1_tag;
     r2_real <= lane0_real[18:2];
     r2_imag <= lane0_imag[18:2];
@@ -223,7 +218,6 @@ module bwe_idft16 #(
   endgenerate
 
   // block gain and tag, taken one write before the block's first read
-  reg [2:0]           block_gain;
   reg [TAG_WIDTH-1:0] block_tag;
   wire                block_clk;
 
@@ -235,7 +229,6 @@ module bwe_idft16 #(
   );
 
   always @(posedge block_clk) begin
-    block_gain <= r2_gain;
     block_tag <= r2_tag;
   end
 
@@ -275,7 +268,6 @@ module bwe_idft16 #(
 
   reg                 r4_valid;
   reg [2:0]           r4_phase;
-  reg [2:0]           r4_gain;
   reg [TAG_WIDTH-1:0] r4_tag;
   reg [33:0]          r4_point [0:3];
   wire                r4_clk;
@@ -297,7 +289,6 @@ module bwe_idft16 #(
 
   always @(posedge r4_clk) begin
     r4_phase <= read_phase;
-    r4_gain <= block_gain;
     r4_tag <= block_tag;
     for (int lane = 0; lane < 4; lane = lane + 1) begin
       r4_point[lane] <= read_point[lane];
@@ -306,7 +297,8 @@ module bwe_idft16 #(
 
   // second stage. The output rounding constant is added here: 2 for a gain
   // of 0, 1 for a gain of 1, and nothing above, where the shift is exact.
-  wire [1:0]  round_bias = (r4_gain == 3'd0) ? 2'd2 : ((r4_gain == 3'd1) ? 2'd1 : 2'd0);
+  wire [2:0]  bias_gain;
+  wire [1:0]  round_bias = (bias_gain == 3'd0) ? 2'd2 : ((bias_gain == 3'd1) ? 2'd1 : 2'd0);
   wire [18:0] v_real [0:3];
   wire [18:0] v_imag [0:3];
 
@@ -335,7 +327,6 @@ module bwe_idft16 #(
 
   reg                 r5_valid;
   reg [2:0]           r5_phase;
-  reg [2:0]           r5_gain;
   reg [TAG_WIDTH-1:0] r5_tag;
   reg [18:0]          r5_real [0:3];
   reg [18:0]          r5_imag [0:3];
@@ -358,13 +349,59 @@ module bwe_idft16 #(
 
   always @(posedge r5_clk) begin
     r5_phase <= r4_phase;
-    r5_gain <= r4_gain;
     r5_tag <= r4_tag;
     for (int lane = 0; lane < 4; lane = lane + 1) begin
       r5_real[lane] <= v_real[lane];
       r5_imag[lane] <= v_imag[lane];
     end
   end
+
+  // gain pipeline. Without a gain input no gain register is built, so that
+  // the rounding and the output scaling reduce to those of a gain of 0.
+  // The last stage holds one copy of the gain for each of the eight output
+  // parts, to spread the load of the shifts.
+  wire [23:0] output_gain;
+
+  generate
+    if (GAIN_INPUT != 0) begin : g_gain
+      reg [2:0] r0_gain;
+      reg [2:0] r1_gain;
+      reg [2:0] r2_gain;
+      reg [2:0] block_gain;
+      reg [2:0] r4_gain;
+      reg [23:0] r5_gain;
+
+      always @(posedge r0_clk) begin
+        r0_gain <= in_gain;
+      end
+
+      always @(posedge r1_clk) begin
+        r1_gain <= r0_gain;
+      end
+
+      always @(posedge r2_clk) begin
+        r2_gain <= r1_gain;
+      end
+
+      always @(posedge block_clk) begin
+        block_gain <= r2_gain;
+      end
+
+      always @(posedge r4_clk) begin
+        r4_gain <= block_gain;
+      end
+
+      always @(posedge r5_clk) begin
+        r5_gain <= {8{r4_gain}};
+      end
+
+      assign bias_gain = r4_gain;
+      assign output_gain = r5_gain;
+    end else begin : g_fixed_gain
+      assign bias_gain = 3'd0;
+      assign output_gain = 24'd0;
+    end
+  endgenerate
 
   // gain shift and saturation
   function automatic [15:0] scale(input [18:0] value, input [2:0] gain);
@@ -410,7 +447,7 @@ module bwe_idft16 #(
     r6_phase <= r5_phase;
     r6_tag <= r5_tag;
     for (int lane = 0; lane < 4; lane = lane + 1) begin
-      r6_data[32*lane +: 32] <= {scale(r5_imag[lane], r5_gain), scale(r5_real[lane], r5_gain)};
+      r6_data[32*lane +: 32] <= {scale(r5_imag[lane], output_gain[6*lane+3 +: 3]), scale(r5_real[lane], output_gain[6*lane +: 3])};
     end
   end
 

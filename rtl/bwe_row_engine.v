@@ -92,7 +92,8 @@ module bwe_row_engine #(
   wire [127:0] out_data;
 
   bwe_idft16 #(
-    .TAG_WIDTH (10)
+    .TAG_WIDTH  (10),
+    .GAIN_INPUT (0)
   ) u_idft (
     .clk       (clk),
     .reset     (reset),

@@ -148,16 +148,56 @@ module bwe_scatter (
     end
   endgenerate
 
-  // zero-fill flags, sampled when the read is issued
-  wire [255:0] read_map = written[read_buffer];
-  reg  [3:0]   read_flags;
+  // zero-fill flags, sampled when the read is issued. The row engine's read
+  // counter, {row[3:1], butterfly, row[0]} at the ports, is decoded a cycle
+  // ahead from its next value, so that the flag selects are one-hot and
+  // each drives few loads.
+  wire [5:0] read_count = {grid_read_row[3:1], grid_read_butterfly, grid_read_row[0]};
+  wire [5:0] next_count = grid_read_enable ? read_count + 6'd1 : read_count;
+  reg [15:0] row_select;
+  reg [3:0]  butterfly_select;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      row_select <= 16'd1;
+      butterfly_select <= 4'd1;
+    end else begin
+      row_select <= 16'd1 << {next_count[5:3], next_count[0]};
+      butterfly_select <= 4'd1 << next_count[2:1];
+    end
+  end
+
+  wire [3:0] buffer_flags [0:1];
+
+  genvar lane;
+  genvar butterfly;
+  genvar row;
+
+  generate
+    for (buffer = 0; buffer < 2; buffer = buffer + 1) begin : g_flags
+      for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+        wire [3:0] butterfly_flags;
+
+        for (butterfly = 0; butterfly < 4; butterfly = butterfly + 1) begin : g_butterfly
+          wire [15:0] column_flags;
+
+          for (row = 0; row < 16; row = row + 1) begin : g_row
+            assign column_flags[row] = written[buffer][16 * row + 4 * lane + butterfly];
+          end
+
+          assign butterfly_flags[butterfly] = |(column_flags & row_select);
+        end
+
+        assign buffer_flags[buffer][lane] = |(butterfly_flags & butterfly_select);
+      end
+    end
+  endgenerate
+
+  reg [3:0] read_flags;
 
   always @(posedge clk) begin
     if (grid_read_enable) begin
-      read_flags[0] <= read_map[{grid_read_row, 2'b00, grid_read_butterfly}];
-      read_flags[1] <= read_map[{grid_read_row, 2'b01, grid_read_butterfly}];
-      read_flags[2] <= read_map[{grid_read_row, 2'b10, grid_read_butterfly}];
-      read_flags[3] <= read_map[{grid_read_row, 2'b11, grid_read_butterfly}];
+      read_flags <= buffer_flags[read_buffer];
     end
   end
 
