@@ -284,7 +284,8 @@ foreach inst $flops {
   dict lappend units_of [dict get $domain_of $name] $unit
 }
 
-# chain count from the scan ports, shared out by domain to keep the longest chain short
+# chain count from the scan ports; the fronthaul chains take the ports that
+# the shift constraints time against fh_clk (SCAN_FH_PORTS)
 set port_count 0
 while { [$block findBTerm "scan_in\[$port_count\]"] != "NULL" } {
   if { [$block findBTerm "scan_out\[$port_count\]"] == "NULL" } {
@@ -293,29 +294,26 @@ while { [$block findBTerm "scan_in\[$port_count\]"] != "NULL" } {
   incr port_count
 }
 set domains [lsort [dict keys $units_of]]
-if { $port_count < [llength $domains] } {
-  error "scan stitch: $port_count scan ports for [llength $domains] clock domains"
+set fh_ports $::env(SCAN_FH_PORTS)
+set ports_of {}
+foreach domain $domains {
+  if { $domain == "fh_clk" } {
+    dict set ports_of $domain $fh_ports
+  } elseif { $domain == "core_clk" } {
+    set core_ports {}
+    for { set port 0 } { $port < $port_count } { incr port } {
+      if { $port ni $fh_ports } {
+        lappend core_ports $port
+      }
+    }
+    dict set ports_of $domain $core_ports
+  } else {
+    error "scan stitch: flops on an unknown clock root $domain"
+  }
 }
-set size_of {}
 set chains_of {}
 foreach domain $domains {
-  set size 0
-  foreach unit [dict get $units_of $domain] {
-    incr size [llength [dict get $unit flops]]
-  }
-  dict set size_of $domain $size
-  dict set chains_of $domain 1
-}
-for { set used [llength $domains] } { $used < $port_count } { incr used } {
-  set longest ""
-  foreach domain $domains {
-    set length [expr { double([dict get $size_of $domain]) / [dict get $chains_of $domain] }]
-    if { $longest == "" || $length > $longest_length } {
-      set longest $domain
-      set longest_length $length
-    }
-  }
-  dict incr chains_of $longest
+  dict set chains_of $domain [llength [dict get $ports_of $domain]]
 }
 
 # regions by bisection of each domain
@@ -342,14 +340,14 @@ foreach domain $domains {
   }
 }
 
-# chains to ports, nearest pairs first
+# chains to ports of their own domain, nearest pairs first
 set core_box [$block getCoreArea]
 set corner [list [$core_box xMin] [$core_box yMin]]
 set pairs {}
 for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
-  for { set port 0 } { $port < $port_count } { incr port } {
+  set record [lindex $chains $chain]
+  foreach port [dict get $ports_of [dict get $record domain]] {
     lassign [scan_port_point [$block findBTerm "scan_in\[$port\]"] $corner] port_x port_y
-    set record [lindex $chains $chain]
     lappend pairs [list [expr { abs($port_x - [dict get $record x]) + abs($port_y - [dict get $record y]) }] $chain $port]
   }
 }

@@ -1,4 +1,4 @@
-include = ["signoff/bwe.limits.toml"]
+include = ["signoff/bwe.limits.toml", "signoff/bwe_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -14,3 +14,4 @@ export PLACE_DENSITY = 0.65
 
 export POST_FLOORPLAN_TCL = $(repository)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(repository)/flow/scan_stitch.tcl
+export SCAN_FH_PORTS = 17 18 19

@@ -1,0 +1,10 @@
+# engine cells held by global_place.tcl move again
+
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr count
+  }
+}
+puts "engines: $count cells released"
