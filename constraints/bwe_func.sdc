@@ -15,9 +15,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# test controls are held low in functional mode, which removes the scan paths and the reset bypass
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+# Test controls are held low in functional mode, which removes the scan paths
+# and the reset bypass. The layout flow leaves them free (BWE_SCAN_FREE), so
+# that its hold repair also covers the shift paths.
+if {![info exists ::env(BWE_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

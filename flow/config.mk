@@ -51,6 +51,9 @@ export PDN_TCL = $(BWE_FLOW)/pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(BWE_FLOW)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(BWE_FLOW)/global_place_done.tcl
+export SCAN_FH_PORTS = 17 18 19
+export SCAN_CHAIN_REPORT = $(WORK_HOME)/scan_chains.txt
+export BWE_SCAN_FREE = 1
 export BWE_CORNER_CLEARANCE = 30
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1

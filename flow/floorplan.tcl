@@ -42,3 +42,4 @@ set dbu [$block getDbUnitsPerMicron]
 puts [format "notch: x %.3f to %.3f um, y %.3f to %.3f um" \
   [expr {double($notch_x) / $dbu}] [expr {double($die_x) / $dbu}] \
   [expr {double($notch_y) / $dbu}] [expr {double($die_y) / $dbu}]]
+source $::env(BWE_FLOW)/scan_swap.tcl

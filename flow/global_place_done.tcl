@@ -8,3 +8,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "engines: $count cells released"
+source $::env(BWE_FLOW)/scan_stitch.tcl

@@ -311,8 +311,14 @@ foreach domain $domains {
     error "scan stitch: flops on an unknown clock root $domain"
   }
 }
+set size_of {}
 set chains_of {}
 foreach domain $domains {
+  set size 0
+  foreach unit [dict get $units_of $domain] {
+    incr size [llength [dict get $unit flops]]
+  }
+  dict set size_of $domain $size
   dict set chains_of $domain [llength [dict get $ports_of $domain]]
 }
 
