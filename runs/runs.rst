@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run that decided something, in order.  Each has a record in this
+folder under the same title.  WNS and TNS are setup at the SS
+corner in ``func``, hold is the worst hold slack at FF, area is standard-cell
+area without macros.  Figures after placement use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 1, trial synthesis
+     - synthesis
+     - -13.3
+     - -171.9
+     -
+     -
+     -
+     - 5,231
+   * - 2, synthesis after the first path fixes
+     - synthesis
+     - -2.9
+     - -4.2
+     -
+     -
+     -
+     - 5,135
+   * - 3, first floorplan and placement
+     - detailed placement, no scan
+     - +39.9
+     - 0
+     - -9.2
+     -
+     -
+     - 5,264
+   * - 4, scan in the layout flow
+     - detailed placement, scan
+     - -34.0
+     - -352.9
+     -
+     -
+     -
+     - 5,991
