@@ -417,3 +417,102 @@ Clock gating is used for engine stages, FIFO entries, written-maps, write
 queue entries and registers.  A gate whose registers have a synchronous reset
 takes the domain's reset into its enable, so the reset acts on a gated
 register.
+
+Floorplan
+---------
+
+The outline is an L: the die is its bounding box, and the north-east quarter
+(the notch) belongs to the C-plane decoder.  The notch is a placement blockage
+and a routing obstruction on every layer, carries no power straps and has no
+rows.  The die size follows from a starting utilization of 54% over the L's
+core area (core margin 2.16 um) at an aspect of about 5:3, with the width
+rounded to 0.864 um (sites and M3 and M5 tracks) and the height to 4.32 um
+(rows and M4 tracks), so that the notch corner at (W/2, H/2) lies on both.
+
+.. list-table:: Outline from the first synthesis (5,135 um2 of cells, 6,742 um2 of macros)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 222.912 x 138.240 um
+   * - notch
+     - x from 111.456 um, y from 69.120 um, to the die's corner
+   * - L core area
+     - 21,955 um2
+   * - utilization over the L
+     - 54.1%
+
+The eight banks stand in one row along the south edge as four back-to-back
+pairs (B0 and B1, B2 and B3, B4 and B5, B6 and B7), each pair's pins facing its
+own 16.2 um channel.  The wider gap between B3 and B4 holds the beamformer
+pins, the read multiplexer and the request and response registers.  The two
+transpose macros stand on the west edge above the banks, between the two
+engines.  The two grid macros stand side by side on the notch's south edge
+line, next to the inner corner, where the scatter and the other low-power
+units sit.  The engines' twiddle multipliers, with their input logic, are kept
+at least 30 um from the inner corner, because that corner has the fewest bumps
+and the longest straps.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layers
+   * - ``scan_*``, ``st_*``, ``core_clk``, ``core_rst_n``
+     - west
+     - M4, M6
+   * - ``bf_*``
+     - south, centre gap
+     - M3, M5
+   * - ``fh_*``
+     - the notch's south edge
+     - M3, M5
+
+The pin order is in ``flow/pin_order.txt``.  The beamformer request and
+response registers and the status registers are placed within 30 um of their
+pins.  Signals are routed on M2 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+VDD and VSS come from package bumps on a 50 um grid whose first site is the
+die's south-west corner, at (50 i, 50 j) um, with VDD where i + j is even.  A
+site whose centre lies in the notch or on its edge has no bump, and a site on
+the die's edge feeds the block only through the part of its 16 um pad inside
+the die.  The outline above has 7 VDD and 6 VSS sites.  The sources that
+sign-off uses are generated from the outline by ``flow/bump_sources.py``.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - straps
+   * - M1, M2
+     - rails along the rows
+   * - M5
+     - 0.12 um every 7.2 um
+   * - M6
+     - 0.288 um every 5.4 um
+   * - M7
+     - 0.544 um every 7.2 um, and every 4.0 um over the grid macros
+   * - M8, M9
+     - 1.5 um, VDD and VSS alternating every 2.5 um, placed so that every pad
+       covers three straps of its own rail in each direction
+
+The requirement allows 3% of static drop on each rail at 1.25 times the peak
+power.  Static drop is linear in current, so this is 2.4% (16.8 mV of 0.70 V)
+at the peak workload's own power, which is the limit that sign-off applies.
+The peak workload is back-to-back full-scale 32-beam IDs with the beamformer
+reading every cycle.  Its power was estimated at 90 mW, of which 32 mW are the
+SRAMs (2.5 mW for each 256x64 and 3.0 mW for each 128x64 macro).  The kit's
+SRAM Liberty also charges internal power at each clock edge, so the macros are
+analysed with power views without internal power tables, made at build time
+by ``flow/sram_power_views.py``.  A grid-only run on the first placement, with
+the estimated power spread by cell area, gave 12.4 mV on VDD and 14.2 mV on
+VSS (Runs, run 3).  These are estimates, because the SRAM views are typical
+only and the power was not taken from a simulation.
+
+The M5 to M7 straps take about 5% of M5, 14% of M6 and 18% of M7, which the
+grid-only run showed to be needed at the inner corner and in the north arm.
