@@ -53,10 +53,23 @@
       "tb/bwe_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_vectors.txt"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=impulse",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +sram_scramble_idle",
+      "+test=registers +verilator+rand+reset+2",
+      "+test=errors",
+      "+test=collisions",
+      "+test=core_reset +verilator+rand+reset+2",
+      "+test=fh_reset +verilator+rand+reset+2",
+      "+test=both_resets +verilator+rand+reset+2",
+      "+test=vectors"
     ],
     "timescale": "1ns/1ps"
   },
