@@ -31,6 +31,10 @@ export PRE_FLOORPLAN_TCL = $(BWE_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(BWE_FLOW)/pins.tcl
 export BWE_PIN_ORDER = $(BWE_FLOW)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(BWE_FLOW)/floorplan.tcl
+# The floorplan step's own repair runs on wire-load models before any
+# placement, and traded most LVT cells of synthesis, flops among them, for
+# RVT. Instead it only takes out the few buffers of synthesis.
+export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -61,3 +65,24 @@ export GPL_TIMING_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
+export PRE_DETAIL_PLACE_TCL = $(BWE_FLOW)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(BWE_FLOW)/detail_place_done.tcl
+
+# clock tree: the constraints are read again behind the tree, so that port
+# delays follow it, with the shift mode beside them, and timing is repaired
+# then (cts_done.tcl, modes.tcl)
+export PRE_CTS_TCL = $(BWE_FLOW)/cts.tcl
+export POST_CTS_TCL = $(BWE_FLOW)/cts_done.tcl
+export BWE_SDC = $(SDC_FILE)
+export BWE_SHIFT_SDC = $(BWE_ROOT)/constraints/bwe_shift.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export HOLD_SLACK_MARGIN = 5
+
+# global route: repair runs in the hook (global_route_done.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(BWE_FLOW)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(BWE_FLOW)/global_route_done.tcl
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(BWE_FLOW)/detail_route.tcl

@@ -1,4 +1,4 @@
-# engine cells held by global_place.tcl move again
+# engine cells and port registers held by global_place.tcl move again
 
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -7,5 +7,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr count
   }
 }
-puts "engines: $count cells released"
+puts "global placement: $count held cells released"
 source $::env(BWE_FLOW)/scan_stitch.tcl

@@ -17,6 +17,37 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
+# scan flops and chains come in with the layout, after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every register but the reset synchronizers for a scan flop and stitches the chains to scan_in and scan_out, which the RTL ties low"
+
+# ingress bits that no packet field uses
+[[allow]]
+what = "unread_input"
+names = ["fh_tdata[58]", "fh_tdata[59]"]
+reason = "bits 59:58 fall between a header's type (63:60) and register data (47:16), and above the second beam of a beam beat (57:32); no packet reads them, so synthesis keeps no FIFO bit for them"
+
+# clock-domain crossings of the ingress FIFO and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "the FIFO pointers cross in Gray code, each bit through a two-flop synchronizer (bwe_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word"]
+to = ["u_fifo.read_data"]
+reason = "FIFO words are held in fronthaul flops and loaded into read_data only when the synchronized write pointer shows the entry written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fh_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters each clock domain through its own two-flop synchronizer (bwe_reset_sync); in shift mode the pins are timed inputs"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bwe_func.sdc"]
