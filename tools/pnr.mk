@@ -39,11 +39,18 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(PNR_SDC)
 	cp $< $@
 	rm -f $(PNR_RESULTS)/1_synth.odb
 
-.PHONY: pnr-netlist pnr-floorplan pnr-place pnr-cts pnr-route pnr-finish
+.PHONY: pnr-netlist pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-finish
 pnr-netlist: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc
 
-pnr-floorplan pnr-place pnr-cts pnr-route pnr-finish: pnr-netlist
+pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route: pnr-netlist
 	$(PNR_MAKE) $(patsubst pnr-%,%,$@)
+
+# The flow's own final DEF leaves out the routing obstructions, the notch's
+# among them: sign-off reads one written from the final database instead.
+pnr-finish: pnr-netlist
+	$(PNR_MAKE) finish
+	rm -f $(PNR_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_RESULTS)/6_final.def
 
 # DEF for the open tools and for sign-off, which cannot read the flow's database
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
@@ -54,14 +61,19 @@ $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
 $(PNR_BUMPS): $(PNR_RESULTS)/2_floorplan.def $(PNR_ROOT)/flow/bump_sources.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/bump_sources.py --def $< --toml $@ --table $(PNR_BUILD)/bump_sites.txt
 
-.PHONY: pnr-bumps pnr-place-def pnr-picture pnr-ir pnr-check
+.PHONY: pnr-bumps pnr-place-def pnr-picture pnr-route-picture pnr-ir pnr-check
 pnr-bumps: $(PNR_BUMPS)
 pnr-place-def: $(PNR_RESULTS)/3_place.def
 
-pnr-picture: $(PNR_RESULTS)/3_place.def
-	PNR_DEF=$< PNR_IMAGE=$(PNR_BUILD)/bwe_place.png PNR_LEFS="$(PNR_LEFS)" \
+pnr-picture: $(PNR_BUILD)/bwe_place.png
+pnr-route-picture: $(PNR_BUILD)/bwe_route.png
+
+$(PNR_BUILD)/bwe_place.png: $(PNR_RESULTS)/3_place.def $(PNR_ROOT)/flow/picture.tcl
+$(PNR_BUILD)/bwe_route.png: $(PNR_RESULTS)/6_final.def $(PNR_ROOT)/flow/picture.tcl
+$(PNR_BUILD)/bwe_place.png $(PNR_BUILD)/bwe_route.png:
+	PNR_DEF=$< PNR_IMAGE=$@ PNR_LEFS="$(PNR_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPEN_EXE) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
-	  > $(PNR_BUILD)/bwe_place.png.log 2>&1
+	  > $@.log 2>&1
 
 # The router has no command that sets an instance's power, so the grid-only
 # drop runs in openroad.
@@ -83,6 +95,11 @@ else
 # not list, so that a changed hook reruns its stage and those after it.
 $(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(BWE_PIN_ORDER) $(DESIGN_CONFIG)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(LAYER_PARASITICS_FILE)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
+  $(BWE_FLOW)/engine_cone.tcl $(BWE_FLOW)/port_registers.tcl $(BWE_FLOW)/scan_stitch.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(BWE_FLOW)/keepout.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(BWE_SDC) $(BWE_SHIFT_SDC) $(BWE_FLOW)/modes.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
 
 endif
