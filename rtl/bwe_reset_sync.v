@@ -14,7 +14,12 @@ module bwe_reset_sync (
     stage2 <= stage1;
   end
 
-  // scan mode hands the reset pin to the tester
-  assign reset = scan_mode ? ~reset_n_in : ~stage2;
+  // Scan mode hands the reset pin to the tester. The two arms are kept as
+  // separate nets, so that synthesis adds no consensus term that would let the
+  // raw pin reach the registers while scan_mode is 0.
+  (* keep *) wire bypass_reset = scan_mode & ~reset_n_in;
+  (* keep *) wire synced_reset = ~scan_mode & ~stage2;
+
+  assign reset = bypass_reset | synced_reset;
 
 endmodule
