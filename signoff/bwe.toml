@@ -48,6 +48,15 @@ from = ["core_rst_n", "fh_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters each clock domain through its own two-flop synchronizer (bwe_reset_sync); in shift mode the pins are timed inputs"
 
+# faults that the design review asks the bench to catch
+[[fault]]
+patch = "tests/faults/handover_idle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_discard.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bwe_func.sdc"]

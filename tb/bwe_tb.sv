@@ -1328,6 +1328,10 @@ module bwe_tb;
     wait_sent();
     $display("FIGURE engine_width %0d", ENGINE_WIDTH);
     measure_interval(list, 8, 40, beamformer ? "id_cycles_bf" : "id_cycles");
+
+    // specified rate: 64 cycles a beam ID, 72 with the beamformer reading, at width 4
+    if (id_interval * ENGINE_WIDTH / 4.0 > (beamformer ? 72.0 : 64.0) + 0.005)
+      fail($sformatf("%0.2f cycles per beam ID, over the specified rate", id_interval));
     settle();
     sweep_all();
     require_verified(ids.size() - 16, ids.size() - 1);
