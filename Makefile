@@ -3,14 +3,18 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 SIGNOFF_JOBS ?= 8
+RESULTS = build/flow/results/asap7/bwe/base
+PLACED_NETLIST = build/synth/place/bwe_place.v
+FINAL_NETLIST = $(RESULTS)/6_final.v
 
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
+-include tools/handoff.mk
 
-.PHONY: all model cases bench early place-check ci signoff clean
+.PHONY: all model cases bench early ports scan checks-self-test ci signoff own-checks clean
 
 all: ci
 
@@ -22,26 +26,53 @@ model:
 cases:
 	python3 model/make_cases.py
 
-# function: testbench, mutants and coverage on the RTL
+# function: testbench, coverage and mutants on the RTL
 
 bench:
-	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints and taps on the placed design
 
-early: $(PNR_RESULTS)/3_place.def
+early: $(RESULTS)/3_place.def
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
 
-place-check: pnr-check
+# own checks on the placed design
+
+ports: $(RESULTS)/3_place.def
+	python3 signoff/checks/port_distance.py --def $<
+
+scan:
+	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report build/flow/scan_chains.txt --top bwe --work build/checks/scan
+
+# each own check fails on a bad input
+
+checks-self-test: $(RESULTS)/3_place.def
+	! python3 signoff/checks/vt_share.py tests/cases/vt_share_bad.v
+	python3 signoff/checks/port_distance.py --def $(RESULTS)/3_place.def --self-test build/checks/port_distance
+	python3 signoff/checks/ir_maps.py --self-test --out build/checks/ir_maps
+	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report build/flow/scan_chains.txt \
+	  --top bwe --work build/checks/scan_self --self-test
+	$(MAKE) --no-print-directory fourstate-self-test
 
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 
-ci: model bench synth vt-share pnr-place pnr-place-def place-check eqcheck-place early
+ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports eqcheck-place scan early checks-self-test
 
-# every check on the routed design
+# every check on the routed design, from a clean build
 
-signoff: pnr-finish
+signoff: synth pnr-finish pnr-route-picture
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --out build/signoff/bwe
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)
+	python3 signoff/checks/port_distance.py --def $(RESULTS)/6_final.def
+	python3 signoff/checks/scan_shift.py --netlist $(FINAL_NETLIST) --report build/flow/scan_chains.txt \
+	  --top bwe --work build/checks/scan_final
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1
+	CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=build/signoff/bwe/parasitics/SS.spef \
+	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
+	python3 signoff/checks/ir_maps.py --dir build/signoff/bwe/ir --out build/ir_maps
 
 clean:
-	rm -rf build/synth build/flow build/signoff
+	rm -rf build/synth build/flow build/signoff build/checks build/handoff

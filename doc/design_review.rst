@@ -27,8 +27,9 @@ make targets.
      - medium
      - the figures are measured in steady state, after the first IDs, over at
        least 28 more, and the count of IDs used is printed
-     - ``workload`` and ``throughput``; an added idle cycle per hand-over must
-       fail the goal (planted fault)
+     - ``workload`` and ``throughput``; the planted fault
+       ``tests/faults/handover_idle.patch`` (one idle cycle per hand-over)
+       fails the bench
    * - The written-map of the last grid row is cleared when the buffer goes
        back to the scatter, before the last read is masked
      - low
@@ -40,12 +41,13 @@ make targets.
      - the fronthaul side tracks packet boundaries, is cleared only by
        ``fh_rst_n`` and discards the rest of a cut packet; the parser ends
        every packet at ``fh_tlast``
-     - ``reset_core`` (a reset after each of beats 1 to 17)
+     - ``core_reset`` (a reset after each of beats 1 to 17); the planted fault
+       ``tests/faults/no_discard.patch`` fails the bench
    * - A one-sided FIFO flush lets the core read a half-updated Gray pointer
      - high
      - each reset enters both domains through its own synchronizer, and both
        FIFO sides stay cleared until both releases have passed
-     - ``reset_fh``, ``reset_core``, ``reset_both`` at many phases of the
+     - ``fh_reset``, ``core_reset``, ``both_resets`` at many phases of the
        other clock
    * - Ports take a transfer after reset asserts, and the first answered
        beamformer request after reset moves with the phase
@@ -76,13 +78,14 @@ make targets.
      - medium
      - gates whose registers have a synchronous reset take the reset into
        their enable
-     - four-state netlist simulation from X without traffic before reset;
-       ``reset_core`` followed by a read of every register
+     - ``make fourstate`` (netlist from X, no traffic before the reset);
+       ``core_reset`` followed by a read of every register
    * - Plan figures that did not add up (112.5 mW, response register place,
        logic area)
      - low
      - figures corrected; the outline is recomputed from the first synthesis
-     - floorplan check (distances, bump sites)
+     - ``make pnr-check`` (bump sites) and ``make ports`` (port-to-register
+       distances)
 
 .. list-table:: Second review
    :header-rows: 1
@@ -98,7 +101,7 @@ make targets.
      - ``fh_tready`` is a fronthaul flop; the packet tracker sees every
        handshake at the port, including the one at the edge where a reset
        acts
-     - ``reset_core`` at many phases of ``fh_clk``
+     - ``core_reset`` at many phases of ``fh_clk``
    * - An asynchronous reset assertion reaches synchronously reset flops at
        different times and can write a bank or keep half of a configuration
        write
@@ -111,7 +114,7 @@ make targets.
      - high
      - a dropped ID cancels its beams in the dequantizer and scatter and
        clears the written-map of the fill buffer
-     - ``reset_fh`` (the next ID uses other indices)
+     - ``fh_reset`` (the next ID uses other indices)
    * - The inverse DFT's gain and rounding were not defined
      - high
      - the specification gives the dequantization, both radix-4 stages, the
@@ -122,7 +125,7 @@ make targets.
      - medium
      - a packet is received when the parser has read its ``fh_tlast``;
        packets still in the FIFO are lost and must be sent again
-     - ``reset_fh``
+     - ``fh_reset``
    * - The 28% SLVT limit was in no limit or check
      - medium
      - an own check counts SLVT cells in every netlist of the flow and fails

@@ -26,6 +26,7 @@ export LAYER_PARASITICS_FILE = $(BWE_FLOW)/layer_rc.tcl
 # floorplan
 export BWE_UTILIZATION = 54
 export BWE_ASPECT = 1.6667
+export BWE_FROZEN_DIE = 222.912 138.240
 export BWE_CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(BWE_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(BWE_FLOW)/pins.tcl

@@ -45,6 +45,12 @@ set height [expr {$y_step * round($high / $y_step)}]
 set slope [expr {[bwe_l_area 2.0 $height $margin] - [bwe_l_area 1.0 $height $margin]}]
 set width [expr {1.0 + ($needed - [bwe_l_area 1.0 $height $margin]) / $slope}]
 set width [expr {$x_step * round($width / $x_step)}]
+puts [format "outline: the netlist alone gives W %.3f um, H %.3f um" $width $height]
+
+# The outline was fixed at RTL freeze, so later netlists keep it.
+if {[info exists ::env(BWE_FROZEN_DIE)]} {
+  lassign $::env(BWE_FROZEN_DIE) width height
+}
 set l_area [bwe_l_area $width $height $margin]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]

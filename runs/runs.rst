@@ -49,3 +49,35 @@ area without macros.  Figures after placement use ideal clocks.
      -
      -
      - 5,991
+   * - 5, placement timing and keep-outs
+     - detailed placement
+     - 0.0
+     - 0
+     - -11.9
+     -
+     -
+     - 5,918
+   * - 6, clock tree
+     - clock tree
+     - -0.8
+     -
+     - +5.7
+     -
+     -
+     -
+   * - 7, routing
+     - detailed route
+     - +16.7
+     - 0
+     - +6.6
+     - 28 edges, free tracks
+     - 0
+     - 6,391
+   * - 8, first sign-off of the routed design
+     - sign-off
+     - +81.4
+     - 0
+     - +5.8
+     -
+     - 0
+     - 6,424
