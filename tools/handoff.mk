@@ -1,0 +1,94 @@
+# Hand-off views of the routed block, written by laypnr from the final database.
+# Included by the top Makefile, or run alone with make -f tools/handoff.mk handoff.
+
+HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+HANDOFF_EXE ?= $(shell command -v laypnr)
+HANDOFF_OPEN_EXE ?= $(shell command -v openroad)
+HANDOFF_PYTHON ?= python3
+HANDOFF_THREADS ?= 4
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_FINAL ?= $(HANDOFF_ROOT)/build/flow/results/asap7/bwe/base
+HANDOFF_ODB = $(HANDOFF_FINAL)/6_final.odb
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HANDOFF_RULES = $(HANDOFF_PLATFORM)/rcx_patterns.rules
+HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+# one corner's libraries, SS or FF; the macros have a typical view only
+HANDOFF_NLDM = $(HANDOFF_PLATFORM)/lib/NLDM
+handoff_libs = $(foreach vt,LVT RVT SLVT, \
+  $(HANDOFF_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(HANDOFF_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(HANDOFF_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(HANDOFF_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(HANDOFF_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(HANDOFF_NLDM)/fakeram_256x64.lib $(HANDOFF_NLDM)/fakeregfile_128x64.lib
+
+HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_WORK=$(HANDOFF_WORK) \
+  env -u BWE_SCAN_FREE $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -no_splash -exit
+
+HANDOFF_VIEWS = bwe.gds bwe.lef bwe_ss.lib bwe_ff.lib bwe_ss.spef bwe_ff.spef bwe.v \
+  bwe.sdc bwe_shift.sdc pin_order.txt bwe_pins.txt
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+.PHONY: handoff handoff-views handoff-check handoff-self-test
+
+handoff: handoff-views handoff-check
+
+handoff-views: $(HANDOFF_DIR)/MANIFEST.txt
+
+$(HANDOFF_WORK):
+	mkdir -p $@
+
+$(HANDOFF_DIR)/bwe.gds: $(HANDOFF_FINAL)/6_final.gds | $(HANDOFF_WORK)
+	cp $< $@
+
+$(HANDOFF_DIR)/bwe_shift.sdc: $(HANDOFF_ROOT)/constraints/bwe_shift.sdc | $(HANDOFF_WORK)
+	cp $< $@
+
+$(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_ROOT)/flow/pin_order.txt | $(HANDOFF_WORK)
+	cp $< $@
+
+$(HANDOFF_DIR)/bwe_pins.txt: $(HANDOFF_FINAL)/6_final.def $(HANDOFF_ROOT)/flow/handoff_pins.py | $(HANDOFF_WORK)
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/handoff_pins.py --def $< --out $@
+
+# The views' constraints are the functional ones less the input drivers.
+$(HANDOFF_WORK)/bwe_views.sdc: $(HANDOFF_ROOT)/constraints/bwe_func.sdc | $(HANDOFF_WORK)
+	grep -q '^[[:space:]]*set_driving_cell' $<
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/bwe.lef: $(HANDOFF_ODB) $(HANDOFF_ROOT)/flow/handoff_lef.tcl | $(HANDOFF_WORK)
+	HANDOFF_LEF=$@ $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+	grep '^handoff:' $(HANDOFF_WORK)/lef.log
+
+$(HANDOFF_DIR)/bwe_%.lib $(HANDOFF_DIR)/bwe_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/bwe_views.sdc \
+  $(HANDOFF_ROOT)/flow/handoff_corner.tcl | $(HANDOFF_WORK)
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$(subst ss,SS,$(subst ff,FF,$*)))" \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/bwe_views.sdc \
+	  HANDOFF_LIB=$(HANDOFF_DIR)/bwe_$*.lib HANDOFF_SPEF=$(HANDOFF_DIR)/bwe_$*.spef \
+	  $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff_corner.tcl > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/corner_$*.log; exit 1; }
+	grep -A1 '^worst slack' $(HANDOFF_WORK)/corner_$*.log
+
+$(HANDOFF_DIR)/bwe.v $(HANDOFF_DIR)/bwe.sdc &: $(HANDOFF_ODB) $(HANDOFF_ROOT)/constraints/bwe_func.sdc \
+  $(HANDOFF_ROOT)/flow/handoff_netlist.tcl | $(HANDOFF_WORK)
+	HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/bwe_func.sdc \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/bwe.v HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/bwe.sdc \
+	  $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
+	grep -A1 '^worst slack' $(HANDOFF_WORK)/netlist.log
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES)
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > $@
+
+HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/signoff/checks/handoff_views.py --dir $(HANDOFF_DIR) \
+  --work $(HANDOFF_WORK)/check --tech-lef $(HANDOFF_TECH_LEF) --openroad $(HANDOFF_OPEN_EXE) \
+  --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc
+
+handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
+	$(HANDOFF_CHECK)
+
+handoff-self-test: $(HANDOFF_DIR)/MANIFEST.txt
+	$(HANDOFF_CHECK) --self-test
