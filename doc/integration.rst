@@ -68,11 +68,16 @@ and the notch in its log, on the lines that begin with ``outline:`` and
      - (W/2, H/2) to (W, H)
    * - macros (kit LEF)
      - 8 x 16.72 x 42.0 um and 4 x 8.36 x 33.6 um, 6,741.5 um\ :sup:`2`
-   * - estimate from the planned logic area (about 6,500 um\ :sup:`2`)
-     - ``A`` about 24,500 um\ :sup:`2`, die about 239 x 144 um
+   * - die, frozen at RTL freeze
+     - 222.912 x 138.240 um
+   * - notch, frozen
+     - x from 111.456 um and y from 69.120 um to the die's corner
+   * - L core area
+     - 21,955 um\ :sup:`2`
 
-The outline is frozen at RTL freeze, and the frozen figures are given in this
-section then.  The notch is a placement blockage with an obstruction on every
+The outline was computed from the synthesized area at RTL freeze and is held
+by ``BWE_FROZEN_DIE`` in ``flow/config.mk``, so later netlists keep it.  The
+notch is a placement blockage with an obstruction on every
 routing layer.  It holds no rows, straps or bumps, and the hand-off LEF leaves
 it free for the decoder.
 
@@ -82,7 +87,7 @@ Pins
 ``flow/pins.tcl`` places the pins from ``flow/pin_order.txt``, which gives each
 group its edge, its span, its layers and its ports in order of rising
 coordinate (south to north on the west edge, west to east on the others).
-Each pin lies on the free track nearest its place, reaches 1 um into the
+Each pin lies on the free track nearest its place, reaches 0.5 um into the
 block, and takes the group's layers in turn.
 
 .. list-table:: Pin groups
@@ -397,9 +402,9 @@ twice.
 Hand-off views
 --------------
 
-The views are written by ``make handoff``, which is planned and not yet in the
-Makefile.  It reads the routed database that ``make signoff`` builds and
-checks, and the views therefore match the signed-off layout.
+The views are written into ``build/handoff`` by ``make handoff`` from the
+routed database that ``make signoff`` builds and checks, and are read back in a
+fresh session to check that they load and agree with each other.
 
 .. list-table:: Views
    :header-rows: 1
@@ -421,18 +426,23 @@ checks, and the views therefore match the signed-off layout.
    * - SPEF
      - parasitics of the routed block (the kit has one RC set)
    * - SDC
-     - ``constraints/bwe_func.sdc`` and ``constraints/bwe_shift.sdc``.  Both
-       source the sign-off command's ``sdc.tcl`` for the mean clock arrival,
-       which must be at hand where they are read.
+     - the functional constraints as written by the timer on the final
+       design, with the port delays resolved to numbers, and
+       ``constraints/bwe_shift.sdc``
    * - pin order
-     - ``flow/pin_order.txt``
+     - ``flow/pin_order.txt`` and a table of every pin's layer and place
    * - IR maps
-     - static drop of VDD and of VSS at peak power
+     - static drop of VDD and of VSS at peak power, drawn by
+       ``make own-checks`` from the sign-off IR run into ``build/ir_maps``
    * - scan chain report
-     - each chain's domain, length and end flops
+     - each chain's domain, length and end flops, ``build/flow/scan_chains.txt``
 
-No routed run of the block exists yet, and this page gives no measured
-timing, power or drop figure.  Those come with the views.
+The timing models were written from constraints without the driving cell.
+Input hold then relies on about 10 ps of driver delay: without a driver the
+views report hold misses of up to 10.5 ps at SS on ``fh_tdata`` and
+``bf_req_addr``, against +23.5 ps with ``BUFx2_ASAP7_75t_R``.  The top must
+drive every input through at least that buffer, and must time the models with
+propagated clocks, because the models carry the block's clock tree.
 
 Known limitations
 -----------------
