@@ -429,6 +429,9 @@ core area (core margin 2.16 um) at an aspect of about 5:3, with the width
 rounded to 0.864 um (sites and M3 and M5 tracks) and the height to 4.32 um
 (rows and M4 tracks), so that the notch corner at (W/2, H/2) lies on both.
 
+The RTL was frozen at commit 565b7bc, and the outline below with it.  Later
+netlists keep this outline (``BWE_FROZEN_DIE`` in ``flow/config.mk``).
+
 .. list-table:: Outline from the first synthesis (5,135 um2 of cells, 6,742 um2 of macros)
    :header-rows: 1
 

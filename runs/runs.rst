@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something, in order.  Each has a record in this
 folder under the same title.  WNS and TNS are setup at the SS
-corner in ``func``, hold is the worst hold slack at FF, area is standard-cell
-area without macros.  Figures after placement use ideal clocks.
+corner in ``func``, hold is the worst hold slack over the modes and corners
+that the run timed, area is standard-cell area without macros.  Figures after placement use ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +81,11 @@ area without macros.  Figures after placement use ideal clocks.
      -
      - 0
      - 6,424
+   * - 9, recorded sign-off
+     - sign-off
+     - +69.0
+     - 0
+     - -1.9 (shift, SS)
+     -
+     - 0
+     - 6,492
