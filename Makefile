@@ -14,7 +14,7 @@ include tools/scan_shift.mk
 include tools/fourstate.mk
 -include tools/handoff.mk
 
-.PHONY: all model cases bench early ports scan checks-self-test ci signoff own-checks clean
+.PHONY: all model cases views bench early ports scan checks-self-test ci signoff own-checks clean
 
 all: ci
 
@@ -26,14 +26,23 @@ model:
 cases:
 	python3 model/make_cases.py
 
+# SRAM power views without internal power, for sign-off's power and drop
+
+SRAM_VIEWS = build/views/fakeram_256x64.lib build/views/fakeregfile_128x64.lib
+
+views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS) &: flow/sram_power_views.py
+	python3 flow/sram_power_views.py build/views
+
 # function: testbench, coverage and mutants on the RTL
 
-bench:
+bench: $(SRAM_VIEWS)
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # constraints and taps on the placed design
 
-early: $(RESULTS)/3_place.def
+early: $(RESULTS)/3_place.def $(SRAM_VIEWS)
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
 
 # own checks on the placed design
@@ -49,18 +58,18 @@ scan:
 checks-self-test: $(RESULTS)/3_place.def
 	! python3 signoff/checks/vt_share.py tests/cases/vt_share_bad.v
 	python3 signoff/checks/port_distance.py --def $(RESULTS)/3_place.def --self-test build/checks/port_distance
-	python3 signoff/checks/ir_maps.py --self-test --out build/checks/ir_maps
+	python3 signoff/checks/ir_maps.py --self-test --dir build/flow/ir --out build/checks/ir_maps
 	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report build/flow/scan_chains.txt \
 	  --top bwe --work build/checks/scan_self --self-test
 	$(MAKE) --no-print-directory fourstate-self-test
 
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 
-ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports eqcheck-place scan early checks-self-test
+ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir eqcheck-place scan early checks-self-test
 
 # every check on the routed design, from a clean build
 
-signoff: synth pnr-finish pnr-route-picture
+signoff: synth pnr-eco pnr-route-picture
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --out build/signoff/bwe
 	$(MAKE) --no-print-directory own-checks
 
@@ -75,4 +84,4 @@ own-checks:
 	python3 signoff/checks/ir_maps.py --dir build/signoff/bwe/ir --out build/ir_maps
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/checks build/handoff
+	rm -rf build/synth build/flow build/signoff build/checks build/handoff build/views
