@@ -5,7 +5,8 @@ export FLOW_HOME
 SIGNOFF_JOBS ?= 8
 RESULTS = build/flow/results/asap7/bwe/base
 PLACED_NETLIST = build/synth/place/bwe_place.v
-FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL = build/flow/results/asap7/bwe/eco
+FINAL_NETLIST = $(FINAL)/6_final.v
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -75,11 +76,11 @@ signoff: synth pnr-eco pnr-route-picture
 
 own-checks:
 	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)
-	python3 signoff/checks/port_distance.py --def $(RESULTS)/6_final.def
+	python3 signoff/checks/port_distance.py --def $(FINAL)/6_final.def
 	python3 signoff/checks/scan_shift.py --netlist $(FINAL_NETLIST) --report build/flow/scan_chains.txt \
 	  --top bwe --work build/checks/scan_final
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1
-	CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=build/signoff/bwe/parasitics/SS.spef \
+	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=build/signoff/bwe/parasitics/SS.spef \
 	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
 	python3 signoff/checks/ir_maps.py --dir build/signoff/bwe/ir --out build/ir_maps
 

@@ -3,8 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bwe.v"
-def = "build/flow/results/asap7/bwe/base/6_final.def"
-gds = "build/flow/results/asap7/bwe/base/6_final.gds"
+def = "build/flow/results/asap7/bwe/eco/6_final.def"
+gds = "build/flow/results/asap7/bwe/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/bwe/base/6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO after routing only adds hold buffers to nets of the routed base and routes the nets whose pins changed"
 
 # kit macros with own simulation models, and power views without internal power tables
 [[macro]]
