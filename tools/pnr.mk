@@ -53,10 +53,45 @@ pnr-finish: pnr-netlist
 	$(MAKE) --no-print-directory $(PNR_RESULTS)/6_final.def
 
 # DEF for the open tools and for sign-off, which cannot read the flow's database
-$(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
+$(PNR_BUILD)/results/asap7/bwe/%.def: $(PNR_BUILD)/results/asap7/bwe/%.odb
 	echo 'read_db $$::env(PNR_ODB); write_def $$::env(PNR_DEF)' > $@.tcl
 	PNR_ODB=$< PNR_DEF=$@ $(PNR_EXE) -exit $@.tcl > $@.log 2>&1
 	rm -f $@.tcl
+
+# ECO: a variant of the flow that starts from the routed base and keeps its
+# own results. pnr-finish runs first, so that the base's DEF is current.
+PNR_ECO_RESULTS = $(PNR_BUILD)/results/asap7/bwe/eco
+PNR_ECO_MAKE = $(PNR_MAKE) FLOW_VARIANT=eco
+
+.PHONY: pnr-eco
+pnr-eco: pnr-finish
+	$(MAKE) --no-print-directory $(PNR_ECO_RESULTS)/6_final.gds
+	rm -f $(PNR_ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_ECO_RESULTS)/6_final.def
+
+# The start's parasitics come from openroad with the kit's rules and via
+# resistances, as sign-off extracts them. laypnr's own extraction read the
+# failing reset end 1.7 ps worse. setRC.tcl needs a library for its units.
+$(PNR_ECO_RESULTS)/6_0_start.spef: $(PNR_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	echo 'read_liberty $$::env(PNR_UNITS_LIB); foreach lef $$::env(PNR_LEFS) { read_lef $$lef }; read_def $$::env(PNR_DEF); source $$::env(PNR_PLATFORM)/setRC.tcl; define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $$::env(PNR_PLATFORM)/rcx_patterns.rules; write_spef $$::env(PNR_SPEF)' > $@.tcl
+	PNR_UNITS_LIB=$(firstword $(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_*.lib*)) \
+	  PNR_LEFS="$(PNR_LEFS)" PNR_DEF=$(PNR_RESULTS)/6_final.def PNR_PLATFORM=$(PNR_PLATFORM) PNR_SPEF=$@ \
+	  $(PNR_OPEN_EXE) -no_splash -threads 8 -exit $@.tcl > $@.log 2>&1
+	rm -f $@.tcl
+
+# laypnr's hold repair also pads ends that meet the margin: on this block it
+# added 940 buffers and resized 369 cells for one failing end.
+# -hold_missed_only keeps it to the ends under the margin.
+$(PNR_ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.odb $(PNR_ECO_RESULTS)/6_0_start.spef \
+  $(PNR_ROOT)/flow/eco.tcl
+	$(PNR_ECO_MAKE) RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  BWE_ECO_START=$(PNR_RESULTS)/6_final.odb BWE_ECO_SPEF=$(PNR_ECO_RESULTS)/6_0_start.spef \
+	  BWE_ECO_REPAIR_OPTIONS=-hold_missed_only run
+	cp $(PNR_RESULTS)/6_1_fill.sdc $(PNR_ECO_RESULTS)/6_1_fill.sdc
+
+$(PNR_ECO_RESULTS)/6_final.gds: $(PNR_ECO_RESULTS)/6_1_fill.odb
+	$(PNR_ECO_MAKE) do-6_report do-gds
 
 $(PNR_BUMPS): $(PNR_RESULTS)/2_floorplan.def $(PNR_ROOT)/flow/bump_sources.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/bump_sources.py --def $< --toml $@ --table $(PNR_BUILD)/bump_sites.txt
