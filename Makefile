@@ -70,7 +70,7 @@ ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir eq
 
 # every check on the routed design, from a clean build
 
-signoff: synth pnr-eco pnr-route-picture
+signoff: $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --out build/signoff/bwe
 	$(MAKE) --no-print-directory own-checks
 
