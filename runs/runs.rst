@@ -89,3 +89,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,492
+   * - 10, ECO on the routed database
+     - ECO, sign-off of timing, layout and decks
+     - +69.0
+     - 0
+     - +6.1
+     -
+     - 0
+     - 6,492
