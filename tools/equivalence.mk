@@ -18,9 +18,9 @@ EQ_THREADS ?= 4
 EQ_SCAN_REF = $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
 EQ_SCAN_JOB = $(if $(filter 1,$(EQ_SCAN)),--constant scan_en=0 --remove-port scan_out)
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(EQ_SCAN_REF) \
@@ -40,12 +40,12 @@ EQ_PLACE_ODB ?= build/flow/results/asap7/bwe/base/3_place.odb
 EQ_PLACE_DIR ?= $(SYNTH_DIR)/place
 EQ_PHYSICAL ?= TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*
 
-.PHONY: eqcheck-place
+.PHONY: equivalence-place
 
-eqcheck-place: $(EQ_PLACE_ODB)
+equivalence-place: $(EQ_PLACE_ODB)
 	mkdir -p $(EQ_PLACE_DIR)
 	echo 'read_db $$::env(EQ_ODB); write_verilog $$::env(EQ_NETLIST)' > $(EQ_PLACE_DIR)/write_netlist.tcl
 	EQ_ODB=$< EQ_NETLIST=$(EQ_PLACE_DIR)/$(DESIGN_TOP)_place.v laypnr -exit $(EQ_PLACE_DIR)/write_netlist.tcl \
 	    > $(EQ_PLACE_DIR)/write_netlist.log 2>&1 || { cat $(EQ_PLACE_DIR)/write_netlist.log; exit 1; }
-	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck EQ_NETLIST=$(EQ_PLACE_DIR)/$(DESIGN_TOP)_place.v \
+	$(MAKE) --no-print-directory -f tools/equivalence.mk equivalence EQ_NETLIST=$(EQ_PLACE_DIR)/$(DESIGN_TOP)_place.v \
 	    EQ_DIR=$(EQ_PLACE_DIR)/eq EQ_SCAN=1 EQ_IGNORED="$(EQ_PHYSICAL)"
