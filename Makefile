@@ -9,7 +9,7 @@ FINAL = build/flow/results/asap7/bwe/eco
 FINAL_NETLIST = $(FINAL)/6_final.v
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/pnr.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
@@ -66,7 +66,7 @@ checks-self-test: $(RESULTS)/3_place.def
 
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 
-ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir eqcheck-place scan early checks-self-test
+ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir equivalence-place scan early checks-self-test
 
 # every check on the routed design, from a clean build
 
