@@ -97,3 +97,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,492
+   * - 11, sign-off of the ECO layout
+     - sign-off, PASS
+     - +69.0
+     - 0
+     - +6.1
+     -
+     - 0
+     - 6,492

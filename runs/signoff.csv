@@ -2,14 +2,14 @@ name,figure,value
 bwe,bench_engine_width,4
 bwe,bench_id_cycles,64
 bwe,bench_id_cycles_bf,64
-bwe,cell_area_um2,6492.09
+bwe,cell_area_um2,6492.17
 bwe,core_area_um2,29273.8
 bwe,cycles_per_id,64
 bwe,cycles_per_id_bf,64
 bwe,die_area_um2,30815.4
 bwe,excepted_endpoints,162
 bwe,exceptions,9
-bwe,hold_slack_ns,-0.001853
+bwe,hold_slack_ns,0.006134
 bwe,max_delays_ns,1
 bwe,period_ns,1
 bwe,power_mw,47.3344
