@@ -19,25 +19,25 @@ design review is in `doc/design_review.rst`.  Runs and their records are in
 
 ## Targets and results
 
-Figures come from run 9 of `runs/` (the whole sign-off, recorded in
-`runs/signoff.csv`) on commit 80b55da, and the bench figures from its bench
-check.  Power and drop rest on typical-only SRAM views and the stated macro
-power, so they are estimates.
+Figures come from run 11 of `runs/`, the whole sign-off on the ECO layout
+(SIGNOFF PASS, recorded in `runs/signoff.csv`), built from commit 9bfc6d6 of
+the flow and the RTL frozen at 565b7bc.  Power and drop rest on typical-only
+SRAM views and the stated macro power, so they are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty, 1.000 ns | slack >= 0 | +69.0 ps func, +6.16 ns shift | met |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | func +6.1 ps (FF); shift -1.9 ps at one endpoint (SS) | open, ECO stage |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +6.1 ps worst (FF, both modes) | met |
 | fronthaul clock 2.560 ns, 75 ps uncertainty | slack >= 0 | within the figures above | met |
 | port budgets: ingress 900 ps, beamformer 450 ps, status 550 ps | as constrained | sdc and slack checks pass | met |
 | throughput, beamformer idle | <= 64 cycles per beam ID | 64.00 | met |
 | throughput, beamformer reading every cycle | <= 72 cycles per beam ID | 64.00 | met |
 | beamformer read latency | fixed, <= 4 cycles | 3 cycles | met |
 | SLVT share | <= 28% of cells | 9.47% (final netlist) | met |
-| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | 1.57% (11.0 mV) | met, estimate |
-| starting utilization over the L | 54% | 54.1% at the floorplan | met |
+| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.40%, VSS 1.57% (11.0 mV) | met, estimate |
+| starting utilization over the L | 54% | 54.1% at the frozen synthesis | met |
 | outline | L, about 5:3 | 222.912 x 138.240 um (1.61), notch from (111.456, 69.120) | frozen |
-| scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410 | met |
+| scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | met |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes | met |
 | DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | met |
 | size | about 50,000 cells | 32,501 after synthesis at the planned width of 4 | below plan |
@@ -46,20 +46,25 @@ The design is below its planned size: at `ENGINE_WIDTH` = 4, the largest
 width that the specification accepts, synthesis gives 32,501 cells against an
 estimate of about 50,000.  Nothing was added or removed to change the count.
 
+IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png`.
+
 ## Status
 
-Not signed off.  The last whole sign-off run gave SIGNOFF FAIL on one hold
-endpoint in shift mode (-1.85 ps at SS, `signoff/pending`); every other check
-passed or had nothing to judge.  The RTL is frozen at commit 565b7bc, and the
-outline with it.
+Signed off: the whole sign-off run on the ECO layout gave SIGNOFF PASS, and
+the project's own checks (`make own-checks`) passed on the same layout.  The
+RTL is frozen at commit 565b7bc, and the outline with it.
 
-Open items, each with its reason, stand in `signoff/pending`.  One mutant of
-the write queue's grant logic (`rtl/bwe_write_queue.v`, the two-older-lines
-term) survives the bench: it changes only the order in which queued lines are
-written, which the ports see as timing alone, and no better test has been
-written for it yet.
-The timing models in the hand-off views need a driver of at least
-`BUFx2_ASAP7_75t_R` on every input for hold (`doc/integration.rst`).
+Known weaknesses, none of which fails a check:
+
+- One mutant of the write queue's grant logic survives the bench.  It changes
+  only when single lines are written, which the specification leaves free
+  (`runs/r11_signoff_pass.rst`).
+- The hand-off timing models need a driver of at least `BUFx2_ASAP7_75t_R` on
+  every input for hold (`doc/integration.rst`).
+- DRC ran the flow's deck on a sample of 65 of 322 windows, and LVS traces
+  metal and vias only, because the kit has no LVS deck.
+- Scan capture and the reset bypass in scan mode are not simulated; the scan
+  check covers shift only.
 
 ## Building and testing
 
