@@ -58,9 +58,9 @@ Known weaknesses, none of which fails a check:
 
 - One mutant of the write queue's grant logic survives the bench.  It changes
   only when single lines are written, which the specification leaves free
-  (`runs/r11_signoff_pass.rst`).
+  (Runs, run 11).
 - The hand-off timing models need a driver of at least `BUFx2_ASAP7_75t_R` on
-  every input for hold (`doc/integration.rst`).
+  every input for hold (Integration notes, Hand-off views).
 - DRC ran the flow's deck on a sample of 65 of 322 windows, and LVS traces
   metal and vias only, because the kit has no LVS deck.
 - Scan capture and the reset bypass in scan mode are not simulated; the scan
