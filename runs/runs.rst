@@ -105,3 +105,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,492
+   * - 12, make signoff from a clean checkout
+     - sign-off, PASS
+     - +69.0
+     - 0
+     - +6.1
+     -
+     - 0
+     - 6,492

@@ -51,7 +51,10 @@ IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png`.
 ## Status
 
 Signed off: the whole sign-off run on the ECO layout gave SIGNOFF PASS, and
-the project's own checks (`make own-checks`) passed on the same layout.  The
+the project's own checks (`make own-checks`) passed on the same layout.  A
+`make signoff` from a clean checkout of commit c076519 rebuilt the same layout
+and passed again, with every recorded figure within its bound (Runs, run 12).
+The landing checks take about 17 minutes.  The
 RTL is frozen at commit 565b7bc, and the outline with it.
 
 Known weaknesses, none of which fails a check:
