@@ -7,8 +7,8 @@ of one slot and keeps 16 slots in its weight banks.  The beamformer reads the
 banks 128 bits at a time, three core cycles after each request.  Registers are
 written and read with packets on the ingress stream, and read answers leave on
 the status stream.  The function and register map are given in the
-specification (``doc/plan.rst``), and the behaviour at the ports in the
-interface description (``doc/interface.rst``).
+specification (Beamspace weight expander: specification), and the behaviour
+at the ports in the interface description (BWE interface).
 
 The radio unit carries two instances, one per polarization of its 16 x 16
 array.  Each is an L-shaped block whose north-east quarter (the notch) holds
@@ -174,7 +174,7 @@ the return of the pointers through the other domain's synchronizer.  A clock
 that is stopped during a reset leaves its side of the FIFO uncleared.
 
 What each port does during and after each reset is given in the interface
-description (``doc/interface.rst``), section Resets.  The neighbours must act
+description (BWE interface), section Resets.  The neighbours must act
 as follows.
 
 .. list-table:: Neighbours around a reset

@@ -3,7 +3,7 @@ BWE interface
 
 This page gives what is seen at the ports and registers of ``bwe``, fully
 enough to verify the block from its ports.  Packet formats, the register map
-and the arithmetic are in the specification (``doc/plan.rst``).  A cycle is a
+and the arithmetic are in the specification (Beamspace weight expander: specification).  A cycle is a
 period of ``core_clk`` unless a port of the ingress is meant.
 
 Ports

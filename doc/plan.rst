@@ -13,7 +13,7 @@ two expanders, one per polarization.
 The block is implemented flat in ASAP7 at 1.0 GHz, with twelve SRAM macros, on
 an L-shaped outline fed from package bumps.  The ports and registers, with
 every case that verification needs, are given in the interface description
-(``doc/interface.rst``).  This document gives the function, the arithmetic,
+(BWE interface).  This document gives the function, the arithmetic,
 the memory maps, clocking, resets, test, floorplan and power.
 
 Data flow
