@@ -106,3 +106,8 @@ max = 64
 figure = "cycles_per_id_bf"
 value = "bench_id_cycles_bf * bench_engine_width / 4"
 max = 72
+
+# outline fixed at RTL freeze: 222.912 x 138.240 um bounding box of the L, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30816
