@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, written by laypnr from the final database.
+# Hand-off views of the signed-off block, written by laypnr from the ECO database.
 # Included by the top Makefile, or run alone with make -f tools/handoff.mk handoff.
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -9,8 +9,10 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_THREADS ?= 4
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_FINAL ?= $(HANDOFF_ROOT)/build/flow/results/asap7/bwe/base
+HANDOFF_FINAL ?= $(HANDOFF_ROOT)/build/flow/results/asap7/bwe/eco
 HANDOFF_ODB = $(HANDOFF_FINAL)/6_final.odb
+HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/bwe
+HANDOFF_IR_MAPS ?=
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_RULES = $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -26,13 +28,19 @@ handoff_libs = $(foreach vt,LVT RVT SLVT, \
   $(HANDOFF_NLDM)/fakeram_256x64.lib $(HANDOFF_NLDM)/fakeregfile_128x64.lib
 
 HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_WORK=$(HANDOFF_WORK) \
-  env -u BWE_SCAN_FREE $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -no_splash -exit
+  env -u BWE_SCAN_FREE -u BWE_IDEAL_HOLD $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -no_splash -exit
 
 HANDOFF_VIEWS = bwe.gds bwe.lef bwe_ss.lib bwe_ff.lib bwe_ss.spef bwe_ff.spef bwe.v \
-  bwe.sdc bwe_shift.sdc pin_order.txt bwe_pins.txt
+  bwe.sdc bwe_shift.sdc pin_order.txt bwe_pins.txt $(if $(HANDOFF_IR_MAPS),ir_vdd.png ir_vss.png)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
-.PHONY: handoff handoff-views handoff-check handoff-self-test
+ifneq ($(HANDOFF_IR_MAPS),)
+ifneq ($(words $(HANDOFF_IR_MAPS)),2)
+$(error HANDOFF_IR_MAPS takes two pictures, VDD then VSS)
+endif
+endif
+
+.PHONY: handoff handoff-views handoff-check handoff-self-test handoff-always
 
 handoff: handoff-views handoff-check
 
@@ -41,7 +49,26 @@ handoff-views: $(HANDOFF_DIR)/MANIFEST.txt
 $(HANDOFF_WORK):
 	mkdir -p $@
 
-$(HANDOFF_DIR)/bwe.gds: $(HANDOFF_FINAL)/6_final.gds | $(HANDOFF_WORK)
+# The views of the database depend on source.txt, and the IR maps and the
+# manifest on views.txt. Each record is rewritten only when its content
+# changes, so a folder written from another database or with another set of
+# views is written again, whatever the files' times say.
+$(HANDOFF_WORK)/source.txt: handoff-always | $(HANDOFF_WORK)
+	echo '$(abspath $(HANDOFF_FINAL))' | cmp -s - $@ || echo '$(abspath $(HANDOFF_FINAL))' > $@
+
+HANDOFF_SET = $(HANDOFF_VIEWS) $(abspath $(HANDOFF_IR_MAPS))
+$(HANDOFF_WORK)/views.txt: handoff-always | $(HANDOFF_WORK)
+	echo '$(HANDOFF_SET)' | cmp -s - $@ || echo '$(HANDOFF_SET)' > $@
+
+handoff-always:
+
+$(HANDOFF_DIR)/bwe.gds: $(HANDOFF_FINAL)/6_final.gds $(HANDOFF_WORK)/source.txt
+	cp $< $@
+
+$(HANDOFF_DIR)/ir_vdd.png: $(word 1,$(HANDOFF_IR_MAPS)) $(HANDOFF_WORK)/views.txt
+	cp $< $@
+
+$(HANDOFF_DIR)/ir_vss.png: $(word 2,$(HANDOFF_IR_MAPS)) $(HANDOFF_WORK)/views.txt
 	cp $< $@
 
 $(HANDOFF_DIR)/bwe_shift.sdc: $(HANDOFF_ROOT)/constraints/bwe_shift.sdc | $(HANDOFF_WORK)
@@ -50,7 +77,7 @@ $(HANDOFF_DIR)/bwe_shift.sdc: $(HANDOFF_ROOT)/constraints/bwe_shift.sdc | $(HAND
 $(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_ROOT)/flow/pin_order.txt | $(HANDOFF_WORK)
 	cp $< $@
 
-$(HANDOFF_DIR)/bwe_pins.txt: $(HANDOFF_FINAL)/6_final.def $(HANDOFF_ROOT)/flow/handoff_pins.py | $(HANDOFF_WORK)
+$(HANDOFF_DIR)/bwe_pins.txt: $(HANDOFF_FINAL)/6_final.def $(HANDOFF_ROOT)/flow/handoff_pins.py $(HANDOFF_WORK)/source.txt
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/handoff_pins.py --def $< --out $@
 
 # The views' constraints are the functional ones less the input drivers.
@@ -58,34 +85,38 @@ $(HANDOFF_WORK)/bwe_views.sdc: $(HANDOFF_ROOT)/constraints/bwe_func.sdc | $(HAND
 	grep -q '^[[:space:]]*set_driving_cell' $<
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/bwe.lef: $(HANDOFF_ODB) $(HANDOFF_ROOT)/flow/handoff_lef.tcl | $(HANDOFF_WORK)
+$(HANDOFF_DIR)/bwe.lef: $(HANDOFF_ODB) $(HANDOFF_ROOT)/flow/handoff_lef.tcl $(HANDOFF_WORK)/source.txt
 	HANDOFF_LEF=$@ $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_WORK)/lef.log
 
 $(HANDOFF_DIR)/bwe_%.lib $(HANDOFF_DIR)/bwe_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/bwe_views.sdc \
-  $(HANDOFF_ROOT)/flow/handoff_corner.tcl | $(HANDOFF_WORK)
+  $(HANDOFF_ROOT)/flow/handoff_corner.tcl $(HANDOFF_WORK)/source.txt
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$(subst ss,SS,$(subst ff,FF,$*)))" \
 	  HANDOFF_SDC=$(HANDOFF_WORK)/bwe_views.sdc \
 	  HANDOFF_LIB=$(HANDOFF_DIR)/bwe_$*.lib HANDOFF_SPEF=$(HANDOFF_DIR)/bwe_$*.spef \
 	  $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff_corner.tcl > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/corner_$*.log; exit 1; }
-	grep -A1 '^worst slack' $(HANDOFF_WORK)/corner_$*.log
+	grep '^handoff:' $(HANDOFF_WORK)/corner_$*.log
 
 $(HANDOFF_DIR)/bwe.v $(HANDOFF_DIR)/bwe.sdc &: $(HANDOFF_ODB) $(HANDOFF_ROOT)/constraints/bwe_func.sdc \
-  $(HANDOFF_ROOT)/flow/handoff_netlist.tcl | $(HANDOFF_WORK)
+  $(HANDOFF_ROOT)/flow/handoff_netlist.tcl $(HANDOFF_WORK)/source.txt
 	HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/bwe_func.sdc \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/bwe.v HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/bwe.sdc \
 	  $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 	grep -A1 '^worst slack' $(HANDOFF_WORK)/netlist.log
 
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES)
-	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > $@
+# IR maps left from an earlier set are removed, so that the folder holds what
+# the manifest lists.
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt
+	$(if $(HANDOFF_IR_MAPS),,rm -f $(HANDOFF_DIR)/ir_vdd.png $(HANDOFF_DIR)/ir_vss.png)
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > $(abspath $@)
 
 HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/signoff/checks/handoff_views.py --dir $(HANDOFF_DIR) \
   --work $(HANDOFF_WORK)/check --tech-lef $(HANDOFF_TECH_LEF) --openroad $(HANDOFF_OPEN_EXE) \
-  --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc
+  --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc \
+  --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_IR_MAPS),--ir-maps)
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	$(HANDOFF_CHECK)
