@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reads the hand-off views back and checks that they agree and load.
+"""Reads the hand-off views back and checks that they agree, load and are the signed-off layout.
 
 The abstract and each corner's timing model are read by OpenROAD in a fresh
 session with a small top that instantiates the block.  The abstract must
@@ -7,16 +7,24 @@ leave the notch, the north-east quarter of its outline, free on every layer,
 block the rest of the L on every metal layer, and carry the pins of the
 pin table and the supply pins on M9.  Each model must hold the arcs of the
 port groups, the fast ones shorter than the slow ones.
+
+The GDS must be the file that the sign-off configuration names, the netlist
+must connect the instances of its DEF as the DEF does, and each corner
+session's worst slack, timed with the specification's input driver, must
+agree with the sign-off report's at that corner.
 """
 
 import argparse
+import collections
 import hashlib
+import json
 import os
 import re
 import shutil
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 VIEWS = ["bwe.gds", "bwe.lef", "bwe_ss.lib", "bwe_ff.lib", "bwe_ss.spef", "bwe_ff.spef", "bwe.v",
          "bwe.sdc", "bwe_shift.sdc", "pin_order.txt", "bwe_pins.txt"]
@@ -27,6 +35,16 @@ INPUTS = {"bf_req_addr[0]": "core_clk", "bf_req_valid": "core_clk", "st_tready":
 OUTPUTS = {"bf_rsp_data[0]": "core_clk", "bf_rsp_data[127]": "core_clk", "bf_rsp_valid": "core_clk",
            "st_tvalid": "core_clk", "fh_tready": "fh_clk"}
 PHYSICAL = re.compile(r"^\s*(FILLER\w*|DECAP\w*|TAPCELL\w*)\s", re.M)
+PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*$")
+IR_MAPS = ["ir_vdd.png", "ir_vss.png"]
+PNG_SIGNATURE = b"\x89PNG\r\n\x1a\n"
+# The corner sessions extract with the router's own extractor, whose wire
+# capacitance came out 9.5% above sign-off's over all nets, and SS setup
+# slack 6.2 ps below.  A session without the input driver moves hold by
+# 14 ps or more, so 10 ps (1% of the core clock period) allows the first
+# and catches the second.
+SLACK_TOLERANCE_PS = 10.0
+DIFFERENCES_SHOWN = 5
 # The fast arcs come out near half the slow ones, so a bound of 90% still
 # catches a fast model that took the slow clock-to-output.
 FAST_SHARE = 0.9
@@ -36,8 +54,10 @@ class Report:
     def __init__(self):
         self.failed = []
 
-    def result(self, name, good, detail):
+    def result(self, name, good, detail, lines=()):
         print("%s %s: %s" % ("PASS" if good else "FAIL", name, detail))
+        for line in lines:
+            print("  %s" % line)
         if not good:
             self.failed.append(name)
 
@@ -180,11 +200,21 @@ def check_files(args, report):
         if len(words) != 2:
             raise ValueError("unparsed MANIFEST line: %s" % line.strip())
         listed[words[1]] = words[0]
-    missing = [view for view in VIEWS if view not in listed or not os.path.isfile(os.path.join(args.dir, view))]
-    wrong = [view for view in VIEWS if view in listed and os.path.isfile(os.path.join(args.dir, view))
+    expected = VIEWS + (IR_MAPS if args.ir_maps else [])
+    missing = [view for view in expected if view not in listed or not os.path.isfile(os.path.join(args.dir, view))]
+    wrong = [view for view in expected if view in listed and os.path.isfile(os.path.join(args.dir, view))
              and sha256(os.path.join(args.dir, view)) != listed[view]]
-    report.result("manifest", not missing and not wrong,
-                  "%d views, missing %s, hash differs %s" % (len(VIEWS), missing or "none", wrong or "none"))
+    extra = sorted(set(listed) - set(expected))
+    report.result("manifest", not missing and not wrong and not extra,
+                  "%d views, missing %s, hash differs %s, not expected %s"
+                  % (len(expected), missing or "none", wrong or "none", extra or "none"))
+    if args.ir_maps:
+        pictures = []
+        for name in IR_MAPS:
+            path = os.path.join(args.dir, name)
+            head = open(path, "rb").read(8) if os.path.isfile(path) else b""
+            pictures.append("%s %s" % (name, "PNG" if head == PNG_SIGNATURE else "not a PNG"))
+        report.result("ir_maps", all(picture.endswith(" PNG") for picture in pictures), ", ".join(pictures))
 
 
 def check_abstract(geometry, table, report):
@@ -337,10 +367,302 @@ def check_parasitics(args, report):
                   % (", ".join("%s %d" % item for item in counts.items()), "the same" if same else "different"))
 
 
+def signed_off_files(args):
+    """{gds|def: path} of the layout that the sign-off configuration names."""
+    with open(args.toml, "rb") as stream:
+        files = tomllib.load(stream).get("files", {})
+    found = {}
+    for kind in ("gds", "def"):
+        if not isinstance(files.get(kind), str):
+            raise ValueError("%s names no [files] %s" % (args.toml, kind))
+        found[kind] = (files[kind], os.path.join(args.root, files[kind]))
+    return found
+
+
+def check_gds(args, layout, report):
+    name, path = layout["gds"]
+    ours, theirs = sha256(os.path.join(args.dir, "bwe.gds")), sha256(path)
+    report.result("gds/signed_off", ours == theirs, "bwe.gds %s, %s %s%s"
+                  % (ours[:16], name, theirs[:16], "" if ours == theirs else ": not the signed-off layout"))
+
+
+def signoff_figures(args, layout, report):
+    """Sign-off's figures, if its report is of the layout named now and passed."""
+    path = os.path.join(args.signoff, "report.json")
+    try:
+        with open(path) as stream:
+            signoff = json.load(stream)
+        figures, inputs, verdict = signoff["figures"], signoff["inputs"], signoff["verdict"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        report.result("signoff/report", False, "%s unreadable: %s" % (path, error))
+        return None
+    stale = [name for name, file in layout.values() if inputs.get(name) != sha256(file)]
+    report.result("signoff/report", verdict == "PASS" and not stale,
+                  "%s: verdict %s, %s" % (path, verdict, "made from %s" % ", ".join(name for name, _ in layout.values())
+                                          if not stale else "not made from the present %s" % ", ".join(stale)))
+    return figures
+
+
+def def_section(text, name):
+    start = re.search(r"^%s\s+\d+\s*;" % name, text, re.M)
+    end = text.find("\nEND %s" % name, start.end()) if start else -1
+    if end < 0:
+        raise ValueError("no %s section in the DEF" % name)
+    return text[start.end():end]
+
+
+def def_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def layout_connectivity(path):
+    """Instances {name: master}, ports {name: direction} and nets [{(instance, pin)}] of a DEF."""
+    text = open(path).read()
+    instances = {def_name(name): master for name, master in
+                 re.findall(r"^\s*-\s+(\S+)\s+(\S+)", def_section(text, "COMPONENTS"), re.M)}
+    ports = {}
+    for statement in re.split(r"^\s*-\s+", def_section(text, "PINS"), flags=re.M)[1:]:
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        if not direction:
+            raise ValueError("DEF pin without direction: %s" % statement[:60])
+        if re.search(r"\+\s+SPECIAL\b", statement) or (use and use.group(1) in ("POWER", "GROUND")):
+            continue
+        ports[def_name(statement.split()[0])] = direction.group(1).lower()
+    nets, supplies = [], 0
+    section = def_section(text, "NETS")
+    use = re.compile(r"\s*\+\s+USE\s+(\w+)")
+    for head in re.finditer(r"^\s*-\s+(\S+)((?:\s*\([^()]*\))*)", section, re.M):
+        kind = use.match(section, head.end())
+        if kind and kind.group(1) in ("POWER", "GROUND"):
+            supplies += 1
+            continue
+        members = set()
+        for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2)):
+            members.add(("PIN", def_name(pin)) if owner == "PIN" else (def_name(owner), def_name(pin)))
+        nets.append(members)
+    if not instances or not nets:
+        raise ValueError("no components or nets in %s" % path)
+    return instances, ports, nets, supplies
+
+
+VERILOG_TOKEN = re.compile(r"\\(\S+)\s|([A-Za-z_][\w$]*)|(\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
+
+
+def verilog_tokens(text):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", text, flags=re.S)
+    for escaped, name, constant, digits, mark in VERILOG_TOKEN.findall(text):
+        if escaped or name:
+            yield ("name", escaped or name)
+        elif constant or digits:
+            yield ("number", constant or digits)
+        else:
+            yield ("mark", mark)
+
+
+def netlist_connectivity(path):
+    """Instances, ports and nets of a flat structural netlist, as layout_connectivity gives them."""
+    statements, current = [], []
+    for token in verilog_tokens(open(path).read()):
+        if token == ("mark", ";"):
+            statements.append(current)
+            current = []
+        elif token == ("name", "endmodule") and not current:
+            statements.append([token])
+        else:
+            current.append(token)
+    if current:
+        raise ValueError("netlist ends inside a statement")
+    modules = [words[1][1] for words in statements if words[0] == ("name", "module")]
+    if modules != ["bwe"]:
+        raise ValueError("netlist holds modules %s, not bwe alone" % modules)
+
+    def reference(words, position):
+        """(net, next position) of a name, a bit of a bus or a constant."""
+        kind, value = words[position]
+        if kind == "number" and "'" in value:
+            return "constant " + value, position + 1
+        if kind != "name":
+            raise ValueError("unparsed reference at %s" % value)
+        if position + 3 < len(words) and words[position + 1] == ("mark", "[") and words[position + 3] == ("mark", "]"):
+            return "%s[%s]" % (value, words[position + 2][1]), position + 4
+        return value, position + 1
+
+    instances, ports, connections, joined = {}, {}, collections.defaultdict(set), []
+    for words in statements:
+        head = words[0][1]
+        if head in ("module", "wire", "endmodule"):
+            continue
+        if head in ("input", "output", "inout"):
+            position, bits = 1, None
+            if words[1] == ("mark", "["):
+                if len(words) < 6 or words[3] != ("mark", ":") or words[5] != ("mark", "]"):
+                    raise ValueError("unparsed port range: %s" % words[:6])
+                high, low = int(words[2][1]), int(words[4][1])
+                bits = range(min(high, low), max(high, low) + 1)
+                position = 6
+            for kind, name in words[position:]:
+                if kind == "name":
+                    for bit in ([name] if bits is None else ["%s[%d]" % (name, index) for index in bits]):
+                        ports[bit] = head
+            continue
+        if head == "assign":
+            left, position = reference(words, 1)
+            if words[position] != ("mark", "="):
+                raise ValueError("unparsed assign: %s" % words[:6])
+            right, _ = reference(words, position + 1)
+            joined.append((left, right))
+            continue
+        if len(words) < 4 or words[1][0] != "name" or words[2] != ("mark", "(") or words[-1] != ("mark", ")"):
+            raise ValueError("unparsed statement: %s" % " ".join(value for _, value in words[:8]))
+        master, instance = head, words[1][1]
+        instances[instance] = master
+        position = 3
+        while position < len(words) - 1:
+            if words[position] == ("mark", ","):
+                position += 1
+                continue
+            if words[position] != ("mark", ".") or words[position + 2] != ("mark", "("):
+                raise ValueError("unparsed connection of %s" % instance)
+            pin, position = words[position + 1][1], position + 3
+            if words[position] == ("mark", "{"):
+                bits, position = [], position + 1
+                while words[position] != ("mark", "}"):
+                    if words[position] == ("mark", ","):
+                        position += 1
+                        continue
+                    net, position = reference(words, position)
+                    bits.append(net)
+                # the concatenation runs from the highest bit to bit 0
+                for index, net in enumerate(bits):
+                    connections[net].add((instance, "%s[%d]" % (pin, len(bits) - 1 - index)))
+                position += 1
+            elif words[position] != ("mark", ")"):
+                net, position = reference(words, position)
+                connections[net].add((instance, pin))
+            if words[position] != ("mark", ")"):
+                raise ValueError("unparsed connection %s of %s" % (pin, instance))
+            position += 1
+
+    for port in ports:
+        connections[port].add(("PIN", port))
+    parent = {}
+
+    def root(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+    for left, right in joined:
+        parent[root(left)] = root(right)
+    nets = collections.defaultdict(set)
+    for net, members in connections.items():
+        nets[root(net)] |= members
+    return instances, ports, list(nets.values())
+
+
+def check_connectivity(args, layout, report):
+    name, path = layout["def"]
+    placed, layout_ports, layout_nets, supplies = layout_connectivity(path)
+    written, netlist_ports, netlist_nets = netlist_connectivity(os.path.join(args.dir, "bwe.v"))
+    physical = collections.Counter(re.sub(r"_ASAP7\w*$", "", master) for master in placed.values()
+                                   if PHYSICAL_MASTER.match(master))
+    logical = {instance: master for instance, master in placed.items() if not PHYSICAL_MASTER.match(master)}
+    differences = []
+    for instance in sorted(set(logical) | set(written)):
+        if logical.get(instance) != written.get(instance):
+            differences.append("instance %s: %s in the layout, %s in the netlist"
+                               % (instance, logical.get(instance, "absent"), written.get(instance, "absent")))
+    for port in sorted(set(layout_ports) | set(netlist_ports)):
+        if layout_ports.get(port) != netlist_ports.get(port):
+            differences.append("port %s: %s in the layout, %s in the netlist"
+                               % (port, layout_ports.get(port, "absent"), netlist_ports.get(port, "absent")))
+
+    # nets are compared as sets of pins, so that their names don't matter
+    layout_sets = collections.Counter(frozenset(net) for net in layout_nets if net)
+    netlist_sets = collections.Counter(frozenset(net) for net in netlist_nets if net)
+    netlist_of = {member: net for net in netlist_sets for member in net}
+    layout_of = {member: net for net in layout_sets for member in net}
+
+    def shown(net):
+        pins = sorted("/".join(member) for member in net)
+        return "{%s%s}" % (", ".join(pins[:4]), ", +%d" % (len(pins) - 4) if len(pins) > 4 else "")
+    for net in sorted(layout_sets - netlist_sets, key=shown):
+        other = {netlist_of[member] for member in net if member in netlist_of}
+        differences.append("net %s of the layout is %s in the netlist"
+                           % (shown(net), " and ".join(shown(part) for part in other) or "absent"))
+    for net in sorted(netlist_sets - layout_sets, key=shown):
+        if not any(member in layout_of for member in net):
+            differences.append("net %s of the netlist is absent from the layout" % shown(net))
+    empty = sum(1 for net in layout_nets if not net)
+    report.result("netlist/layout", not differences,
+                  "%d instances, %d ports and %d nets against %s%s; %d physical-only cells left out (%s)%s%s"
+                  % (len(written), len(netlist_ports), sum(netlist_sets.values()), name,
+                     "" if differences else ", the same", sum(physical.values()),
+                     ", ".join("%s %d" % item for item in sorted(physical.items())),
+                     "; %d empty and %d supply nets of the DEF not compared" % (empty, supplies),
+                     "; %d differences, the first:" % len(differences) if differences else ""),
+                  differences[:DIFFERENCES_SHOWN])
+
+
+def corner_slack(path, corner):
+    """{'views sdc'|'with driver': (setup, hold)} in ps, from a corner session's log."""
+    found = {}
+    for label, setup, hold in re.findall(r"^handoff: %s (views sdc|with driver): worst setup (-?[\d.]+) ps, "
+                                         r"hold (-?[\d.]+) ps$" % corner, open(path).read(), re.M):
+        if label in found:
+            raise ValueError("%s reports %s twice" % (path, label))
+        found[label] = (float(setup), float(hold))
+    return found
+
+
+def check_slack(args, figures, report):
+    rows = []
+    for corner in CORNERS:
+        name = "slack_%s" % corner
+        path = os.path.join(args.logs, "corner_%s.log" % corner)
+        try:
+            logged = corner_slack(path, corner)
+        except (OSError, ValueError) as error:
+            report.result(name, False, "cannot read the corner session's slack: %s" % error)
+            continue
+        keys = ["%s_slack_func_%s_ns" % (side, corner.upper()) for side in ("setup", "hold")]
+        if figures is None or not all(isinstance(figures.get(key), (int, float)) for key in keys):
+            report.result(name, False, "sign-off's %s missing" % " and ".join(keys))
+            continue
+        signed = tuple(1000.0 * figures[key] for key in keys)
+        missing = [label for label in ("views sdc", "with driver") if label not in logged]
+        if missing:
+            report.result(name, False, "no %s line in %s" % (" or ".join(missing), path))
+            continue
+        driven = logged["with driver"]
+        apart = max(abs(driven[0] - signed[0]), abs(driven[1] - signed[1]))
+        report.result(name, apart <= args.tolerance,
+                      "worst setup %.2f, hold %.2f ps with the specification's driver; sign-off %.2f, %.2f ps; "
+                      "%.2f ps apart (at most %.1f)" % (*driven, *signed, apart, args.tolerance))
+        rows.append((corner.upper(), *logged["views sdc"], *driven, *signed))
+    if rows:
+        print("\n%-6s %22s %22s %22s" % ("corner", "views sdc (ps)", "with driver (ps)", "sign-off func (ps)"))
+        for corner, *values in rows:
+            print("%-6s %10.2f %11.2f %10.2f %11.2f %10.2f %11.2f" % (corner, *values))
+        print("%-6s %10s %11s %10s %11s %10s %11s\n" % ("", "setup", "hold", "setup", "hold", "setup", "hold"))
+
+
 def check(args):
     report = Report()
     os.makedirs(args.work, exist_ok=True)
     check_files(args, report)
+    try:
+        layout = signed_off_files(args)
+    except (OSError, ValueError) as error:
+        report.result("gds/signed_off", False, "no signed-off layout: %s" % error)
+        return finish(report)
+    check_gds(args, layout, report)
+    figures = signoff_figures(args, layout, report)
+    try:
+        check_connectivity(args, layout, report)
+    except (OSError, ValueError, IndexError) as error:
+        report.result("netlist/layout", False, "cannot compare: %s" % error)
+    check_slack(args, figures, report)
     table = pin_table(os.path.join(args.dir, "bwe_pins.txt"))
     signals = set(table)
     periods = check_constraints(args, report)
@@ -422,36 +744,64 @@ def self_test(args):
         ("a fill cell in the netlist", "netlist", "bwe.v",
          edit(r"^endmodule", " FILLER_ASAP7_75t_R FILLER_0_0 ();\nendmodule")),
         ("a view changed after the manifest", "manifest", "#pin_order.txt", lambda text: text + "\n"),
+        ("IR maps asked for and not written", "manifest", "@ir", None),
+        ("a GDS other than the signed-off one", "gds/signed_off", "bwe.gds", lambda text: text + "\0"),
+        ("two pins of a gate swapped in the netlist", "netlist/layout", "bwe.v",
+         edit(r"^( AND2x2_ASAP7_75t_R \S+ \(\.A\()(\S+?)(\),\n\s*\.B\()(\S+?)\)", r"\1\4\3\2)")),
+        ("a cell missing from the netlist", "netlist/layout", "bwe.v",
+         edit(r"^ BUFx2_ASAP7_75t_R hold\d+ \(.*?\);\n", "")),
+        ("a sign-off report of another layout", "signoff/report", "@report",
+         edit(r'("build/flow/results/asap7/bwe/eco/6_final.gds": ")[0-9a-f]+', r"\g<1>%s" % ("0" * 64))),
+        ("no sign-off report", "signoff/report", "@report", lambda text: None),
+        ("a sign-off figure missing", "slack_ff", "@report", edit(r'^\s*"hold_slack_func_FF_ns": [-\d.e]+,\n', "")),
+        ("an SS hold 20 ps off sign-off's", "slack_ss", "@log_ss",
+         lambda text: re.sub(r"(with driver: worst setup \S+ ps, hold )(-?[\d.]+)",
+                             lambda found: "%s%.2f" % (found.group(1), float(found.group(2)) + 20), text)),
+        ("no slack with the driver in the FF log", "slack_ff", "@log_ff", edit(r"^handoff: ff with driver: .*?\n", "")),
     ]
     missed = []
     with tempfile.TemporaryDirectory() as folder:
         for case, expected, view, apply in cases:
-            copy = os.path.join(folder, "views")
-            shutil.rmtree(copy, ignore_errors=True)
-            os.makedirs(copy)
+            copy, logs, signoff = (os.path.join(folder, name) for name in ("views", "logs", "signoff"))
+            for place in (copy, logs, signoff):
+                shutil.rmtree(place, ignore_errors=True)
+                os.makedirs(place)
             for name in VIEWS:
                 os.symlink(os.path.abspath(os.path.join(args.dir, name)), os.path.join(copy, name))
+            for corner in CORNERS:
+                shutil.copy(os.path.join(args.logs, "corner_%s.log" % corner), logs)
+            shutil.copy(os.path.join(args.signoff, "report.json"), signoff)
             views_sdc = os.path.join(folder, "bwe_views.sdc")
             shutil.copy(args.views_sdc, views_sdc)
             after_manifest = view.startswith("#")
             view, _, source = view.lstrip("#").partition("<")
-            if view == "@views":
-                target, origin = views_sdc, args.views_sdc
-            else:
-                target, origin = os.path.join(copy, view), os.path.join(args.dir, source or view)
-            broken = apply(open(origin).read())
-            if not after_manifest:
+            places = {"@views": (views_sdc, args.views_sdc),
+                      "@report": (os.path.join(signoff, "report.json"), os.path.join(args.signoff, "report.json")),
+                      "@log_ss": (os.path.join(logs, "corner_ss.log"), os.path.join(args.logs, "corner_ss.log")),
+                      "@log_ff": (os.path.join(logs, "corner_ff.log"), os.path.join(args.logs, "corner_ff.log"))}
+            target, origin = places.get(view, (os.path.join(copy, view), os.path.join(args.dir, source or view)))
+            broken = None
+            if apply:
+                # latin-1 carries the GDS's bytes through the text edits unchanged
+                with open(origin, encoding="latin-1", newline="") as stream:
+                    broken = apply(stream.read())
+
+            def write_broken():
                 os.unlink(target)
-                open(target, "w").write(broken)
+                if broken is not None:
+                    with open(target, "w", encoding="latin-1", newline="") as stream:
+                        stream.write(broken)
+            if apply and not after_manifest:
+                write_broken()
             with open(os.path.join(copy, "MANIFEST.txt"), "w") as stream:
                 for name in VIEWS:
                     stream.write("%s  %s\n" % (sha256(os.path.join(copy, name)), name))
-            if after_manifest:
-                os.unlink(target)
-                open(target, "w").write(broken)
+            if apply and after_manifest:
+                write_broken()
             command = [sys.executable, os.path.abspath(__file__), "--dir", copy, "--work", os.path.join(folder, "work"),
                        "--tech-lef", args.tech_lef, "--openroad", args.openroad, "--readback", args.readback,
-                       "--views-sdc", views_sdc]
+                       "--views-sdc", views_sdc, "--logs", logs, "--root", args.root, "--toml", args.toml,
+                       "--signoff", signoff, "--tolerance", str(args.tolerance)] + (["--ir-maps"] if view == "@ir" else [])
             result = subprocess.run(command, capture_output=True, text=True)
             failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
             caught = result.returncode == 1 and any(line.startswith("FAIL %s:" % expected) for line in failures)
@@ -473,11 +823,22 @@ def main():
     parser.add_argument("--openroad", required=True, help="OpenROAD executable")
     parser.add_argument("--readback", required=True, help="flow/handoff_readback.tcl")
     parser.add_argument("--views-sdc", required=True, help="the constraints that the models were written from")
+    parser.add_argument("--logs", required=True, help="folder of the corner sessions' logs")
+    parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."),
+                        help="repository root, against which the sign-off configuration's paths count")
+    parser.add_argument("--toml", help="sign-off configuration (default signoff/bwe.toml under the root)")
+    parser.add_argument("--signoff", help="sign-off output folder (default build/signoff/bwe under the root)")
+    parser.add_argument("--tolerance", type=float, default=SLACK_TOLERANCE_PS,
+                        help="ps by which a corner's worst slack may differ from sign-off's")
+    parser.add_argument("--ir-maps", action="store_true", help="the set holds the IR maps")
     parser.add_argument("--self-test", action="store_true", help="check that broken copies of the views fail")
     args = parser.parse_args()
+    args.root = os.path.abspath(args.root)
+    args.toml = args.toml or os.path.join(args.root, "signoff", "bwe.toml")
+    args.signoff = args.signoff or os.path.join(args.root, "build", "signoff", "bwe")
     try:
         sys.exit(self_test(args) if args.self_test else check(args))
-    except (OSError, ValueError, KeyError, AttributeError, UnicodeDecodeError) as error:
+    except (OSError, ValueError, KeyError, AttributeError, UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
         print("handoff_views: cannot run: %s" % error)
         sys.exit(2)
 
