@@ -24,7 +24,17 @@ if {![info exists ::env(BWE_SCAN_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The layout flow (BWE_IDEAL_HOLD) repairs hold as if every data input had an
+# ideal driver, so that hold at the pins holds whatever cell drives them at
+# chip level. The clock pins keep the driver at both ends, so that the early
+# and the late clock path stay alike.
+if {[info exists ::env(BWE_IDEAL_HOLD)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk fh_clk}]
+    set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_input_transition -min 0 [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 set_load 8 [get_ports {bf_* st_*}]

@@ -79,6 +79,7 @@ export BWE_SHIFT_SDC = $(BWE_ROOT)/constraints/bwe_shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export HOLD_SLACK_MARGIN = 5
+export BWE_IDEAL_HOLD = 1
 
 # global route: repair runs in the hook (global_route_done.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(BWE_FLOW)/global_route.tcl
