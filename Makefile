@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 SIGNOFF_JOBS ?= 8
+PLOT_PYTHON ?= /usr/bin/python3
 RESULTS = build/flow/results/asap7/bwe/base
 PLACED_NETLIST = build/synth/place/bwe_place.v
 FINAL = build/flow/results/asap7/bwe/eco
@@ -15,7 +16,8 @@ include tools/scan_shift.mk
 include tools/fourstate.mk
 -include tools/handoff.mk
 
-.PHONY: all model cases views bench early ports scan checks-self-test ci signoff own-checks clean
+.PHONY: all model cases views bench early ports scan checks-self-test ci signoff own-checks port-hold \
+  port-hold-self-test ir-pictures release clean
 
 all: ci
 
@@ -63,6 +65,7 @@ checks-self-test: $(RESULTS)/3_place.def
 	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report build/flow/scan_chains.txt \
 	  --top bwe --work build/checks/scan_self --self-test
 	$(MAKE) --no-print-directory fourstate-self-test
+	$(PLOT_PYTHON) flow/ir_picture.py --self-test
 
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 
@@ -83,6 +86,41 @@ own-checks:
 	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=build/signoff/bwe/parasitics/SS.spef \
 	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
 	python3 signoff/checks/ir_maps.py --dir build/signoff/bwe/ir --out build/ir_maps
+	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
+
+# hold from every data input, with an ideal driver and with the specification's,
+# at each corner in each mode, one session each
+
+PORT_HOLD_DIR = build/checks/port_hold
+PORT_HOLD_SPEF = build/signoff/bwe/parasitics
+PORT_HOLD_CASES = $(foreach corner,SS TT FF,$(foreach mode,func shift,$(foreach drive,ideal driver,$(corner)-$(mode)-$(drive))))
+port_hold_run = HOLD_DEF=$(abspath $(FINAL)/6_final.def) \
+  HOLD_SPEF=$(abspath $(PORT_HOLD_SPEF))/$(1).spef HOLD_CORNER=$(1) HOLD_MODE=$(2) HOLD_DRIVE=$(3) \
+  openroad -no_splash -threads 4 -exit $(abspath signoff/checks/port_hold.tcl)
+
+port-hold:
+	mkdir -p $(PORT_HOLD_DIR)
+	$(MAKE) --no-print-directory -j 3 $(PORT_HOLD_CASES:%=$(PORT_HOLD_DIR)/%.log)
+	grep -h 'worst' $(PORT_HOLD_CASES:%=$(PORT_HOLD_DIR)/%.log)
+
+$(PORT_HOLD_DIR)/%.log: FORCE
+	cd $(PORT_HOLD_DIR) && $(call port_hold_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*))) \
+	  > $(notdir $@).tmp 2>&1 || { tail -3 $(notdir $@).tmp; exit 1; }
+	mv $(PORT_HOLD_DIR)/$(notdir $@).tmp $@
+
+# the check fails once a hold uncertainty of 300 ps is asked for
+port-hold-self-test:
+	mkdir -p $(PORT_HOLD_DIR)
+	cd $(PORT_HOLD_DIR) && ! HOLD_UNCERTAINTY=300 $(call port_hold_run,SS,func,driver) > self_test.log 2>&1
+	grep -q '^port_hold: FAIL, SS func driver: [0-9]* inputs miss hold' $(PORT_HOLD_DIR)/self_test.log
+
+# maps of the static drop for chip integration, from sign-off's IR run
+ir-pictures:
+	$(PLOT_PYTHON) flow/ir_picture.py --self-test
+	$(PLOT_PYTHON) flow/ir_picture.py --ir-dir build/signoff/bwe/ir --def $(FINAL)/6_final.def \
+	  --bumps signoff/bwe_bumps.toml --out-dir build/ir_pictures --supply 0.7
+
+FORCE:
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/checks build/handoff build/views
