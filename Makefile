@@ -74,8 +74,14 @@ ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir eq
 # every check on the routed design, from a clean build
 
 signoff: $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
-	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --out build/signoff/bwe
+	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe
 	$(MAKE) --no-print-directory own-checks
+
+# the signed-off block with the release bars, then every hand-off view
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff \
+	  HANDOFF_IR_MAPS="build/ir_pictures/ir_vdd.png build/ir_pictures/ir_vss.png"
 
 own-checks:
 	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)

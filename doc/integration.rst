@@ -273,12 +273,70 @@ clocked later than the mean arrival must fix the hold difference on its side.
      -
 
 Every input, the clocks included, is constrained as driven by
-``BUFx2_ASAP7_75t_R``, and the chip's drivers must be no weaker.  Every input
-net also carries 4 fF.  The scan budgets are 30% of the period of the chain's
-clock.  In shift mode every port has 3,000 ps in and out against the clock of
-its domain, and ``scan_en`` and both reset pins have it against both clocks.
-The constraints are ``constraints/bwe_func.sdc`` and
+``BUFx2_ASAP7_75t_R``, which sets the input slew and delay for setup.  Every
+input net also carries 4 fF.  The scan budgets are 30% of the period of the
+chain's clock.  In shift mode every port has 3,000 ps in and out against the
+clock of its domain, and ``scan_en`` and both reset pins have it against
+both clocks.  The constraints are ``constraints/bwe_func.sdc`` and
 ``constraints/bwe_shift.sdc``.
+
+Hold at the inputs does not rest on the chip's driver.  The layout repairs
+input hold as if every data input were driven ideally, with a zero input
+transition and the minimum input delay of 0, and the block's port hold check
+times every data input both ways at SS, TT and FF in both modes.  The
+shortest input paths run from the pin through the input buffer and at most
+one gate into a port register placed next to the pin, and the port registers
+are clocked up to 60 ps after the mean arrival that the budgets count from,
+once the 5% early and late derates act on the 390 ps of insertion delay.
+Before this repair such a path missed hold by up to 9.1 ps at SS with an
+ideal input.
+
+.. list-table:: Worst input hold, routed block (Runs, run 13)
+   :header-rows: 1
+
+   * - corner
+     - ideal input
+     - ``BUFx2_ASAP7_75t_R`` driver
+   * - SS
+     - +32.7 ps (``fh_tdata[46]``)
+     - +59.1 ps
+   * - TT
+     - +18.5 ps (``fh_tdata[27]``)
+     - +37.4 ps
+   * - FF
+     - +13.7 ps (``fh_tdata[27]``)
+     - +27.2 ps
+
+Timing exceptions
+-----------------
+
+.. list-table:: Exceptions in the constraints
+   :header-rows: 1
+
+   * - exception
+     - mode
+     - reason
+   * - ``set_max_delay 1000 -ignore_clock_latency`` between ``fh_clk`` and
+       ``core_clk``, each direction
+     - functional
+     - the clocks are asynchronous, and only Gray pointers, FIFO words and
+       reset flags cross.  Each path is held to one core period whatever the
+       trees add.
+   * - ``set_false_path -hold`` between the clocks, each direction
+     - functional
+     - asynchronous clocks have no hold relation.  The synchronizers and the
+       qualified FIFO read take care of the crossing.
+   * - ``set_max_delay 1000`` and ``set_false_path -hold`` from
+       ``core_rst_n`` and ``fh_rst_n``
+     - functional
+     - the reset pins are asynchronous and enter each domain through a
+       two-flop synchronizer.  In shift mode they are timed inputs.
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
+     - functional
+     - test controls are held low in operation
+   * - ``set_case_analysis 1`` on ``scan_mode``
+     - shift
+     - test mode is static during scan
 
 Scan
 ----
@@ -399,50 +457,91 @@ kit's files by ``flow/sram_power_views.py``.  A chip-level analysis that reads
 the kit's macro Liberty together with these figures counts the SRAM power
 twice.
 
+.. list-table:: Peak power and static drop of the routed block (Runs, run 13)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - peak workload power
+     - 47.2 mW, of which 32.2 mW in the SRAMs and 2.9 mW in the clock tree
+   * - VDD drop
+     - 9.5 mV (1.36%), worst at (12.3, 79.7) um beside the west transpose
+       macro
+   * - VSS drop
+     - 10.1 mV (1.44%), worst at (53.6, 43.7) um above the bank row
+   * - left for the chip's grid and package
+     - 6.7 mV on VSS, 7.3 mV on VDD, of 16.8 mV
+
+These are estimates, because the SRAM views are typical only and the macro
+power is the stated figure.  The maps ``ir_vdd.png`` and ``ir_vss.png`` show
+where the drop lies.
+
 Hand-off views
 --------------
 
-The views are written into ``build/handoff`` by ``make handoff`` from the
-routed database that ``make signoff`` builds and checks, and are read back in a
-fresh session to check that they load and agree with each other.
+``make release`` builds the block from a clean checkout, runs the whole
+sign-off with its release bars and the block's own checks, and then writes
+the views into ``build/handoff`` (``make handoff`` alone writes them from an
+existing build).  Every view comes from the ECO database that sign-off judged
+(``build/flow/results/asap7/bwe/eco``), and ``MANIFEST.txt`` lists each file
+with its SHA-256 checksum.
 
 .. list-table:: Views
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
+     - made by
+   * - ``bwe.gds``
      - the routed block with the kit's cells.  The macro cells are empty,
        because the kit has no layout for them.
-   * - LEF
+     - a copy of the GDS that sign-off read
+   * - ``bwe.lef``
      - the bounding box as the macro size, the pins, VDD and VSS on M9, and
        obstructions over the L.  The notch is free.
-   * - Liberty, SS
-     - timing model at the kit's SS corner (0.63 V, 100 C)
-   * - Liberty, FF
-     - timing model at the kit's FF corner (0.77 V, 0 C)
-   * - netlist
+     - ``flow/handoff_lef.tcl``
+   * - ``bwe_ss.lib``, ``bwe_ff.lib``
+     - timing models at the kit's SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+       corners, each written in a session with only that corner's libraries
+     - ``flow/handoff_corner.tcl``
+   * - ``bwe_ss.spef``, ``bwe_ff.spef``
+     - parasitics of the routed block, extracted with the kit's rules in the
+       session of each corner (the kit has one RC set)
+     - ``flow/handoff_corner.tcl``
+   * - ``bwe.v``
      - the signed-off netlist, with its scan chains
-   * - SPEF
-     - parasitics of the routed block (the kit has one RC set)
-   * - SDC
+     - ``flow/handoff_netlist.tcl``
+   * - ``bwe.sdc``
      - the functional constraints as written by the timer on the final
-       design, with the port delays resolved to numbers, and
-       ``constraints/bwe_shift.sdc``
-   * - pin order
-     - ``flow/pin_order.txt`` and a table of every pin's layer and place
-   * - IR maps
-     - static drop of VDD and of VSS at peak power, drawn by
-       ``make own-checks`` from the sign-off IR run into ``build/ir_maps``
-   * - scan chain report
-     - each chain's domain, length and end flops, ``build/flow/scan_chains.txt``
+       design, with the port delays resolved to numbers
+     - ``flow/handoff_netlist.tcl``
+   * - ``bwe_shift.sdc``
+     - the shift constraints
+     - a copy of ``constraints/bwe_shift.sdc``
+   * - ``pin_order.txt``, ``bwe_pins.txt``
+     - the pin order by edge, and every pin's layer and place
+     - a copy of ``flow/pin_order.txt``, ``flow/handoff_pins.py``
+   * - ``ir_vdd.png``, ``ir_vss.png``
+     - static drop of each rail at peak power in mV, with the worst node,
+       that rail's bumps, the macros and the notch, in um
+     - ``flow/ir_picture.py`` from the sign-off IR run
 
-The timing models were written from constraints without the driving cell.
-Input hold then relies on about 10 ps of driver delay: without a driver the
-views report hold misses of up to 10.5 ps at SS on ``fh_tdata`` and
-``bf_req_addr``, against +23.5 ps with ``BUFx2_ASAP7_75t_R``.  The top must
-drive every input through at least that buffer, and must time the models with
-propagated clocks, because the models carry the block's clock tree.
+The views' check (``make handoff-check``) reads each view back in a fresh
+session.  It also requires the GDS to equal, byte for byte, the one that
+sign-off read, the netlist to hold the same instances, masters and
+connections as the signed-off DEF, and the worst setup and hold of each
+corner session, timed with the specification's driver, to lie within 10 ps
+of sign-off's figures at that corner.  The chain report
+(``build/flow/scan_chains.txt``) gives each chain's domain, length and end
+flops.
+
+The timing models were written from constraints without
+``set_driving_cell``, because the model would otherwise count the clock
+pin's driver into every arc.  The top must time them with propagated clocks,
+because the models carry the block's clock tree.  The models' SPEF comes
+from the router's own extraction, which gives about 9.5% more wire
+capacitance than sign-off's, so the SS model reads setup about 6 ps worse
+than sign-off does.
 
 Known limitations
 -----------------
@@ -470,3 +569,13 @@ Every figure that rests on a macro's timing, such as the slack of the bank
 read path into the response registers, is an estimate, at SS and at FF
 alike.  The macros have no layout in the kit, and their content is checked by
 neither DRC nor LVS at either level.
+
+The kit's DRC deck ran on 65 of the die's 322 windows, the sample that
+sign-off draws, and LVS traces metal and vias only, because the kit has no
+device deck.  Scan capture and the reset bypass in scan mode are not
+simulated.  The scan check shifts through every chain of the final netlist.
+
+The worst hold slack inside the block is +5.2 ps at FF (Runs, run 13).  A
+chip-level run that times the block flat, with the top's clock tree ahead of
+it, can read register-to-register hold a few picoseconds worse than the block
+alone, and must repair any miss on the top's side of the clock pins.

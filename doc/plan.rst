@@ -418,6 +418,59 @@ queue entries and registers.  A gate whose registers have a synchronous reset
 takes the domain's reset into its enable, so the reset acts on a gated
 register.
 
+Size
+----
+
+The plan started from an estimate of 45,000 to 50,000 cells at an engine
+width of 4, with about 14,000 cells in each engine.  Synthesis at
+``ENGINE_WIDTH`` = 4, the largest width that this specification accepts,
+gives 32,501 cells, so the sizes and budgets below are taken from the
+synthesized and routed design.  The first estimate is kept only as the
+starting point.  Nothing was added to or removed from the function to change
+the count.
+
+.. list-table:: Planned size, corrected from the built design
+   :header-rows: 1
+
+   * - item
+     - first estimate
+     - corrected plan
+     - source
+   * - cells after synthesis
+     - 45,000 to 50,000
+     - 32,501 (32,478 logic cells)
+     - synthesis at RTL freeze, sign-off size check (Runs, run 13)
+   * - flops
+     - about 8,500
+     - 8,068, of which 8,060 are scan flops
+     - the same
+   * - cells after routing, with the clock tree, port, repair and hold
+       buffers and the taps
+     - not estimated
+     - 40,796
+     - sign-off placement check (Runs, run 13)
+   * - logic area after synthesis
+     - about 6,500 um\ :sup:`2`
+     - 5,133 um\ :sup:`2`
+     - synthesis at RTL freeze
+   * - logic area after routing
+     - not estimated
+     - 6,429 um\ :sup:`2`
+     - sign-off placement check (Runs, run 13)
+   * - macro area
+     - 6,741 um\ :sup:`2`
+     - 6,741.5 um\ :sup:`2`
+     - kit LEF
+   * - peak power
+     - about 90 mW, of which 32 mW SRAM
+     - 47.2 mW, of which 32.2 mW SRAM
+     - sign-off power check on the peak workload (Runs, run 13)
+
+The outline below was sized from the synthesized area, not from the first
+estimate.  The power and drop budget in section Power is set by the
+requirement and stands beside the peak power and drop measured on the routed
+design.
+
 Floorplan
 ---------
 
@@ -508,8 +561,28 @@ The requirement allows 3% of static drop on each rail at 1.25 times the peak
 power.  Static drop is linear in current, so this is 2.4% (16.8 mV of 0.70 V)
 at the peak workload's own power, which is the limit that sign-off applies.
 The peak workload is back-to-back full-scale 32-beam IDs with the beamformer
-reading every cycle.  Its power was estimated at 90 mW, of which 32 mW are the
-SRAMs (2.5 mW for each 256x64 and 3.0 mW for each 128x64 macro).  The kit's
+reading every cycle.  The grid was sized for a first estimate of 90 mW, of
+which 32 mW are the SRAMs (2.5 mW for each 256x64 and 3.0 mW for each 128x64
+macro).  The routed design draws less, and its drop stays well inside the
+budget.
+
+.. list-table:: Power and drop, budget and routed design
+   :header-rows: 1
+
+   * - item
+     - budget
+     - routed design (Runs, run 13)
+   * - peak power
+     - 90 mW first estimate, 112.5 mW at 1.25 times
+     - 47.2 mW, of which 32.2 mW SRAM
+   * - static drop, VDD
+     - 2.4% (16.8 mV)
+     - 1.36% (9.5 mV)
+   * - static drop, VSS
+     - 2.4% (16.8 mV)
+     - 1.44% (10.1 mV)
+
+The kit's
 SRAM Liberty also charges internal power at each clock edge, so the macros are
 analysed with power views without internal power tables, made at build time
 by ``flow/sram_power_views.py``.  A grid-only run on the first placement, with
