@@ -18,6 +18,7 @@ module bwe_tb;
   localparam int BF_PAIR = 3;
   localparam int BF_LINE = 4;
   localparam int BF_FOLLOW = 5;
+  localparam int BF_HOLD = 6;
 
   // status sink patterns
   localparam int ST_READY = 0;
@@ -177,6 +178,8 @@ module bwe_tb;
   int bf_line = 0;
   int bf_follow_slot = 0;
   int bf_follow_word = 0;
+  int bf_step = 0;
+  int bf_gap = 0;
   int sweep_addr = 0;
   int sweep_count = 0;
   int st_mode = ST_READY;
@@ -954,6 +957,21 @@ module bwe_tb;
         bf_req_valid = 1;
         bf_req_addr = {4'(bf_follow_slot), 6'(bf_follow_word)};
         bf_follow_word = (bf_follow_word + 1) % 64;
+      end
+      BF_HOLD: begin
+        if (bf_gap > 0) begin
+          bf_req_valid = 0;
+          bf_gap--;
+        end else begin
+          if (bf_step == 0) bf_pair = rnd(4);
+          bf_req_valid = bf_step != 8;
+          bf_req_addr = {8'(rnd(256)), 2'(bf_step == 9 ? bf_pair + 1 : bf_pair)};
+          bf_step++;
+          if (bf_step == 11) begin
+            bf_step = 0;
+            bf_gap = rnd_range(8, 24);
+          end
+        end
       end
       default: bf_req_valid = 0;
     endcase
@@ -1770,6 +1788,16 @@ module bwe_tb;
     bf_pct = 100;
     bf_mode = BF_RANDOM;
     for (int i = 0; i < 12; i++) send(random_id(rnd(16), rnd(33), 1, -1));
+    wait_sent();
+    settle();
+
+    // reads hold one pair for 8 cycles, skip a cycle, then read the next pair and the held one, while
+    // lines stream in at full rate. One start in eight leaves the held pair's backlog and lines of two
+    // other pairs ready in the same cycle, which needs the two-line limit.
+    bf_step = 0;
+    bf_gap = 0;
+    bf_mode = BF_HOLD;
+    for (int i = 0; i < 40; i++) send(full_scale_id(rnd(16), -1));
     wait_sent();
     settle();
     bf_mode = BF_SWEEP;
