@@ -993,6 +993,7 @@ module bwe_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    core_edge_at = $realtime;
     core_edges++;
     core_since_fall++;
     core_since_rise++;
@@ -1001,6 +1002,58 @@ module bwe_tb;
     if (fh_tready === 1'b0) tready_low_run++;
     else tready_low_run = 0;
   end
+
+  // bank writes
+
+  realtime core_edge_at = 0.0;
+  bit banks_attached = 0;
+  int pair_write_cycles[3] = '{0, 0, 0};
+
+  always @(negedge core_clk) check_bank_writes();
+
+  // at most two pairs a cycle, never the pair being read, both halves of a line at one row.
+  // a request sampled at edge k reads its pair at edge k + 2.
+  function automatic void check_bank_writes();
+    int read_pair = -1;
+    int read_addr = 0;
+    int pairs = 0;
+    bit low_written;
+    bit high_written;
+    if (core_rst_n !== 1'b1 || core_since_rise <= 3) return;
+    if (!banks_attached) begin
+      banks_attached = 1;
+      for (int b = 0; b < 8; b++) begin
+        if (bwe_bank_pins::attached[b] != 1)
+          abort($sformatf("bank watch: bank %0d has %0d macro models, expected one", b, bwe_bank_pins::attached[b]));
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (bwe_bank_pins::sampled_at[b] != core_edge_at)
+        fail($sformatf("bank watch: bank %0d pins not sampled at the core_clk edge at %0.3f ns", b, core_edge_at));
+      else if ($isunknown({bwe_bank_pins::chip_enable[b], bwe_bank_pins::write_enable[b]}))
+        fail($sformatf("bank %0d chip and write enables are %b%b", b, bwe_bank_pins::chip_enable[b], bwe_bank_pins::write_enable[b]));
+    end
+    foreach (bf_pipe[i]) begin
+      if (bf_pipe[i].sample_edge == core_edges - 2 && bf_pipe[i].valid === 1'b1) begin
+        read_addr = bf_pipe[i].addr;
+        read_pair = read_addr & 3;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      low_written = bwe_bank_pins::chip_enable[2 * p] === 1'b1 && bwe_bank_pins::write_enable[2 * p] === 1'b1;
+      high_written = bwe_bank_pins::chip_enable[2 * p + 1] === 1'b1 && bwe_bank_pins::write_enable[2 * p + 1] === 1'b1;
+      if (!low_written && !high_written) continue;
+      pairs++;
+      if (low_written != high_written)
+        fail($sformatf("pair %0d written in bank %0d alone", p, low_written ? 2 * p : 2 * p + 1));
+      else if (bwe_bank_pins::row[2 * p] !== bwe_bank_pins::row[2 * p + 1])
+        fail($sformatf("pair %0d halves written at rows %h and %h", p, bwe_bank_pins::row[2 * p], bwe_bank_pins::row[2 * p + 1]));
+      if (p == read_pair)
+        fail($sformatf("pair %0d written in the cycle that reads line %03h from it", p, read_addr));
+    end
+    if (pairs > 2) fail($sformatf("%0d bank pairs written in one cycle", pairs));
+    else pair_write_cycles[pairs]++;
+  endfunction
 
   // a request sampled at edge k is answered at edge k + 4
   function automatic void monitor_beamformer();
@@ -2073,6 +2126,8 @@ module bwe_tb;
     if (exp_q.size() != 0) fail("reads left unanswered");
     $display("bench: %0d packets (%0d lost to resets), %0d beam IDs, %0d lines and %0d status beats checked, %0d resets",
              packet_count, packets_lost, ids.size(), lines_checked, beats_checked, resets_done);
+    $display("bench: bank writes checked in %0d cycles, one pair written in %0d, two in %0d",
+             pair_write_cycles[0] + pair_write_cycles[1] + pair_write_cycles[2], pair_write_cycles[1], pair_write_cycles[2]);
     if (error_total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_total);
     $finish;
