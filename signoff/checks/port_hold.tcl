@@ -123,6 +123,30 @@ foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] 
 if {!$timed} {
     fail "$corner $mode $drive: no input has a hold path"
 }
+
+# worst setup of each interface, for the record
+if {$drive eq "driver"} {
+    set interfaces {
+        ingress -from {fh_tdata* fh_tvalid fh_tlast}
+        fh_tready -to {fh_tready}
+        bf_req -from {bf_req_*}
+        bf_rsp -to {bf_rsp_*}
+        st_tready -from {st_tready}
+        st_out -to {st_tdata* st_tvalid st_tlast}
+        scan_in -from {scan_in* scan_en}
+        scan_out -to {scan_out*}
+    }
+    foreach {name side ports} $interfaces {
+        set paths [find_timing_paths $side [get_ports $ports] -path_delay max -group_path_count 1]
+        if {![llength $paths]} {
+            fail "$corner $mode: no setup path $side $ports"
+        }
+        set path [lindex $paths 0]
+        puts [format "port_setup: %s %s %-9s %8.2f ps, %s to %s" $corner $mode $name \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
 puts "port_hold: $corner $mode $drive untimed [llength $untimed]: $untimed"
 puts [format "port_hold: %s %s %s worst %.2f ps at %s, %d of %d inputs under 0" \
     $corner $mode $drive {*}$worst $failing $timed]
