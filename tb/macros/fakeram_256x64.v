@@ -22,8 +22,10 @@ module fakeram_256x64 (
   // the synthesized and final netlists keep too.
   int bank = -1;
 
+  string path;
+
   initial begin
-    string path = $sformatf("%m");
+    path = $sformatf("%m");
     for (int i = 0; i + 7 < path.len(); i++) begin
       if (path.substr(i, i + 6) == "u_bank_" && path[i + 7] >= "0" && path[i + 7] <= "7") bank = path[i + 7] - "0";
     end

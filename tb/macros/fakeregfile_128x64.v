@@ -21,9 +21,18 @@ module fakeregfile_128x64 (
     end
   end
 
-  // a read and a write of one word at one edge is a collision
+  // A read and a write of one word at one edge is a collision. Scan shift
+  // drives the controls with shifted data, so its simulation turns the check
+  // off with +sram_collisions_allowed.
+  reg collisions_allowed = 1'b0;
+  initial begin
+    if ($test$plusargs("sram_collisions_allowed")) begin
+      collisions_allowed = 1'b1;
+    end
+  end
+
   always @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (ren_in && wen_in && raddr_in == waddr_in && !collisions_allowed) begin
       $error("%m: read and write of word %0d at one edge", raddr_in);
     end
   end
