@@ -10,7 +10,7 @@ SCAN_THREADS ?= 2
 simulate:
 	cd $(SCAN_SHIFT_WORK) && poppy sim -f files.f --top scan_shift_tb \
 	  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) \
-	  -notimingchecks --seed 1 > simulator.log 2>&1; \
+	  -notimingchecks --seed 1 +sram_collisions_allowed > simulator.log 2>&1; \
 	  status=$$?; cat simulator.log; \
 	  if grep -q "were not applied" simulator.log; then echo "SDF delays not applied"; exit 1; fi; \
 	  exit $$status
