@@ -9,4 +9,4 @@ set options {
   {Layers/M8 false} {Layers/M9 false}
   {Misc/Instances/Names false}
 }
-save_image -width 1600 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PNR_IMAGE)
+save_image -width 1000 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PNR_IMAGE)
