@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice against the customer's requirement, by reading
 only, before the RTL was written.  Each row below is a case that the reviews
 showed to fail, its severity, what was changed, and the test or run that
-covers it.  Test names are runs of the top-level testbench (``+test=NAME``) or
+covers it.  A later reading of the signed-off block's constraints, flow
+scripts, records and specification found the cases in the last table.  Test names are runs of the top-level testbench (``+test=NAME``) or
 make targets.
 
 .. list-table:: First review
@@ -131,3 +132,41 @@ make targets.
      - an own check counts SLVT cells in every netlist of the flow and fails
        above 28%
      - ``make vt-share`` in CI and in ``make signoff``
+
+.. list-table:: Signed-off block
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Input hold rested on the chip's driver: with an ideal input,
+       ``fh_tdata`` missed hold by up to 9.1 ps at SS and 6.6 ps at FF
+     - high
+     - the layout repairs input hold with an ideal driver and a zero input
+       transition (``BWE_IDEAL_HOLD`` in the flow), and the worst input holds
+       by +13.7 ps at FF
+     - ``make port-hold`` (own check, every data input at SS, TT and FF, both
+       modes, ideal and with the driver); Runs, run 13
+   * - A third write grant in one cycle, which breaks the write queue's rule of
+       at most two lines a cycle, was invisible at the ports, so a mutant of
+       the grant logic survived
+     - medium
+     - the testbench checks the rule at the bank wrappers in every cycle: at
+       most two pairs written, never the pair being read, and both banks of a
+       pair in the same cycle with the same row
+     - every run of the testbench; sign-off mutants check (Runs, run 13)
+   * - The hand-off views were written from the routed base, not from the ECO
+       layout that sign-off judged
+     - high
+     - every view comes from the ECO database, and the views' check requires
+       the GDS to equal sign-off's, the netlist to match the signed-off DEF
+       and each corner's slack to agree with sign-off's within 10 ps
+     - ``make handoff-check``; Runs, run 14
+   * - The IR maps had no scale, axes, bumps or notch, so they could not be
+       read without the run behind them
+     - low
+     - ``flow/ir_picture.py`` draws each rail in mV with its worst node, bumps,
+       macros and notch in um
+     - ``make ir-pictures`` (with a self-test of bad inputs)

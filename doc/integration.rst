@@ -540,8 +540,9 @@ The timing models were written from constraints without
 pin's driver into every arc.  The top must time them with propagated clocks,
 because the models carry the block's clock tree.  The models' SPEF comes
 from the router's own extraction, which gives about 9.5% more wire
-capacitance than sign-off's, so the SS model reads setup about 6 ps worse
-than sign-off does.
+capacitance than sign-off's, so the SS model reads setup about 5 ps worse
+than sign-off does (+23.4 ps against +28.3 ps in run 13).  Hold in the models
+needs no driver: their worst hold is +21.4 ps at SS and +5.4 ps at FF.
 
 Known limitations
 -----------------

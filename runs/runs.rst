@@ -113,3 +113,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,492
+   * - 13, input hold without the chip's driver
+     - sign-off, PASS
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429

@@ -2,18 +2,18 @@ name,figure,value
 bwe,bench_engine_width,4
 bwe,bench_id_cycles,64
 bwe,bench_id_cycles_bf,64
-bwe,cell_area_um2,6492.17
+bwe,cell_area_um2,6429.18
 bwe,core_area_um2,29273.8
 bwe,cycles_per_id,64
 bwe,cycles_per_id_bf,64
 bwe,die_area_um2,30815.4
 bwe,excepted_endpoints,162
 bwe,exceptions,9
-bwe,hold_slack_ns,0.006134
+bwe,hold_slack_ns,0.005201
 bwe,max_delays_ns,1
 bwe,period_ns,1
-bwe,power_mw,47.3344
-bwe,setup_slack_ns,0.068958
+bwe,power_mw,47.2237
+bwe,setup_slack_ns,0.028295
 bwe,synth_cells,32501
 bwe,timed_endpoints,43039
-bwe,wire_length_um,352639
+bwe,wire_length_um,347598

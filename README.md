@@ -12,62 +12,74 @@ quarter belongs to the decoder, with a power grid fed from the package bumps.
 
 ![routed layout](runs/bwe_layout.png)
 
-The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, integration notes are in `doc/integration.rst`, and the
-design review is in `doc/design_review.rst`.  Runs and their records are in
-`runs/`.
+The documents in `doc/` are the specification (Beamspace weight expander:
+specification), the ports and registers (BWE interface), the integration notes
+(Integration notes), the design review (Design review) and the release notes
+(Release 1.0).  The runs and their records are in `runs/` (Runs).
+
+## Release 1.0
+
+This is release 1.0 of the block, at commit RELEASE_COMMIT.  `make release`
+from a clean checkout of that commit rebuilt the block, gave SIGNOFF PASS
+with the release bars (`signoff run --release`, nothing open), passed the
+project's own checks and wrote the hand-off views (Runs, run 14).  The views,
+their checksums and how each is made are listed in the release notes
+(Release 1.0) and the integration notes (Integration notes, Hand-off views).
 
 ## Targets and results
 
-Figures come from run 11 of `runs/`, the whole sign-off on the ECO layout
-(SIGNOFF PASS, recorded in `runs/signoff.csv`), built from commit 9bfc6d6 of
-the flow and the RTL frozen at 565b7bc.  Power and drop rest on typical-only
+Figures come from run 13 (Runs), the whole sign-off of the layout with
+input hold repaired for an ideal driver (SIGNOFF PASS, recorded in
+`runs/signoff.csv`), repeated from a clean checkout of the release commit in
+run 14.  The RTL is frozen at 565b7bc.  Power and drop rest on typical-only
 SRAM views and the stated macro power, so they are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty, 1.000 ns | slack >= 0 | +69.0 ps func, +6.16 ns shift | met |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +6.1 ps worst (FF, both modes) | met |
+| setup at SS, 5% OCV, 30 ps uncertainty, 1.000 ns | slack >= 0 | +28.3 ps func, +6.03 ns shift | met |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +5.2 ps worst (FF, both modes) | met |
+| input hold with an ideal driver, min input delay 0 | slack >= 0 | +13.7 ps worst (FF, `fh_tdata[27]`) | met |
 | fronthaul clock 2.560 ns, 75 ps uncertainty | slack >= 0 | within the figures above | met |
 | port budgets: ingress 900 ps, beamformer 450 ps, status 550 ps | as constrained | sdc and slack checks pass | met |
 | throughput, beamformer idle | <= 64 cycles per beam ID | 64.00 | met |
 | throughput, beamformer reading every cycle | <= 72 cycles per beam ID | 64.00 | met |
 | beamformer read latency | fixed, <= 4 cycles | 3 cycles | met |
-| SLVT share | <= 28% of cells | 9.47% (final netlist) | met |
-| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.40%, VSS 1.57% (11.0 mV) | met, estimate |
+| die area (outline goal) | <= 30,816 um2 | 30,815.4 um2 (222.912 x 138.240 um) | met |
+| SLVT share | <= 28% of cells | 6.16% (final netlist) | met |
+| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.36%, VSS 1.44% (10.1 mV) | met, estimate |
 | starting utilization over the L | 54% | 54.1% at the frozen synthesis | met |
-| outline | L, about 5:3 | 222.912 x 138.240 um (1.61), notch from (111.456, 69.120) | frozen |
+| outline | L, about 5:3 | aspect 1.61, notch from (111.456, 69.120) | frozen |
 | scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | met |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes | met |
 | DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | met |
-| size | about 50,000 cells | 32,501 after synthesis at the planned width of 4 | below plan |
+| size, corrected plan | 32,501 cells after synthesis (first estimate 45,000 to 50,000) | 32,501 synthesized, 40,796 placed | met |
 
-The design is below its planned size: at `ENGINE_WIDTH` = 4, the largest
-width that the specification accepts, synthesis gives 32,501 cells against an
-estimate of about 50,000.  Nothing was added or removed to change the count.
+The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
+the largest width that the specification accepts, synthesis gives 32,501
+cells against the first estimate of 45,000 to 50,000, with nothing added or
+removed (specification, section Size).  Peak power is 47.2 mW against the
+90 mW that sized the grid.
 
 IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png`.
 
 ## Status
 
-Signed off: the whole sign-off run on the ECO layout gave SIGNOFF PASS, and
-the project's own checks (`make own-checks`) passed on the same layout.  A
-`make signoff` from a clean checkout of commit c076519 rebuilt the same layout
-and passed again, with every recorded figure within its bound (Runs, run 12).
-The landing checks take about 17 minutes.  The
-RTL is frozen at commit 565b7bc, and the outline with it.
+Closed in this release: the outline goal in the specification's limits;
+input hold at the pins without reliance on the chip's driver; the write
+queue's grant rule checked at the bank wrappers; the corrected plan size;
+hand-off views from the signed-off database, with a check that proves it;
+readable IR maps.
 
-Known weaknesses, none of which fails a check:
+Open, none of which fails a check:
 
-- One mutant of the write queue's grant logic survives the bench.  It changes
-  only when single lines are written, which the specification leaves free
-  (Runs, run 11).
-- The hand-off timing models need a driver of at least `BUFx2_ASAP7_75t_R` on
-  every input for hold (Integration notes, Hand-off views).
-- DRC ran the flow's deck on a sample of 65 of 322 windows, and LVS traces
+- DRC ran the kit's deck on a sample of 65 of 322 windows, and LVS traces
   metal and vias only, because the kit has no LVS deck.
 - Scan capture and the reset bypass in scan mode are not simulated; the scan
   check covers shift only.
+- The worst hold inside the block is +5.2 ps at FF; flat chip-level timing
+  may read it a few picoseconds worse (Integration notes, Known limitations).
+- The FIFO's reset margin holds only at the stated clock ratio, and power and
+  drop are estimates on typical-only SRAM views.
 
 ## Building and testing
 
@@ -80,12 +92,15 @@ bench and mutant checks, synthesis with the SLVT share check, the layout flow
 through placement with the floorplan and scan check, equivalence of the placed
 netlist with the RTL, and the sign-off command's early check on the placed
 design.  `make signoff` rebuilds the design from a clean checkout to GDS and
-runs every sign-off check and the project's own checks, and `make handoff`
-writes the hand-off views.
+runs every sign-off check and the project's own checks, `make handoff`
+writes the hand-off views, and `make release` does both, with the sign-off's
+release bars.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME` and its ASAP7 platform, Verilator, Yosys, KLayout and Python 3.
+`$FLOW_HOME` and its ASAP7 platform, Verilator, Yosys, KLayout, Python 3,
+and the distribution's `python3-matplotlib` for the IR pictures (`.ci/run`
+installs it).
 Synthesis, place and route, simulation and equivalence run on the tools that
 `tools/README.rst` names, with their versions; everything that names them is in
 `tools/`.  `build/` holds every generated file and is never committed.
