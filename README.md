@@ -19,10 +19,10 @@ specification), the ports and registers (BWE interface), the integration notes
 
 ## Release 1.0
 
-This is release 1.0 of the block, at commit RELEASE_COMMIT.  `make release`
-from a clean checkout of that commit rebuilt the block, gave SIGNOFF PASS
-with the release bars (`signoff run --release`, nothing open), passed the
-project's own checks and wrote the hand-off views (Runs, run 14).  The views,
+This is release 1.0 of the block (tag `release-1.0`).  `make release` from a
+clean checkout of the release commit rebuilds the block, runs the whole
+sign-off with its release bars (`signoff run --release`, nothing open) and
+the project's own checks, and writes the hand-off views (Runs, run 14).  The views,
 their checksums and how each is made are listed in the release notes
 (Release 1.0) and the integration notes (Integration notes, Hand-off views).
 
