@@ -153,9 +153,10 @@ make targets.
        at most two lines a cycle, was invisible at the ports, so a mutant of
        the grant logic survived
      - medium
-     - the testbench checks the rule at the bank wrappers in every cycle: at
-       most two pairs written, never the pair being read, and both banks of a
-       pair in the same cycle with the same row
+     - the bank model records each bank's enables and row at every edge, and
+       the testbench checks the rule in every cycle: at most two pairs
+       written, never the pair being read, and both banks of a pair in the
+       same cycle with the same row
      - every run of the testbench; sign-off mutants check (Runs, run 13)
    * - The hand-off views were written from the routed base, not from the ECO
        layout that sign-off judged

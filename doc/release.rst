@@ -6,7 +6,8 @@ specification (Beamspace weight expander: specification) at 1.0 GHz, with
 its RTL frozen at commit 565b7bc and its outline frozen at 222.912 x
 138.240 um.  It is built by ``make release`` from a clean checkout, which
 runs the whole sign-off with its release bars, the block's own checks and
-the hand-off views.  The release run is recorded in Runs, run 14.
+the hand-off views.  The release commit is 4d92e1e (tag ``release-1.0``), and
+its release run is recorded in Runs, run 14.
 
 Hand-off views
 --------------
@@ -16,27 +17,55 @@ sign-off judged.  Their content and use are given in the integration notes
 (Integration notes, Hand-off views), and ``MANIFEST.txt`` gives the checksum
 of each file.
 
-.. list-table:: Views
+.. list-table:: Views and their SHA-256 checksums (Runs, run 14)
    :header-rows: 1
 
    * - file
      - view
+     - SHA-256
    * - ``bwe.gds``
      - layout
+     - ``6e99ecee0c628529803254e26e65d0ac777d2d41c3133fa54e896c079392b24d``
    * - ``bwe.lef``
      - abstract, notch free
-   * - ``bwe_ss.lib``, ``bwe_ff.lib``
-     - timing models at SS and FF
-   * - ``bwe_ss.spef``, ``bwe_ff.spef``
-     - parasitics
+     - ``1330dfa14b5987f19094272bb3230020ac0ff54a2288b938ac0ff53ad076d275``
+   * - ``bwe_ss.lib``
+     - timing model, SS
+     - ``9fd5fdf7233248f7f11dfbb2fef3469b950f27b934bcc6aba68265860f8de16e``
+   * - ``bwe_ff.lib``
+     - timing model, FF
+     - ``74f0f19bd318ec5b56bf9f7e501d12946c2e6566205e6d98efdb52c74dd81fb9``
+   * - ``bwe_ss.spef``
+     - parasitics, SS session
+     - ``582ff931e199e9cfbebb5a42980b9566c1272f32482d93d0b7e44d1e49319ed0``
+   * - ``bwe_ff.spef``
+     - parasitics, FF session
+     - ``b8ad76c776f8d99b93c2b058f68e1b5ce992783f472119168526071e60512ab1``
    * - ``bwe.v``
      - signed-off netlist with scan chains
-   * - ``bwe.sdc``, ``bwe_shift.sdc``
-     - functional and shift constraints
-   * - ``pin_order.txt``, ``bwe_pins.txt``
-     - pin order and pin table
-   * - ``ir_vdd.png``, ``ir_vss.png``
-     - static drop maps of both rails
+     - ``6363e80326f0e2a6108f2890b3c3fad9a2f9c163b4bfd3172f0c2e53964877d6``
+   * - ``bwe.sdc``
+     - functional constraints
+     - ``acc166445ff4eb0b087ed47f7587bd6bb7d74798f805f11ecca954be6f772010``
+   * - ``bwe_shift.sdc``
+     - shift constraints
+     - ``32a7c93b3f8f3444a6d23021c2d02c9d9ef1a82cbb1a4591b66cac9c5d5c5269``
+   * - ``pin_order.txt``
+     - pin order
+     - ``47f2f983d85a0e3fc658c968bd539c48ff08e45c187fce70b7d35194c33d7c6f``
+   * - ``bwe_pins.txt``
+     - pin table
+     - ``50b40c14d9182b44a642b0c491e4c1f6a0a7ffcef988b0ea562ab6c9ad4c0aaf``
+   * - ``ir_vdd.png``
+     - static drop map, VDD
+     - ``294932e372e82749cd66b82d0d92e6ca64e8910e0772af74f80769053ac07874``
+   * - ``ir_vss.png``
+     - static drop map, VSS
+     - ``0a66dd987c03c600abfcac25094c97b2f665466bd5bc25fea1de8cba822d32a0``
+
+The GDS checksum belongs to the build of run 14, because the GDS merge writes
+its time stamp into the file.  The other views were the same, byte for byte,
+in the working tree's build of run 13.
 
 Known weaknesses
 ----------------

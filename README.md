@@ -19,10 +19,12 @@ specification), the ports and registers (BWE interface), the integration notes
 
 ## Release 1.0
 
-This is release 1.0 of the block (tag `release-1.0`).  `make release` from a
-clean checkout of the release commit rebuilds the block, runs the whole
-sign-off with its release bars (`signoff run --release`, nothing open) and
-the project's own checks, and writes the hand-off views (Runs, run 14).  The views,
+This is release 1.0 of the block, at commit 4d92e1e (tag `release-1.0`).
+`make release` from a clean checkout of that commit rebuilt the block, gave
+SIGNOFF PASS with the release bars (`signoff run --release`, nothing open)
+and every recorded figure within its bound, passed the project's own checks
+and wrote and checked the hand-off views, in 25 min 26 s (Runs, run 14).  The
+layout picture and the IR maps below are from that build.  The views,
 their checksums and how each is made are listed in the release notes
 (Release 1.0) and the integration notes (Integration notes, Hand-off views).
 
@@ -30,8 +32,8 @@ their checksums and how each is made are listed in the release notes
 
 Figures come from run 13 (Runs), the whole sign-off of the layout with
 input hold repaired for an ideal driver (SIGNOFF PASS, recorded in
-`runs/signoff.csv`), repeated from a clean checkout of the release commit in
-run 14.  The RTL is frozen at 565b7bc.  Power and drop rest on typical-only
+`runs/signoff.csv`), repeated with the same figures from a clean checkout of
+the release commit in run 14.  The RTL is frozen at 565b7bc.  Power and drop rest on typical-only
 SRAM views and the stated macro power, so they are estimates.
 
 | target | specification | measured | status |
@@ -66,7 +68,7 @@ IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png`.
 
 Closed in this release: the outline goal in the specification's limits;
 input hold at the pins without reliance on the chip's driver; the write
-queue's grant rule checked at the bank wrappers; the corrected plan size;
+queue's grant rule checked at the weight banks; the corrected plan size;
 hand-off views from the signed-off database, with a check that proves it;
 readable IR maps.
 
@@ -94,7 +96,15 @@ netlist with the RTL, and the sign-off command's early check on the placed
 design.  `make signoff` rebuilds the design from a clean checkout to GDS and
 runs every sign-off check and the project's own checks, `make handoff`
 writes the hand-off views, and `make release` does both, with the sign-off's
-release bars.
+release bars.  From a clean checkout on this machine the landing checks took
+10 minutes and `make release` 25 minutes (Runs, run 14).
+
+The project's own checks, run by `make own-checks` after sign-off, cover what
+the sign-off command does not measure: the SLVT share, port register
+distances, scan shift through every chain, a four-state reset run of the
+final netlist, clock insertion, the IR maps, and hold from every data input
+with an ideal driver (`make port-hold`).  Each has a self-test on a bad
+input.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
