@@ -79,7 +79,9 @@ Known weaknesses
 - DRC ran the kit's deck on 65 of the die's 322 windows, and LVS traces metal
   and vias only, because the kit has no device deck.
 - Scan capture and the reset bypass in scan mode are not simulated.  Shift
-  is simulated through every chain of the final netlist.
+  is simulated through every chain of the final netlist, with the register
+  file model's collision check turned off, because shifted data drives the
+  macro controls.
 - The ingress FIFO's reset margin holds only with a ``core_clk`` period
   below 1.28 ns at the stated ``fh_clk``.
 - The timing models' parasitics come from the router's extraction, which
