@@ -379,6 +379,7 @@ set buffer_output Y
 
 set report_rows {}
 set pair_rows {}
+set order_rows {}
 set orphan_ties {}
 for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   set record [lindex $chains $chain]
@@ -504,6 +505,7 @@ for { set chain 0 } { $chain < [llength $chains] } { incr chain } {
   set position 0
   foreach inst $sequence {
     set name [$inst getName]
+    lappend order_rows [list $port $position [expr { $position % 2 }] [string map {\\ {}} $name]]
     if { [dict exists $second_of $name] } {
       lappend pair_rows [list [string map {\\ {}} $name] \
         [string map {\\ {}} [[dict get $second_of $name] getName]] $port $position]
@@ -539,6 +541,14 @@ foreach row [lsort -integer -index 0 $report_rows] {
 puts $stream ""
 puts $stream "first_stage second_stage chain position"
 foreach row $pair_rows {
+  puts $stream [join $row " "]
+}
+
+# every flop from scan_in on; a flop inverts what it passes on, so its state
+# holds the bit that entered the chain, inverted once for each flop before it
+puts $stream ""
+puts $stream "chain position inversion flop"
+foreach row [lsort -integer -index 0 $order_rows] {
   puts $stream [join $row " "]
 }
 close $stream

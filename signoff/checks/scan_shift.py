@@ -33,6 +33,7 @@ def read_report(path):
         raise CheckError(f"no chain report {path}")
     chains = {}
     pairs = []
+    order = {}
     section = None
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -46,6 +47,9 @@ def read_report(path):
             if words == ["first_stage", "second_stage", "chain", "position"]:
                 section = "pairs"
                 continue
+            if words == ["chain", "position", "inversion", "flop"]:
+                section = "order"
+                continue
             if section == "chains" and len(words) == 7 and words[0].isdigit() and words[2].isdigit():
                 index = int(words[0])
                 if words[3] != f"scan_in[{index}]" or words[4] != f"scan_out[{index}]":
@@ -58,12 +62,22 @@ def read_report(path):
             if section == "pairs" and len(words) == 4 and words[2].isdigit() and words[3].isdigit():
                 pairs.append(words)
                 continue
+            if section == "order" and len(words) == 4 and all(word.isdigit() for word in words[:3]):
+                order.setdefault(int(words[0]), []).append((int(words[1]), int(words[2]), words[3]))
+                continue
             raise CheckError(f"{path}:{number}: line not understood: {line.strip()}")
     if not chains:
         raise CheckError(f"{path}: no chains")
     for index, chain in chains.items():
         if chain["length"] < 1:
             raise CheckError(f"{path}: chain {index} is empty")
+        flops = order.get(index, [])
+        if [row[0] for row in flops] != list(range(chain["length"])):
+            raise CheckError(f"{path}: the order of chain {index} does not list {chain['length']} positions")
+        if flops[0][2] != chain["first"] or flops[-1][2] != chain["last"]:
+            raise CheckError(f"{path}: the order of chain {index} does not run from its first to its last flop")
+        chain["flops"] = [name for position, inversion, name in flops]
+        chain["inversions"] = [inversion for position, inversion, name in flops]
     return chains, pairs
 
 
