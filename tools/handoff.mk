@@ -13,6 +13,8 @@ HANDOFF_FINAL ?= $(HANDOFF_ROOT)/build/flow/results/asap7/bwe/eco
 HANDOFF_ODB = $(HANDOFF_FINAL)/6_final.odb
 HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/bwe
 HANDOFF_IR_MAPS ?=
+HANDOFF_PATTERNS ?=
+HANDOFF_PATTERNS_PASSED ?=
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_RULES = $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -31,8 +33,15 @@ HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_
   env -u BWE_SCAN_FREE -u BWE_IDEAL_HOLD $(HANDOFF_EXE) -threads $(HANDOFF_THREADS) -no_splash -exit
 
 HANDOFF_VIEWS = bwe.gds bwe.lef bwe_ss.lib bwe_ff.lib bwe_ss.spef bwe_ff.spef bwe.v \
-  bwe.sdc bwe_shift.sdc pin_order.txt bwe_pins.txt $(if $(HANDOFF_IR_MAPS),ir_vdd.png ir_vss.png)
+  bwe.sdc bwe_shift.sdc pin_order.txt bwe_pins.txt $(if $(HANDOFF_IR_MAPS),ir_vdd.png ir_vss.png) \
+  $(if $(HANDOFF_PATTERNS),bwe_scan.patterns)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+ifneq ($(HANDOFF_PATTERNS),)
+ifeq ($(HANDOFF_PATTERNS_PASSED),)
+$(error HANDOFF_PATTERNS needs HANDOFF_PATTERNS_PASSED, the capture simulation's record)
+endif
+endif
 
 ifneq ($(HANDOFF_IR_MAPS),)
 ifneq ($(words $(HANDOFF_IR_MAPS)),2)
@@ -56,7 +65,7 @@ $(HANDOFF_WORK):
 $(HANDOFF_WORK)/source.txt: handoff-always | $(HANDOFF_WORK)
 	echo '$(abspath $(HANDOFF_FINAL))' | cmp -s - $@ || echo '$(abspath $(HANDOFF_FINAL))' > $@
 
-HANDOFF_SET = $(HANDOFF_VIEWS) $(abspath $(HANDOFF_IR_MAPS))
+HANDOFF_SET = $(HANDOFF_VIEWS) $(abspath $(HANDOFF_IR_MAPS) $(HANDOFF_PATTERNS))
 $(HANDOFF_WORK)/views.txt: handoff-always | $(HANDOFF_WORK)
 	echo '$(HANDOFF_SET)' | cmp -s - $@ || echo '$(HANDOFF_SET)' > $@
 
@@ -69,6 +78,9 @@ $(HANDOFF_DIR)/ir_vdd.png: $(word 1,$(HANDOFF_IR_MAPS)) $(HANDOFF_WORK)/views.tx
 	cp $< $@
 
 $(HANDOFF_DIR)/ir_vss.png: $(word 2,$(HANDOFF_IR_MAPS)) $(HANDOFF_WORK)/views.txt
+	cp $< $@
+
+$(HANDOFF_DIR)/bwe_scan.patterns: $(HANDOFF_PATTERNS) $(HANDOFF_WORK)/views.txt
 	cp $< $@
 
 $(HANDOFF_DIR)/bwe_shift.sdc: $(HANDOFF_ROOT)/constraints/bwe_shift.sdc | $(HANDOFF_WORK)
@@ -111,12 +123,14 @@ $(HANDOFF_DIR)/bwe.v $(HANDOFF_DIR)/bwe.sdc &: $(HANDOFF_ODB) $(HANDOFF_ROOT)/co
 # the manifest lists.
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt
 	$(if $(HANDOFF_IR_MAPS),,rm -f $(HANDOFF_DIR)/ir_vdd.png $(HANDOFF_DIR)/ir_vss.png)
+	$(if $(HANDOFF_PATTERNS),,rm -f $(HANDOFF_DIR)/bwe_scan.patterns)
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) > $(abspath $@)
 
 HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/signoff/checks/handoff_views.py --dir $(HANDOFF_DIR) \
   --work $(HANDOFF_WORK)/check --tech-lef $(HANDOFF_TECH_LEF) --openroad $(HANDOFF_OPEN_EXE) \
   --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc \
-  --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_IR_MAPS),--ir-maps)
+  --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_IR_MAPS),--ir-maps) \
+  $(if $(HANDOFF_PATTERNS),--patterns-passed $(abspath $(HANDOFF_PATTERNS_PASSED)))
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	$(HANDOFF_CHECK)
