@@ -9,17 +9,47 @@ PLACED_NETLIST = build/synth/place/bwe_place.v
 FINAL = build/flow/results/asap7/bwe/eco
 FINAL_NETLIST = $(FINAL)/6_final.v
 
+include tools/preflight.mk
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
+include tools/scan_capture.mk
 -include tools/handoff.mk
 
-.PHONY: all model cases views bench early ports scan checks-self-test ci signoff own-checks port-hold \
-  port-hold-self-test ir-pictures release clean
+.PHONY: all preflight preflight-self-test model cases views bench early ports scan checks-self-test ci signoff \
+  own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
+  scan-coverage scan-coverage-self-test scan-capture-short clean
 
 all: ci
+
+# every command, kit and package of the build, before its first stage
+
+PREFLIGHT_COMMANDS = make python3 g++ signoff openroad yosys verilator klayout $(TOOL_COMMANDS)
+SCAN_VENV = build/venv-scan
+SCAN_VENV_PACKAGES = python-sat==1.9.dev27
+SCAN_PYTHON = $(SCAN_VENV)/bin/python
+preflight_run = PREFLIGHT_COMMANDS="$(1)" PLOT_PYTHON="$(2)" FLOW_HOME="$(FLOW_HOME)" \
+  SCAN_VENV="$(SCAN_VENV)" SCAN_VENV_PACKAGES="$(SCAN_VENV_PACKAGES)" $(SHELL) flow/preflight.sh
+
+preflight:
+	@$(call preflight_run,$(PREFLIGHT_COMMANDS),$(PLOT_PYTHON))
+
+# the check fails on a path without the last command of the list, and on a
+# plotting Python without matplotlib
+PREFLIGHT_BIN = build/checks/preflight/bin
+preflight-self-test:
+	rm -rf $(PREFLIGHT_BIN) && mkdir -p $(PREFLIGHT_BIN)
+	for command in $(filter-out $(lastword $(PREFLIGHT_COMMANDS)),$(PREFLIGHT_COMMANDS)); do \
+	  ln -s "$$(command -v $$command)" $(PREFLIGHT_BIN)/$$command; done
+	ln -sf "$$(python3 -c 'import sys; print(sys.executable)')" $(PREFLIGHT_BIN)/python3
+	! PATH=$(abspath $(PREFLIGHT_BIN)) $(call preflight_run,$(PREFLIGHT_COMMANDS),$(PLOT_PYTHON)) \
+	  > build/checks/preflight/path.log 2>&1
+	grep -q '^preflight: missing command $(lastword $(PREFLIGHT_COMMANDS))$$' build/checks/preflight/path.log
+	! $(call preflight_run,$(PREFLIGHT_COMMANDS),$(PREFLIGHT_BIN)/python3) > build/checks/preflight/plot.log 2>&1
+	grep -q '^preflight: missing the Python module matplotlib' build/checks/preflight/plot.log
+	@echo "preflight: self-test PASS, a missing command and a missing module each fail"
 
 # reference model
 
@@ -66,14 +96,74 @@ checks-self-test: $(RESULTS)/3_place.def
 	  --top bwe --work build/checks/scan_self --self-test
 	$(MAKE) --no-print-directory fourstate-self-test
 	$(PLOT_PYTHON) flow/ir_picture.py --self-test
+	$(MAKE) --no-print-directory preflight-self-test
+
+# scan capture, the reset in scan mode and stuck-at coverage, from patterns
+# whose expected values come from the netlist with its flops set directly
+
+SCAN_CHAINS = build/flow/scan_chains.txt
+SCAN_PATTERNS = build/scan/patterns/bwe_scan.patterns
+SCAN_RANDOM = 1024
+SCAN_SEED = 1
+SCAN_FAULT_SEED = 1
+SCAN_COVERAGE_FAULTS = 2500
+SCAN_ATPG_FAULTS = 60000
+SCAN_COVERAGE_TARGET = 98
+
+scan-patterns: $(SCAN_PATTERNS)
+
+# the patterns are written again when the content of an input or a setting
+# changes, whatever the files' times say
+SCAN_INPUTS = build/scan/patterns/inputs.txt
+$(SCAN_INPUTS): FORCE
+	mkdir -p $(dir $@)
+	{ sha256sum $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py; \
+	  echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_FAULT_SEED) $(SCAN_COVERAGE_FAULTS) $(SCAN_ATPG_FAULTS)"; } > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(SCAN_PATTERNS): $(SCAN_INPUTS)
+	set -o pipefail; $(SCAN_PYTHON) flow/scan_patterns.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) --out $@ \
+	  --random $(SCAN_RANDOM) --seed $(SCAN_SEED) --fault-seed $(SCAN_FAULT_SEED) \
+	  --skip-faults $(SCAN_COVERAGE_FAULTS) --atpg-faults $(SCAN_ATPG_FAULTS) | tee $(dir $@)scan_patterns.log
+
+scan-capture: $(SCAN_PATTERNS)
+	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
+	  --report $(SCAN_CHAINS) --work build/checks/scan_capture
+
+scan-capture-self-test: $(SCAN_PATTERNS)
+	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
+	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_self --self-test
+
+scan-coverage: $(SCAN_PATTERNS)
+	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
+	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
+	  --target $(SCAN_COVERAGE_TARGET) --out build/checks/scan_coverage/coverage.txt
+
+scan-coverage-self-test: $(SCAN_PATTERNS)
+	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
+	  --patterns $(SCAN_PATTERNS) --faults 500 --seed $(SCAN_FAULT_SEED) \
+	  --target $(SCAN_COVERAGE_TARGET) --out build/checks/scan_coverage_self/coverage.txt --self-test
+
+# a few patterns a domain on the placed netlist, for the landing checks
+SCAN_SHORT = build/scan/patterns/bwe_place.patterns
+scan-capture-short:
+	mkdir -p $(dir $(SCAN_SHORT))
+	python3 flow/scan_patterns.py --netlist $(PLACED_NETLIST) --report $(SCAN_CHAINS) --out $(SCAN_SHORT) \
+	  --random 8 --seed $(SCAN_SEED)
+	python3 signoff/checks/scan_capture.py --netlist $(PLACED_NETLIST) --patterns $(SCAN_SHORT) --top bwe \
+	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short
+	python3 signoff/checks/scan_capture.py --netlist $(PLACED_NETLIST) --patterns $(SCAN_SHORT) --top bwe \
+	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short_self --self-test
 
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 
-ci: model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir equivalence-place scan early checks-self-test
+ci: preflight model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir equivalence-place scan \
+  scan-capture-short early checks-self-test
 
 # every check on the routed design, from a clean build
 
-signoff: $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
+signoff: preflight $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe
 	$(MAKE) --no-print-directory own-checks
 
@@ -81,7 +171,8 @@ signoff: $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff \
-	  HANDOFF_IR_MAPS="build/ir_pictures/ir_vdd.png build/ir_pictures/ir_vss.png"
+	  HANDOFF_IR_MAPS="build/ir_pictures/ir_vdd.png build/ir_pictures/ir_vss.png" \
+	  HANDOFF_PATTERNS=$(SCAN_PATTERNS) HANDOFF_PATTERNS_PASSED=build/checks/scan_capture/passed.txt
 
 own-checks:
 	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)
@@ -93,6 +184,8 @@ own-checks:
 	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
 	python3 signoff/checks/ir_maps.py --dir build/signoff/bwe/ir --out build/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
+	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
+	  scan-coverage-self-test
 
 # hold from every data input, with an ideal driver and with the specification's,
 # at each corner in each mode, one session each

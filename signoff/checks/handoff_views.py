@@ -37,6 +37,7 @@ OUTPUTS = {"bf_rsp_data[0]": "core_clk", "bf_rsp_data[127]": "core_clk", "bf_rsp
 PHYSICAL = re.compile(r"^\s*(FILLER\w*|DECAP\w*|TAPCELL\w*)\s", re.M)
 PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*$")
 IR_MAPS = ["ir_vdd.png", "ir_vss.png"]
+PATTERNS = "bwe_scan.patterns"
 PNG_SIGNATURE = b"\x89PNG\r\n\x1a\n"
 # The corner sessions extract with the router's own extractor, whose wire
 # capacitance came out 9.5% above sign-off's over all nets, and SS setup
@@ -200,7 +201,7 @@ def check_files(args, report):
         if len(words) != 2:
             raise ValueError("unparsed MANIFEST line: %s" % line.strip())
         listed[words[1]] = words[0]
-    expected = VIEWS + (IR_MAPS if args.ir_maps else [])
+    expected = VIEWS + (IR_MAPS if args.ir_maps else []) + ([PATTERNS] if args.patterns_passed else [])
     missing = [view for view in expected if view not in listed or not os.path.isfile(os.path.join(args.dir, view))]
     wrong = [view for view in expected if view in listed and os.path.isfile(os.path.join(args.dir, view))
              and sha256(os.path.join(args.dir, view)) != listed[view]]
@@ -384,6 +385,29 @@ def check_gds(args, layout, report):
     ours, theirs = sha256(os.path.join(args.dir, "bwe.gds")), sha256(path)
     report.result("gds/signed_off", ours == theirs, "bwe.gds %s, %s %s%s"
                   % (ours[:16], name, theirs[:16], "" if ours == theirs else ": not the signed-off layout"))
+
+
+def check_patterns(args, layout, report):
+    """The pattern view is the file that the capture simulation passed on the signed-off netlist."""
+    record = {}
+    for line in open(args.patterns_passed):
+        words = line.split()
+        if len(words) != 2:
+            raise ValueError("unparsed line of %s: %s" % (args.patterns_passed, line.strip()))
+        record[words[0]] = words[1]
+    view = os.path.join(args.dir, PATTERNS)
+    netlist = os.path.join(os.path.dirname(layout["def"][1]), "6_final.v")
+    header = ""
+    with open(view) as stream:
+        for line in stream:
+            if line.startswith("netlist "):
+                header = line.split()[1]
+                break
+    ours, signed_off = sha256(view), sha256(netlist)
+    good = record.get("patterns") == ours and record.get("netlist") == signed_off and header == signed_off
+    report.result("patterns/capture", good, "%s %s, passed %s; for netlist %s, passed on %s, signed off %s"
+                  % (PATTERNS, ours[:16], record.get("patterns", "none")[:16], header[:16],
+                     record.get("netlist", "none")[:16], signed_off[:16]))
 
 
 def signoff_figures(args, layout, report):
@@ -657,6 +681,11 @@ def check(args):
         report.result("gds/signed_off", False, "no signed-off layout: %s" % error)
         return finish(report)
     check_gds(args, layout, report)
+    if args.patterns_passed:
+        try:
+            check_patterns(args, layout, report)
+        except (OSError, ValueError) as error:
+            report.result("patterns/capture", False, "cannot compare: %s" % error)
     figures = signoff_figures(args, layout, report)
     try:
         check_connectivity(args, layout, report)
@@ -831,6 +860,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=SLACK_TOLERANCE_PS,
                         help="ps by which a corner's worst slack may differ from sign-off's")
     parser.add_argument("--ir-maps", action="store_true", help="the set holds the IR maps")
+    parser.add_argument("--patterns-passed", help="the capture simulation's record; the set holds the patterns")
     parser.add_argument("--self-test", action="store_true", help="check that broken copies of the views fail")
     args = parser.parse_args()
     args.root = os.path.abspath(args.root)
