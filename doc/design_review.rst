@@ -5,7 +5,8 @@ The plan was reviewed twice against the customer's requirement, by reading
 only, before the RTL was written.  Each row below is a case that the reviews
 showed to fail, its severity, what was changed, and the test or run that
 covers it.  A later reading of the signed-off block's constraints, flow
-scripts, records and specification found the cases in the last table.  Test names are runs of the top-level testbench (``+test=NAME``) or
+scripts, records and specification found the cases in the third table, and
+the scan test of release 1.1 added the checks in the last.  Test names are runs of the top-level testbench (``+test=NAME``) or
 make targets.
 
 .. list-table:: First review
@@ -171,3 +172,54 @@ make targets.
      - ``flow/ir_picture.py`` draws each rail in mV with its worst node, bumps,
        macros and notch in um
      - ``make ir-pictures`` (with a self-test of bad inputs)
+
+.. list-table:: Scan test
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Scan capture had never run, so neither the capture paths nor the clock
+       gates' enables in capture were known to work
+     - high
+     - patterns whose expected values come from the netlist with each flop
+       set directly, applied to the final netlist through the chains in the
+       simulator with the kit's cell models; every clock gate is seen on and
+       off in capture
+     - ``make scan-capture``, with a self-test that a flipped expected bit
+       and a tied scan multiplexer input fail; Runs, run 15
+   * - The reset bypass of scan mode had never run
+     - high
+     - reset patterns hold ``core_rst_n`` or ``fh_rst_n`` low and pulse one
+       clock; the pulsed domain's reset registers take their reset values and
+       the other domain keeps its load
+     - ``make scan-capture``, with a self-test that a cut bypass fails;
+       Runs, run 15
+   * - No stuck-at coverage was known, and none was asked for
+     - medium
+     - the specification asks for 98% stuck-at test coverage, and a check
+       measures it on a random fault sample with each missed fault
+       classified by SAT
+     - ``make scan-coverage``, with a self-test that too few patterns fail;
+       Runs, run 15
+   * - The patterns were no hand-off view
+     - medium
+     - the pattern file is a view, and the views' check requires it to be the
+       file that passed the capture simulation on the signed-off netlist
+     - ``make handoff-check``; it failed on a pattern file that had not
+       passed (Runs, run 15)
+   * - A missing package stopped the build after 24 minutes, at the last own
+       check
+     - low
+     - every command, kit and package is checked before the first stage
+     - ``make preflight`` in ``make ci``, ``make signoff`` and ``make
+       release``, with a self-test on a path without one command and a
+       Python without matplotlib
+   * - The chain report gave no flop order, so patterns could not be mapped
+       to flops without tracing the chains under test
+     - low
+     - the stitch step lists every chain's flops with their inversion
+     - the shift check reads the order and matches it to the report's ends;
+       Runs, run 15

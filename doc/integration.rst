@@ -372,7 +372,103 @@ chain's domain, length and first and last flop.
 ASAP7 scan flops have only an inverted output, so every flop inverts the bit
 that it passes on, and a chain of odd length delivers the complement of what
 was shifted in.  The clock gates take ``scan_en`` as their test enable, which
-lets every gated register shift.
+lets every gated register shift.  The chain report also lists every chain's
+flops from ``scan_in`` on, with the inversion between ``scan_in`` and each
+flop's state.
+
+Scan test
+~~~~~~~~~
+
+The tester applies each pattern as the specification's Test section gives
+it, at 10 ns on both clocks with ``scan_mode`` at 1.
+
+#. Shift 410 cycles with ``scan_en`` at 1, pulsing both clocks in each cycle.
+   Each cycle puts the pattern's next load bit on every ``scan_in`` pin and
+   strobes every ``scan_out`` pin against the previous pattern's unload before
+   the rising edges.
+#. Capture in three cycles: ``scan_en`` to 0 and ``scan_in`` to 0, the
+   pattern's input values applied, the outputs strobed, one pulse of the
+   pattern's capture clock with the other clock held low, and ``scan_en``
+   back to 1.
+#. After the last pattern, one more shift of 410 cycles unloads it.
+
+Only one clock is pulsed per capture because the domains are asynchronous.
+The reset pins are inputs of the pattern like any other, and a pattern with
+a reset pin at 0 checks the reset bypass of scan mode: the pulsed domain's
+registers take their reset values and the other domain keeps its load.
+
+The patterns are a hand-off view (``bwe_scan.patterns``), written by
+``flow/scan_patterns.py`` from the signed-off netlist and the chain report.
+The release build simulates every pattern on that netlist with the kit's
+cell models and the macro models (``signoff/checks/scan_capture.py``) before
+the view is written, and the views' check requires the view to be the file
+that passed on the signed-off netlist.
+
+.. list-table:: Pattern file (``bwe-scan-patterns 1``), one record a line
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``bwe-scan-patterns 1``
+     - the format and its version, on the first line; lines from ``#`` on
+       are comments
+   * - ``design``, ``netlist``
+     - the top module, and the SHA-256 checksum of the netlist that the
+       expected values come from
+   * - ``shift_period_ns``, ``shift_cycles``, ``patterns``
+     - the test clock period, the shift cycles of a load, and the pattern
+       count
+   * - ``chain n clock length``
+     - chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` on that clock
+   * - ``constant port value``
+     - an input held for the whole test (``scan_mode`` 1)
+   * - ``input name``, ``output name``
+     - the inputs set and the outputs strobed in a capture, one bit a line,
+       in the order of the ``force`` and ``measure`` strings.  The clocks,
+       ``scan_en``, ``scan_in`` and ``scan_out`` are not listed.
+   * - ``pattern k kind clock``
+     - starts pattern ``k``.  The kind is ``flush``, ``reset``, ``random``
+       or ``deterministic``, and the clock is the capture clock, or ``none``
+       for the flush, which has no capture.
+   * - ``load n bits``
+     - the bits for ``scan_in[n]``, the first one shifted in first
+   * - ``force bits``, ``measure bits``
+     - the input values of the capture, and the expected outputs strobed
+       before its clock pulse
+   * - ``unload n bits``
+     - the expected ``scan_out[n]`` before each shift edge of the next shift,
+       the first one strobed first
+   * - ``end``
+     - ends the pattern
+
+An ``X`` in ``measure`` or ``unload`` is not compared.  It stands where the
+value depends on a macro's read data, which the test does not set, or on an
+unscanned reset synchronizer flop, and where a chain shorter than 410 flops
+has already emptied.
+
+.. list-table:: Scan test of release 1.1 (Runs, run 15)
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - patterns
+     - 1,858: the flush, 4 reset patterns, 1,024 random (seed 1) and 829
+       generated for faults that the random patterns miss; 1,589 capture
+       ``core_clk`` and 268 capture ``fh_clk``
+   * - test time at 100 MHz
+     - 767,761 periods, 7.68 ms
+   * - compared and masked bits
+     - 15,104,412 compared, 175,616 masked, every masked bit behind a macro's
+       read data
+   * - stuck-at test coverage
+     - 98.89% (95% interval 98.36 to 99.25), specification 98% or more
+   * - stuck-at fault coverage
+     - 85.64% (95% interval 84.21 to 86.96)
+
+Both coverages come from a random sample of 2,500 of the 326,866 pin faults.
+Of the sample, 196 faults reach only macro inputs and 40 need a known macro
+output, so the logic around the macros is tested only as far as the scan test
+reaches it.  The macros themselves have no test in this block.
 
 Power
 -----
@@ -525,6 +621,10 @@ with its SHA-256 checksum.
      - static drop of each rail at peak power in mV, with the worst node,
        that rail's bumps, the macros and the notch, in um
      - ``flow/ir_picture.py`` from the sign-off IR run
+   * - ``bwe_scan.patterns``
+     - the scan patterns with their expected responses and masks (Scan test)
+     - ``flow/scan_patterns.py``, from the signed-off netlist and the chain
+       report
 
 The views' check (``make handoff-check``) reads each view back in a fresh
 session.  It also requires the GDS to equal, byte for byte, the one that
@@ -573,8 +673,13 @@ neither DRC nor LVS at either level.
 
 The kit's DRC deck ran on 65 of the die's 322 windows, the sample that
 sign-off draws, and LVS traces metal and vias only, because the kit has no
-device deck.  Scan capture and the reset bypass in scan mode are not
-simulated.  The scan check shifts through every chain of the final netlist.
+device deck.
+
+The scan patterns capture one clock domain at a time, so no path between
+the domains is tested, and the capture simulation checks function, not
+timing at the test clock.  The macros have neither a bypass nor a memory
+self-test, so about 9% of the stuck-at faults, those around the macros, are
+untestable, and the macros' own cells are not tested by this block.
 
 The worst hold slack inside the block is +5.2 ps at FF (Runs, run 13).  A
 chip-level run that times the block flat, with the top's clock tree ahead of

@@ -418,6 +418,64 @@ queue entries and registers.  A gate whose registers have a synchronous reset
 takes the domain's reset into its enable, so the reset acts on a gated
 register.
 
+Scan test
+~~~~~~~~~
+
+The scan test runs with ``scan_mode`` at 1 and both clocks at 10 ns
+(100 MHz).  A pattern is applied in three steps.
+
+#. Load: with ``scan_en`` at 1, every chain shifts for 410 cycles, the length
+   of the longest chain, with both clocks pulsed in each cycle.  A shorter
+   chain takes the same number of bits, and its first bits fall out.
+#. Capture: ``scan_en`` falls to 0, ``scan_in`` is held at 0, the other inputs
+   take the pattern's values, the outputs are strobed, and then exactly one
+   of the two clocks is pulsed once while the other stays low.  The capture
+   takes three test clock periods.
+#. Unload: the next pattern's load shifts the captured state out, and every
+   ``scan_out`` bit is strobed before each shift edge.
+
+The two clock domains are asynchronous, so a capture pulses one clock and
+the flops of the other domain keep their load.  Paths between the domains
+are not captured by this test.  A flush pattern shifts ``0011`` through every
+chain without a capture.
+
+The expected response is computed from the netlist with each flop set to its
+load and one capture evaluated, never from a simulation of the shift.  A bit
+is not compared only where its value cannot be known: read data of the
+macros, whose contents the test does not set, and the eight unscanned reset
+synchronizer flops.
+
+In scan mode the reset pins reach the registers through the synchronizers'
+bypass.  Every register resets synchronously, so a reset acts at a capture
+pulse: with ``core_rst_n`` or ``fh_rst_n`` low, one pulse of a domain's clock
+sets each register of that domain that the reset clears to its reset value,
+and the flops of the other domain keep their load.  A reset pin held low
+without a clock pulse changes no register.
+
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+Faults are single stuck-at-0 and stuck-at-1 faults at every pin of every
+standard cell of the final netlist, without the physical-only cells and the
+macros' insides.  Fault coverage is the share of faults that the patterns
+detect.  Test coverage is the share of detected faults among those that the
+scan test can detect at all.  A fault is untestable when it reaches only
+macro inputs or unscanned flops, when it sticks a net at the value that a tie
+cell or ``scan_mode`` holds, when every test of it needs a known macro
+output, or when no load and input values detect it in any capture (redundant
+logic).  A fault is detected when a compared unload or output bit differs
+from the good circuit's value with both values known.  A fault on the shift
+path counts as detected when the flush pattern shows it.
+
+The block must reach a stuck-at test coverage of at least 98%, taken from a
+random sample of faults large enough for a 95% interval of about two points
+either way.  A test of coverage T leaves a defect level of about
+1 - Y^(1 - T) (Williams and Brown), so at a block yield Y of 0.95, 98%
+coverage lets about 1,000 defective blocks per million pass the scan test,
+against 2,600 at 95%.  Fault coverage is reported beside it.  The macros have
+no bypass and no memory self-test in this block, so the logic that only feeds
+them is untestable here and lowers fault coverage alone.
+
 Size
 ----
 

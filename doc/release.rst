@@ -1,5 +1,54 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds the scan test to the block of release 1.0.  The RTL is
+still frozen at commit 565b7bc and the layout is unchanged: the final DEF and
+netlist are byte-identical to those of release 1.0, so every figure recorded
+for release 1.0 (Runs, run 13) still holds.  The release commit carries the
+tag ``release-1.1``, and ``make release`` from a clean checkout of it builds
+and signs off the block, runs the own checks with the scan test, and writes
+the views with the scan patterns.
+
+What this release closes:
+
+- Scan capture is simulated on the final netlist with the kit's cell models
+  and the macro models: 1,858 patterns in both clock domains, 15,104,412
+  compared bits, no mismatch (Runs, run 15).  Every clock gate is seen on and
+  off in capture.
+- The reset bypass of scan mode is simulated: with a reset pin low, the
+  pulsed domain's reset registers take their reset values and the other
+  domain keeps its load.  A netlist with one bypass cut fails.
+- Stuck-at coverage is measured on a sample of 2,500 pin faults: test
+  coverage 98.89% (95% interval 98.36 to 99.25) against the specification's
+  98%, and fault coverage 85.64% (84.21 to 86.96), with each untestable class
+  counted (Runs, run 15).
+- The patterns are a hand-off view, ``bwe_scan.patterns``, whose format is
+  given in the integration notes (Integration notes, Scan test).  The views'
+  check requires it to be the file that passed the capture simulation on the
+  signed-off netlist.
+- ``make preflight`` names a missing command, kit or package in seconds,
+  before the first stage of ``make ci``, ``make signoff`` or ``make release``.
+
+Known weaknesses added or kept:
+
+- The macros have no bypass and no memory self-test.  The logic that only
+  feeds them, or that needs their read data, holds 9.4% of the sampled
+  faults, which are untestable and keep fault coverage at 85.64%.  A scan-mode
+  bypass around each macro would make most of them testable.  The macros'
+  own cells are not tested by this block.
+- Each capture pulses one clock, so no path between the two clock domains is
+  tested, and the capture simulation checks function, not timing at the test
+  clock.
+- 24 faults of the sample (1.0%) have a test that the patterns miss.
+- The shift check still runs without the register file model's collision
+  check, and the other weaknesses of release 1.0 below stand, except that
+  scan capture and the reset bypass are now simulated.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the beamspace weight expander is the flat ASAP7 block of the
 specification (Beamspace weight expander: specification) at 1.0 GHz, with
@@ -10,7 +59,7 @@ the hand-off views.  The release commit is 4d92e1e (tag ``release-1.0``), and
 its release run is recorded in Runs, run 14.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 The views are written into ``build/handoff`` from the ECO database that
 sign-off judged.  Their content and use are given in the integration notes
@@ -68,7 +117,7 @@ its time stamp into the file.  The other views were the same, byte for byte,
 in the working tree's build of run 13.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The worst hold inside the block is +5.2 ps at FF.  Flat timing at chip
   level, with the top's tree ahead of the clock pins, may read it a few

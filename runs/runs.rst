@@ -129,3 +129,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,429
+   * - 15, scan capture, reset in scan mode and stuck-at coverage
+     - scan test of the final netlist, PASS; layout of run 13, byte-identical
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429

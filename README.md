@@ -15,18 +15,21 @@ quarter belongs to the decoder, with a power grid fed from the package bumps.
 The documents in `doc/` are the specification (Beamspace weight expander:
 specification), the ports and registers (BWE interface), the integration notes
 (Integration notes), the design review (Design review) and the release notes
-(Release 1.0).  The runs and their records are in `runs/` (Runs).
+(Release notes).  The runs and their records are in `runs/` (Runs).
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block, at commit 4d92e1e (tag `release-1.0`).
-`make release` from a clean checkout of that commit rebuilt the block, gave
-SIGNOFF PASS with the release bars (`signoff run --release`, nothing open)
-and every recorded figure within its bound, passed the project's own checks
-and wrote and checked the hand-off views, in 25 min 26 s (Runs, run 14).  The
-layout picture and the IR maps below are from that build.  The views,
-their checksums and how each is made are listed in the release notes
-(Release 1.0) and the integration notes (Integration notes, Hand-off views).
+This is release 1.1 of the block (tag `release-1.1`).  It adds the scan
+test to release 1.0 (commit 4d92e1e, tag `release-1.0`): scan capture and the
+reset in scan mode simulated on the final netlist, stuck-at coverage, and the
+scan patterns as a hand-off view.  The layout is that of release 1.0, byte for
+byte, so its figures below still hold.  `make release` from a clean checkout
+of release 1.0 rebuilt the block, gave SIGNOFF PASS with the release bars
+(`signoff run --release`, nothing open), passed the project's own checks and
+wrote and checked the hand-off views, in 25 min 26 s (Runs, run 14).  The
+layout picture and the IR maps below are from that build.  The views, their
+checksums and how each is made are listed in the release notes (Release
+notes) and the integration notes (Integration notes, Hand-off views).
 
 ## Targets and results
 
@@ -54,6 +57,9 @@ SRAM views and the stated macro power, so they are estimates.
 | scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | met |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes | met |
 | DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | met |
+| scan capture and reset in scan mode | every pattern passes on the final netlist | 1,858 patterns, 15.1 M bits compared, no mismatch (run 15) | met |
+| stuck-at test coverage | >= 98% | 98.89% (95% interval 98.36 to 99.25), sample of 2,500 (run 15) | met |
+| stuck-at fault coverage | reported | 85.64% (84.21 to 86.96); 9.4% of faults lie around the macros (run 15) | reported |
 | size, corrected plan | 32,501 cells after synthesis (first estimate 45,000 to 50,000) | 32,501 synthesized, 40,796 placed | met |
 
 The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
@@ -66,7 +72,13 @@ IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png`.
 
 ## Status
 
-Closed in this release: the outline goal in the specification's limits;
+Closed in release 1.1: scan capture in both clock domains and the reset
+bypass of scan mode, simulated on the final netlist; stuck-at coverage
+against the specification's 98%; the scan patterns as a hand-off view that
+must be the file that passed; a preflight check that names a missing tool or
+package before the first stage.
+
+Closed in release 1.0: the outline goal in the specification's limits;
 input hold at the pins without reliance on the chip's driver; the write
 queue's grant rule checked at the weight banks; the corrected plan size;
 hand-off views from the signed-off database, with a check that proves it;
@@ -76,8 +88,10 @@ Open, none of which fails a check:
 
 - DRC ran the kit's deck on a sample of 65 of 322 windows, and LVS traces
   metal and vias only, because the kit has no LVS deck.
-- Scan capture and the reset bypass in scan mode are not simulated; the scan
-  check covers shift only.
+- The macros have no bypass and no memory self-test, so the faults around
+  them (9.4% of the sample) are untestable and fault coverage is 85.64%.
+  Each capture pulses one clock, so paths between the domains are not
+  tested, and 24 sampled faults (1.0%) have a test that the patterns miss.
 - The worst hold inside the block is +5.2 ps at FF; flat chip-level timing
   may read it a few picoseconds worse (Integration notes, Known limitations).
 - The FIFO's reset margin holds only at the stated clock ratio, and power and
@@ -89,11 +103,13 @@ The test command of the landing checks is
 
     make ci
 
-which runs the reference model's checks, the sign-off command's lock, design,
-bench and mutant checks, synthesis with the SLVT share check, the layout flow
-through placement with the floorplan and scan check, equivalence of the placed
-netlist with the RTL, and the sign-off command's early check on the placed
-design.  `make signoff` rebuilds the design from a clean checkout to GDS and
+which first checks that every command, kit and package of the build is
+present (`make preflight`), then runs the reference model's checks, the
+sign-off command's lock, design, bench and mutant checks, synthesis with the
+SLVT share check, the layout flow through placement with the floorplan and
+scan check, equivalence of the placed netlist with the RTL, a short scan
+capture test of the placed netlist (a few patterns a domain), and the
+sign-off command's early check on the placed design.  `make signoff` rebuilds the design from a clean checkout to GDS and
 runs every sign-off check and the project's own checks, `make handoff`
 writes the hand-off views, and `make release` does both, with the sign-off's
 release bars.  From a clean checkout on this machine the landing checks took
@@ -102,15 +118,18 @@ release bars.  From a clean checkout on this machine the landing checks took
 The project's own checks, run by `make own-checks` after sign-off, cover what
 the sign-off command does not measure: the SLVT share, port register
 distances, scan shift through every chain, a four-state reset run of the
-final netlist, clock insertion, the IR maps, and hold from every data input
-with an ideal driver (`make port-hold`).  Each has a self-test on a bad
-input.
+final netlist, clock insertion, the IR maps, hold from every data input
+with an ideal driver (`make port-hold`), and the scan test: the patterns
+(`make scan-patterns`), their capture simulation on the final netlist with
+the reset patterns (`make scan-capture`) and stuck-at coverage
+(`make scan-coverage`).  Each has a self-test on a bad input.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME` and its ASAP7 platform, Verilator, Yosys, KLayout, Python 3,
-and the distribution's `python3-matplotlib` for the IR pictures (`.ci/run`
-installs it).
+`$FLOW_HOME` and its ASAP7 platform, Verilator, Yosys, KLayout, g++,
+Python 3.11 with `venv`, the distribution's `python3-matplotlib` for the IR
+pictures (`.ci/run` installs it), and the SAT solver package `python-sat`
+from PyPI, which `make preflight` installs into `build/venv-scan`.
 Synthesis, place and route, simulation and equivalence run on the tools that
 `tools/README.rst` names, with their versions; everything that names them is in
 `tools/`.  `build/` holds every generated file and is never committed.
