@@ -8,9 +8,10 @@ Release 1.1 adds the scan test to the block of release 1.0.  The RTL is
 still frozen at commit 565b7bc and the layout is unchanged: the final DEF and
 netlist are byte-identical to those of release 1.0, so every figure recorded
 for release 1.0 (Runs, run 13) still holds.  The release commit carries the
-tag ``release-1.1``, and ``make release`` from a clean checkout of it builds
-and signs off the block, runs the own checks with the scan test, and writes
-the views with the scan patterns.
+tag ``release-1.1`` (commit 21ee94f).  ``make release`` from a clean
+checkout of it built and signed off the block, ran the own checks with the
+scan test, and wrote and checked the views with the scan patterns in
+31 min 56 s (Runs, run 16).
 
 What this release closes:
 
@@ -31,6 +32,24 @@ What this release closes:
   signed-off netlist.
 - ``make preflight`` names a missing command, kit or package in seconds,
   before the first stage of ``make ci``, ``make signoff`` or ``make release``.
+
+The views are those of release 1.0 with the pattern file added.  Every view
+but the GDS, whose merge writes a time stamp, came out of the release run
+byte-identical to release 1.0's, so their checksums are those listed below
+for release 1.0.
+
+.. list-table:: Views that differ from release 1.0 (Runs, run 16)
+   :header-rows: 1
+
+   * - file
+     - view
+     - SHA-256
+   * - ``bwe.gds``
+     - layout, the same content with a new time stamp
+     - ``5033e827f369752102d592d1698ee3aea2030e7e1a662cdf66c723e61854b84f``
+   * - ``bwe_scan.patterns``
+     - scan patterns with expected responses
+     - ``bfe80bfc9252adcae6c0ee9ab225a3f1796826eee562c133adc9736b17f4dfcf``
 
 Known weaknesses added or kept:
 

@@ -137,3 +137,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,429
+   * - 16, release 1.1 from a clean checkout
+     - sign-off with release bars, PASS; scan test; hand-off views
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429
