@@ -1021,9 +1021,12 @@ class ScanTest:
             sources[name] = (values[name], mask & ~values[name])
         sources["scan_mode"] = (mask, 0)
         sources["scan_en"] = (shift_mask, capture_mask)
-        for name in model.inputs:
-            if name.startswith("scan_in["):
-                sources[name] = (0, mask)
+        for index in range(len(self.chains)):
+            flush = 0
+            for step in range(shifts):
+                if self.FLUSH[(self.shift_cycles + step) % len(self.FLUSH)] == "1":
+                    flush |= 1 << (len(captures) + step)
+            sources[f"scan_in[{index}]"] = (flush, mask & ~flush)
         for name in model.clocks:
             pulse = shift_mask
             for bit, pattern in enumerate(captures):
@@ -1055,6 +1058,50 @@ class ScanTest:
         output_masks = {name: capture_mask for name in self.measured}
         output_masks.update({name: shift_mask for name in self.scan_outputs})
         return sources, mask, capture_mask, output_masks, captures
+
+    def unload_sources(self, patterns, sources, good):
+        """The first shift edge of each capture's unload, as a block of its own.
+
+        Each capture's state, as the good circuit captured it, shifts once
+        with the inputs of that capture and the next load's first bit at
+        scan_in.  A flop that shifts a wrong value at this edge passes it down
+        the chain to scan_out within the unload."""
+        model = self.model
+        captures = [pattern for pattern in patterns if pattern["clock"] != "none"]
+        mask = (1 << len(captures)) - 1
+        shifted = {}
+        for name in self.forced:
+            one, zero = sources[name]
+            shifted[name] = (one & mask, zero & mask)
+        shifted["scan_mode"] = (mask, 0)
+        shifted["scan_en"] = (mask, 0)
+        following = {}
+        for number, pattern in enumerate(patterns):
+            if pattern["clock"] != "none":
+                following[id(pattern)] = patterns[number + 1] if number + 1 < len(patterns) else None
+        for index in range(len(self.chains)):
+            bits = 0
+            for bit, pattern in enumerate(captures):
+                after = following[id(pattern)]
+                if after is not None and after["load"][index][0] == "1":
+                    bits |= 1 << bit
+            shifted[f"scan_in[{index}]"] = (bits, mask & ~bits)
+        for name in model.clocks:
+            shifted[name] = mask
+        shifted["state"] = [(one & mask, zero & mask) if flop["kind"] == "scan" else (0, 0)
+                            for (one, zero), flop in zip(good["next"], model.flops)]
+        output_masks = {name: mask for name in self.scan_outputs}
+        return shifted, mask, output_masks
+
+    def check_shift(self, shifted, good):
+        """The good circuit's shift edge moves every chain one flop on, inverted."""
+        model = self.model
+        for index, chain in enumerate(self.chains):
+            for position in range(1, chain["length"]):
+                before = shifted["state"][model.flop_index[chain["flops"][position - 1]]]
+                after = good["next"][model.flop_index[chain["flops"][position]]]
+                if (before[0] & after[0]) | (before[1] & after[1]):
+                    raise ModelError(f"chain {index} does not shift from position {position - 1} to {position}")
 
     def good(self, sources, mask):
         low, high, states, outputs = self.model.simulate(sources, mask)

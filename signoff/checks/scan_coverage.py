@@ -19,7 +19,6 @@ CLASSES = [
     ("tie cell", "stuck at the value that a tie cell holds"),
     ("scan_mode", "stuck at the value that scan_mode = 1 holds, or seen only through logic that it blocks"),
     ("macro outputs", "every test needs a known macro output"),
-    ("shift only", "seen only while shifting, where the flop's data input is a macro output"),
     ("redundant", "no load and input values detect it in a capture, whatever the macros and scan_mode do"),
 ]
 
@@ -62,7 +61,7 @@ def fault_net(model, fault):
     return model.flops[number]["pins"][pin]
 
 
-def classify(model, generator, fault, held, undecided, budget):
+def classify(model, generator, fault, held, budget):
     cone = generator.cone(fault)
     if cone is None:
         return "not detected", "clock network"
@@ -91,8 +90,8 @@ def classify(model, generator, fault, held, undecided, budget):
         if status == "undecided":
             return "not detected", "proof undecided"
     cell, pin, stuck = fault
-    if model.cells[cell][4] == "flop" and pin == "SE" and undecided:
-        return "untestable", "shift only"
+    if model.cells[cell][4] == "flop" and pin == "SE":
+        return "not detected", "scan enable, seen only while shifting"
     return "untestable", "redundant"
 
 
@@ -118,6 +117,9 @@ def run(arguments, patterns_path, label=""):
     import scan_atpg
     sources, mask, capture_mask, output_masks, captures = test.sources(patterns.patterns)
     good = test.good(sources, mask)
+    shifted, shift_mask, shift_outputs = test.unload_sources(patterns.patterns, sources, good)
+    shift_good = test.good(shifted, shift_mask)
+    test.check_shift(shifted, shift_good)
     detected = 0
     undecided_faults = 0
     by_class = collections.Counter()
@@ -126,12 +128,17 @@ def run(arguments, patterns_path, label=""):
     held = constants(model)
     for fault in sample:
         found, undecided = model.fault_effect(fault, good, mask, mask, output_masks)
+        if not found:
+            found, more = model.fault_effect(fault, shift_good, shift_mask, shift_mask, shift_outputs)
+            undecided |= more
         if found:
             detected += 1
             continue
         if undecided:
             undecided_faults += 1
-        outcome, reason = classify(model, generator, fault, held, undecided, arguments.budget)
+            outcome, reason = "not detected", "X at a compared bit"
+        else:
+            outcome, reason = classify(model, generator, fault, held, arguments.budget)
         by_class[(outcome, reason)] += 1
         if outcome == "not detected":
             misses.append((model.fault_name(fault), reason))
@@ -144,8 +151,8 @@ def run(arguments, patterns_path, label=""):
         f"sample of {len(sample)}, the head of their random order of seed {arguments.seed}",
         f"scan_coverage{label}: {len(patterns.patterns)} patterns ({len(captures)} captures and the flush), "
         f"every pattern at once in one word per net, each fault simulated alone from its site through its "
-        f"fanout and dropped when detected; the flush credits a fault that changes a flop's shifted value "
-        f"in one of {len(test.FLUSH)} shift cycles of its load",
+        f"fanout and dropped when detected; the shift credits a fault that changes a flop's shifted value "
+        f"in one of {len(test.FLUSH)} shift cycles of the flush or at the first shift edge of an unload",
         f"scan_coverage{label}: detected {detected}, untestable {untestable}, not detected "
         f"{len(sample) - detected - untestable}, of which {undecided_faults} faults reached a compared bit "
         f"only as X",
