@@ -203,7 +203,7 @@ make targets.
        measures it on a random fault sample with each missed fault
        classified by SAT
      - ``make scan-coverage``, with a self-test that too few patterns fail;
-       Runs, run 15
+       Runs, runs 15 and 17
    * - The patterns were no hand-off view
      - medium
      - the pattern file is a view, and the views' check requires it to be the
@@ -217,6 +217,15 @@ make targets.
      - ``make preflight`` in ``make ci``, ``make signoff`` and ``make
        release``, with a self-test on a path without one command and a
        Python without matplotlib
+   * - The coverage check counted nine shift-path faults as redundant and
+       five faults with an unknown compared bit as untestable, because it
+       credited shifting only through four flush cycles with ``scan_in`` at 0
+     - medium
+     - the check also simulates the first shift edge of every unload, the
+       flush cycles carry the flush at ``scan_in``, and a fault with an
+       unknown compared bit counts as not detected
+     - ``make scan-coverage``, which first checks that the good circuit's
+       shift moves every chain one flop on; Runs, run 17
    * - The chain report gave no flop order, so patterns could not be mapped
        to flops without tracing the chains under test
      - low

@@ -446,7 +446,7 @@ value depends on a macro's read data, which the test does not set, or on an
 unscanned reset synchronizer flop, and where a chain shorter than 410 flops
 has already emptied.
 
-.. list-table:: Scan test of release 1.1 (Runs, run 15)
+.. list-table:: Scan test of release 1.1 (Runs, runs 15 and 17)
    :header-rows: 1
 
    * - item
@@ -461,12 +461,12 @@ has already emptied.
      - 15,104,412 compared, 175,616 masked, every masked bit behind a macro's
        read data
    * - stuck-at test coverage
-     - 98.89% (95% interval 98.36 to 99.25), specification 98% or more
+     - 98.76% (95% interval 98.20 to 99.15), specification 98% or more
    * - stuck-at fault coverage
-     - 85.64% (95% interval 84.21 to 86.96)
+     - 86.08% (95% interval 84.67 to 87.38)
 
 Both coverages come from a random sample of 2,500 of the 326,866 pin faults.
-Of the sample, 196 faults reach only macro inputs and 40 need a known macro
+Of the sample, 196 faults reach only macro inputs and 37 need a known macro
 output, so the logic around the macros is tested only as far as the scan test
 reaches it.  The macros themselves have no test in this block.
 

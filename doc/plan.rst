@@ -464,8 +464,10 @@ macro inputs or unscanned flops, when it sticks a net at the value that a tie
 cell or ``scan_mode`` holds, when every test of it needs a known macro
 output, or when no load and input values detect it in any capture (redundant
 logic).  A fault is detected when a compared unload or output bit differs
-from the good circuit's value with both values known.  A fault on the shift
-path counts as detected when the flush pattern shows it.
+from the good circuit's value with both values known, and a fault that
+reaches a compared bit only as an unknown value counts as not detected.  A
+fault on the shift path counts as detected when a flop shifts a wrong value
+in the flush or at the first shift of an unload.
 
 The block must reach a stuck-at test coverage of at least 98%, taken from a
 random sample of faults large enough for a 95% interval of about two points

@@ -8,10 +8,13 @@ Release 1.1 adds the scan test to the block of release 1.0.  The RTL is
 still frozen at commit 565b7bc and the layout is unchanged: the final DEF and
 netlist are byte-identical to those of release 1.0, so every figure recorded
 for release 1.0 (Runs, run 13) still holds.  The release commit carries the
-tag ``release-1.1`` (commit 21ee94f).  ``make release`` from a clean
-checkout of it built and signed off the block, ran the own checks with the
-scan test, and wrote and checked the views with the scan patterns in
-31 min 56 s (Runs, run 16).
+tag ``release-1.1``.  It was first made from commit 21ee94f (Runs, run 16),
+whose coverage check credited too few shift cycles and counted fourteen of
+the sampled faults in the wrong class (Runs, run 17).  Release 1.1 was then
+made again with the corrected check.  ``make release`` from a clean checkout
+of the release commit builds and signs off the block, runs the own checks
+with the scan test, and writes and checks the views with the scan patterns
+(Runs, run 18).
 
 What this release closes:
 
@@ -23,9 +26,9 @@ What this release closes:
   pulsed domain's reset registers take their reset values and the other
   domain keeps its load.  A netlist with one bypass cut fails.
 - Stuck-at coverage is measured on a sample of 2,500 pin faults: test
-  coverage 98.89% (95% interval 98.36 to 99.25) against the specification's
-  98%, and fault coverage 85.64% (84.21 to 86.96), with each untestable class
-  counted (Runs, run 15).
+  coverage 98.76% (95% interval 98.20 to 99.15) against the specification's
+  98%, and fault coverage 86.08% (84.67 to 87.38), with each untestable class
+  counted (Runs, run 17).
 - The patterns are a hand-off view, ``bwe_scan.patterns``, whose format is
   given in the integration notes (Integration notes, Scan test).  The views'
   check requires it to be the file that passed the capture simulation on the
@@ -54,14 +57,17 @@ for release 1.0.
 Known weaknesses added or kept:
 
 - The macros have no bypass and no memory self-test.  The logic that only
-  feeds them, or that needs their read data, holds 9.4% of the sampled
-  faults, which are untestable and keep fault coverage at 85.64%.  A scan-mode
+  feeds them, or that needs their read data, holds 9.3% of the sampled
+  faults, which are untestable and keep fault coverage at 86.08%.  A scan-mode
   bypass around each macro would make most of them testable.  The macros'
   own cells are not tested by this block.
 - Each capture pulses one clock, so no path between the two clock domains is
   tested, and the capture simulation checks function, not timing at the test
   clock.
-- 24 faults of the sample (1.0%) have a test that the patterns miss.
+- 24 faults of the sample (1.0%) have a test that the patterns miss, and 3
+  reach a compared bit only as an unknown value.  The credit of a shift to
+  a fault assumes that one wrong flop reaches ``scan_out`` unchanged, which
+  no simulation of whole faulty unloads confirms.
 - The shift check still runs without the register file model's collision
   check, and the other weaknesses of release 1.0 below stand, except that
   scan capture and the reset bypass are now simulated.

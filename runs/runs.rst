@@ -145,3 +145,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,429
+   * - 17, stuck-at coverage with the unload shift credited
+     - scan test of the final netlist, PASS; layout of run 13
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429

@@ -19,17 +19,14 @@ specification), the ports and registers (BWE interface), the integration notes
 
 ## Release 1.1
 
-This is release 1.1 of the block, at commit 21ee94f (tag `release-1.1`).
-It adds the scan test to release 1.0 (commit 4d92e1e, tag `release-1.0`):
-scan capture and the reset in scan mode simulated on the final netlist,
-stuck-at coverage, and the scan patterns as a hand-off view.  The layout is
-that of release 1.0, byte for byte, so its figures below still hold.
-`make release` from a clean checkout of 21ee94f rebuilt the block, gave
-SIGNOFF PASS with the release bars (`signoff run --release`, nothing open)
-and every recorded figure of run 13 again, passed the project's own checks
-with the scan test, and wrote and checked the hand-off views with the
-patterns, in 31 min 56 s (Runs, run 16).  The layout picture and the IR maps
-below are the same, byte for byte, in that build.  The views, their
+This is release 1.1 of the block (tag `release-1.1`).  It adds the scan
+test to release 1.0 (commit 4d92e1e, tag `release-1.0`): scan capture and the
+reset in scan mode simulated on the final netlist, stuck-at coverage, and the
+scan patterns as a hand-off view.  The layout is that of release 1.0, byte for
+byte, so its figures below still hold.  A first release run from commit
+21ee94f passed in 31 min 56 s (Runs, run 16), and release 1.1 was made again
+after a correction of the coverage check (Runs, runs 17 and 18).  The layout
+picture and the IR maps below are the same, byte for byte, in those builds.  The views, their
 checksums and how each is made are listed in the release notes (Release
 notes) and the integration notes (Integration notes, Hand-off views).
 
@@ -39,7 +36,7 @@ Figures come from run 13 (Runs), the whole sign-off of the layout with
 input hold repaired for an ideal driver (SIGNOFF PASS, recorded in
 `runs/signoff.csv`), repeated with the same figures from clean checkouts of
 the release commits in runs 14 and 16.  The scan test figures come from
-run 15, repeated in run 16.  The RTL is frozen at 565b7bc.  Power and drop rest on typical-only
+runs 15 and 17 and were repeated in run 18.  The RTL is frozen at 565b7bc.  Power and drop rest on typical-only
 SRAM views and the stated macro power, so they are estimates.
 
 | target | specification | measured | status |
@@ -61,8 +58,8 @@ SRAM views and the stated macro power, so they are estimates.
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes | met |
 | DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | met |
 | scan capture and reset in scan mode | every pattern passes on the final netlist | 1,858 patterns, 15.1 M bits compared, no mismatch (run 15) | met |
-| stuck-at test coverage | >= 98% | 98.89% (95% interval 98.36 to 99.25), sample of 2,500 (run 15) | met |
-| stuck-at fault coverage | reported | 85.64% (84.21 to 86.96); 9.4% of faults lie around the macros (run 15) | reported |
+| stuck-at test coverage | >= 98% | 98.76% (95% interval 98.20 to 99.15), sample of 2,500 (run 17) | met |
+| stuck-at fault coverage | reported | 86.08% (84.67 to 87.38); 9.3% of faults lie around the macros (run 17) | reported |
 | size, corrected plan | 32,501 cells after synthesis (first estimate 45,000 to 50,000) | 32,501 synthesized, 40,796 placed | met |
 
 The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
@@ -92,9 +89,10 @@ Open, none of which fails a check:
 - DRC ran the kit's deck on a sample of 65 of 322 windows, and LVS traces
   metal and vias only, because the kit has no LVS deck.
 - The macros have no bypass and no memory self-test, so the faults around
-  them (9.4% of the sample) are untestable and fault coverage is 85.64%.
+  them (9.3% of the sample) are untestable and fault coverage is 86.08%.
   Each capture pulses one clock, so paths between the domains are not
-  tested, and 24 sampled faults (1.0%) have a test that the patterns miss.
+  tested.  Of the sampled faults, 24 (1.0%) have a test that the patterns
+  miss, and 3 reach a compared bit only as an unknown value.
 - The worst hold inside the block is +5.2 ps at FF; flat chip-level timing
   may read it a few picoseconds worse (Integration notes, Known limitations).
 - The FIFO's reset margin holds only at the stated clock ratio, and power and
