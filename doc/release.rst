@@ -11,10 +11,10 @@ for release 1.0 (Runs, run 13) still holds.  The release commit carries the
 tag ``release-1.1``.  It was first made from commit 21ee94f (Runs, run 16),
 whose coverage check credited too few shift cycles and counted fourteen of
 the sampled faults in the wrong class (Runs, run 17).  Release 1.1 was then
-made again with the corrected check.  ``make release`` from a clean checkout
-of the release commit builds and signs off the block, runs the own checks
-with the scan test, and writes and checks the views with the scan patterns
-(Runs, run 18).
+made again with the corrected check, from commit 7cc4311.  ``make release``
+from a clean checkout of it built and signed off the block, ran the own
+checks with the scan test, and wrote and checked the views with the scan
+patterns in 40 min 26 s (Runs, run 18).
 
 What this release closes:
 
@@ -41,7 +41,7 @@ but the GDS, whose merge writes a time stamp, came out of the release run
 byte-identical to release 1.0's, so their checksums are those listed below
 for release 1.0.
 
-.. list-table:: Views that differ from release 1.0 (Runs, run 16)
+.. list-table:: Views that differ from release 1.0 (Runs, run 18)
    :header-rows: 1
 
    * - file
@@ -49,7 +49,7 @@ for release 1.0.
      - SHA-256
    * - ``bwe.gds``
      - layout, the same content with a new time stamp
-     - ``5033e827f369752102d592d1698ee3aea2030e7e1a662cdf66c723e61854b84f``
+     - ``587ddd366618f73f7a7fb5d15c511395e1e62c1d201fc50eeabe970f91674cd5``
    * - ``bwe_scan.patterns``
      - scan patterns with expected responses
      - ``bfe80bfc9252adcae6c0ee9ab225a3f1796826eee562c133adc9736b17f4dfcf``

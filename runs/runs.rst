@@ -153,3 +153,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,429
+   * - 18, release 1.1 made again from a clean checkout
+     - sign-off with release bars, PASS; scan test; hand-off views
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429

@@ -19,14 +19,19 @@ specification), the ports and registers (BWE interface), the integration notes
 
 ## Release 1.1
 
-This is release 1.1 of the block (tag `release-1.1`).  It adds the scan
-test to release 1.0 (commit 4d92e1e, tag `release-1.0`): scan capture and the
-reset in scan mode simulated on the final netlist, stuck-at coverage, and the
-scan patterns as a hand-off view.  The layout is that of release 1.0, byte for
-byte, so its figures below still hold.  A first release run from commit
-21ee94f passed in 31 min 56 s (Runs, run 16), and release 1.1 was made again
-after a correction of the coverage check (Runs, runs 17 and 18).  The layout
-picture and the IR maps below are the same, byte for byte, in those builds.  The views, their
+This is release 1.1 of the block, at commit 7cc4311 (tag `release-1.1`).
+It adds the scan test to release 1.0 (commit 4d92e1e, tag `release-1.0`):
+scan capture and the reset in scan mode simulated on the final netlist,
+stuck-at coverage, and the scan patterns as a hand-off view.  The layout is
+that of release 1.0, byte for byte, so its figures below still hold.  A first
+release run from commit 21ee94f passed in 31 min 56 s (Runs, run 16), and
+release 1.1 was made again after a correction of the coverage check (Runs,
+run 17).  `make release` from a clean checkout of 7cc4311 rebuilt the block,
+gave SIGNOFF PASS with the release bars (`signoff run --release`, nothing
+open) and every recorded figure of run 13 again, passed the own checks with
+the scan test, and wrote and checked the hand-off views with the patterns, in
+40 min 26 s beside a landing run (Runs, run 18).  The layout picture and the
+IR maps below are the same, byte for byte, in those builds.  The views, their
 checksums and how each is made are listed in the release notes (Release
 notes) and the integration notes (Integration notes, Hand-off views).
 
@@ -35,9 +40,10 @@ notes) and the integration notes (Integration notes, Hand-off views).
 Figures come from run 13 (Runs), the whole sign-off of the layout with
 input hold repaired for an ideal driver (SIGNOFF PASS, recorded in
 `runs/signoff.csv`), repeated with the same figures from clean checkouts of
-the release commits in runs 14 and 16.  The scan test figures come from
-runs 15 and 17 and were repeated in run 18.  The RTL is frozen at 565b7bc.  Power and drop rest on typical-only
-SRAM views and the stated macro power, so they are estimates.
+the release commits in runs 14, 16 and 18.  The scan test figures come from
+runs 15 and 17 and were repeated in run 18.  The RTL is frozen at 565b7bc.
+Power and drop rest on typical-only SRAM views and the stated macro power, so
+they are estimates.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -114,7 +120,8 @@ sign-off command's early check on the placed design.  `make signoff` rebuilds th
 runs every sign-off check and the project's own checks, `make handoff`
 writes the hand-off views, and `make release` does both, with the sign-off's
 release bars.  From a clean checkout on this machine the landing checks took
-11 minutes and `make release` 32 minutes (Runs, run 16).
+11 to 12 minutes and `make release` 32 minutes alone (Runs, runs 16 and
+18).
 
 The project's own checks, run by `make own-checks` after sign-off, cover what
 the sign-off command does not measure: the SLVT share, port register
