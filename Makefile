@@ -20,7 +20,7 @@ include tools/scan_capture.mk
 
 .PHONY: all preflight preflight-self-test model cases views bench early ports scan checks-self-test ci signoff \
   own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
-  scan-coverage scan-coverage-self-test scan-capture-short clean
+  scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean
 
 all: ci
 
@@ -144,6 +144,16 @@ scan-coverage-self-test: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
 	  --patterns $(SCAN_PATTERNS) --faults 500 --seed $(SCAN_FAULT_SEED) \
 	  --target $(SCAN_COVERAGE_TARGET) --out build/checks/scan_coverage_self/coverage.txt --self-test
+
+# faults of the coverage sample planted in netlist copies: detected ones must
+# fail at the pattern that the fault simulator names, undetectable ones never
+scan-fault-check: $(SCAN_PATTERNS)
+	$(SCAN_PYTHON) signoff/checks/scan_fault_check.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
+	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
+	  --work build/checks/scan_fault_check
+	$(SCAN_PYTHON) signoff/checks/scan_fault_check.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
+	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
+	  --work build/checks/scan_fault_check_self --self-test
 
 # a few patterns a domain on the placed netlist, for the landing checks
 SCAN_SHORT = build/scan/patterns/bwe_place.patterns
