@@ -226,6 +226,15 @@ make targets.
        unknown compared bit counts as not detected
      - ``make scan-coverage``, which first checks that the good circuit's
        shift moves every chain one flop on; Runs, run 17
+   * - No faulty circuit had run in the simulator, so the fault simulator's
+       detections and the coverage check's classes rested on the project's
+       own model alone
+     - medium
+     - sampled faults are planted in netlist copies: each detected one must
+       fail first at the predicted pattern, each redundant or macro-input one
+       must pass every pattern
+     - ``make scan-fault-check``, with a self-test that a wrong claim fails;
+       Runs, run 19
    * - The chain report gave no flop order, so patterns could not be mapped
        to flops without tracing the chains under test
      - low

@@ -68,6 +68,9 @@ Known weaknesses added or kept:
   reach a compared bit only as an unknown value.  The credit of a shift to
   a fault assumes that one wrong flop reaches ``scan_out`` unchanged, which
   no simulation of whole faulty unloads confirms.
+- The coverage rests on the project's own fault simulator.  Ten faults of the
+  sample, planted in netlist copies, behaved in the simulator as it predicted
+  (Runs, run 19).  That check is run on demand, not by ``make release``.
 - The shift check still runs without the register file model's collision
   check, and the other weaknesses of release 1.0 below stand, except that
   scan capture and the reset bypass are now simulated.

@@ -161,3 +161,11 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,429
+   * - 19, faults planted in the netlist and run in the simulator
+     - 10 of 10 faults as predicted, PASS; layout of run 13
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429

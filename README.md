@@ -130,7 +130,10 @@ final netlist, clock insertion, the IR maps, hold from every data input
 with an ideal driver (`make port-hold`), and the scan test: the patterns
 (`make scan-patterns`), their capture simulation on the final netlist with
 the reset patterns (`make scan-capture`) and stuck-at coverage
-(`make scan-coverage`).  Each has a self-test on a bad input.
+(`make scan-coverage`).  Each has a self-test on a bad input.  `make
+scan-fault-check`, which is not part of the release because it takes
+8 minutes, plants sampled faults in netlist copies and runs them in the
+simulator against the coverage check's verdicts (Runs, run 19).
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
