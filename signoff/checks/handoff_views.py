@@ -775,6 +775,9 @@ def self_test(args):
         ("a view changed after the manifest", "manifest", "#pin_order.txt", lambda text: text + "\n"),
         ("IR maps asked for and not written", "manifest", "@ir", None),
         ("a GDS other than the signed-off one", "gds/signed_off", "bwe.gds", lambda text: text + "\0"),
+        ("a pattern file that did not pass the capture simulation", "patterns/capture", PATTERNS,
+         edit(r"^(pattern \d+ (?!flush\b).*?^unload 0 X*)([01])",
+              lambda found: found.group(1) + "10"[int(found.group(2))])),
         ("two pins of a gate swapped in the netlist", "netlist/layout", "bwe.v",
          edit(r"^( AND2x2_ASAP7_75t_R \S+ \(\.A\()(\S+?)(\),\n\s*\.B\()(\S+?)\)", r"\1\4\3\2)")),
         ("a cell missing from the netlist", "netlist/layout", "bwe.v",
@@ -788,14 +791,20 @@ def self_test(args):
                              lambda found: "%s%.2f" % (found.group(1), float(found.group(2)) + 20), text)),
         ("no slack with the driver in the FF log", "slack_ff", "@log_ff", edit(r"^handoff: ff with driver: .*?\n", "")),
     ]
+    views = VIEWS + ([PATTERNS] if args.patterns_passed else [])
     missed = []
     with tempfile.TemporaryDirectory() as folder:
         for case, expected, view, apply in cases:
+            if view == PATTERNS and not args.patterns_passed:
+                print("self test: %s: MISSED" % case)
+                print("  no capture record given (--patterns-passed), so the pattern view is not checked")
+                missed.append(case)
+                continue
             copy, logs, signoff = (os.path.join(folder, name) for name in ("views", "logs", "signoff"))
             for place in (copy, logs, signoff):
                 shutil.rmtree(place, ignore_errors=True)
                 os.makedirs(place)
-            for name in VIEWS:
+            for name in views:
                 os.symlink(os.path.abspath(os.path.join(args.dir, name)), os.path.join(copy, name))
             for corner in CORNERS:
                 shutil.copy(os.path.join(args.logs, "corner_%s.log" % corner), logs)
@@ -823,7 +832,7 @@ def self_test(args):
             if apply and not after_manifest:
                 write_broken()
             with open(os.path.join(copy, "MANIFEST.txt"), "w") as stream:
-                for name in VIEWS:
+                for name in views:
                     stream.write("%s  %s\n" % (sha256(os.path.join(copy, name)), name))
             if apply and after_manifest:
                 write_broken()
@@ -831,6 +840,8 @@ def self_test(args):
                        "--tech-lef", args.tech_lef, "--openroad", args.openroad, "--readback", args.readback,
                        "--views-sdc", views_sdc, "--logs", logs, "--root", args.root, "--toml", args.toml,
                        "--signoff", signoff, "--tolerance", str(args.tolerance)] + (["--ir-maps"] if view == "@ir" else [])
+            if args.patterns_passed:
+                command += ["--patterns-passed", os.path.abspath(args.patterns_passed)]
             result = subprocess.run(command, capture_output=True, text=True)
             failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
             caught = result.returncode == 1 and any(line.startswith("FAIL %s:" % expected) for line in failures)
