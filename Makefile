@@ -108,7 +108,10 @@ SCAN_SEED = 1
 SCAN_FAULT_SEED = 1
 SCAN_COVERAGE_FAULTS = 2500
 SCAN_ATPG_FAULTS = 60000
+SCAN_SEQUENTIAL = 32
+SCAN_SEQUENTIAL_LIMIT = 512
 SCAN_COVERAGE_TARGET = 98
+SCAN_MACRO_TESTS = build/scan/patterns/macro_tests.txt
 
 scan-patterns: $(SCAN_PATTERNS)
 
@@ -117,15 +120,17 @@ scan-patterns: $(SCAN_PATTERNS)
 SCAN_INPUTS = build/scan/patterns/inputs.txt
 $(SCAN_INPUTS): FORCE
 	mkdir -p $(dir $@)
-	{ sha256sum $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py; \
-	  echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_FAULT_SEED) $(SCAN_COVERAGE_FAULTS) $(SCAN_ATPG_FAULTS)"; } > $@.new
+	{ sha256sum $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py \
+	  flow/scan_sequential.py; echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_FAULT_SEED) $(SCAN_COVERAGE_FAULTS) \
+	  $(SCAN_ATPG_FAULTS) $(SCAN_SEQUENTIAL) $(SCAN_SEQUENTIAL_LIMIT)"; } > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
 $(SCAN_PATTERNS): $(SCAN_INPUTS)
 	set -o pipefail; $(SCAN_PYTHON) flow/scan_patterns.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) --out $@ \
 	  --random $(SCAN_RANDOM) --seed $(SCAN_SEED) --fault-seed $(SCAN_FAULT_SEED) \
-	  --skip-faults $(SCAN_COVERAGE_FAULTS) --atpg-faults $(SCAN_ATPG_FAULTS) | tee $(dir $@)scan_patterns.log
+	  --skip-faults $(SCAN_COVERAGE_FAULTS) --atpg-faults $(SCAN_ATPG_FAULTS) --sequential $(SCAN_SEQUENTIAL) \
+	  --sequential-limit $(SCAN_SEQUENTIAL_LIMIT) --macro-tests $(SCAN_MACRO_TESTS) | tee $(dir $@)scan_patterns.log
 
 scan-capture: $(SCAN_PATTERNS)
 	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
@@ -133,7 +138,7 @@ scan-capture: $(SCAN_PATTERNS)
 
 scan-capture-self-test: $(SCAN_PATTERNS)
 	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
-	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_self --self-test
+	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_self --self-test --macro-tests $(SCAN_MACRO_TESTS)
 
 scan-coverage: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
@@ -157,14 +162,16 @@ scan-fault-check: $(SCAN_PATTERNS)
 
 # a few patterns a domain on the placed netlist, for the landing checks
 SCAN_SHORT = build/scan/patterns/bwe_place.patterns
+SCAN_SHORT_MACRO_TESTS = build/scan/patterns/bwe_place_macro_tests.txt
 scan-capture-short:
 	mkdir -p $(dir $(SCAN_SHORT))
-	python3 flow/scan_patterns.py --netlist $(PLACED_NETLIST) --report $(SCAN_CHAINS) --out $(SCAN_SHORT) \
-	  --random 8 --seed $(SCAN_SEED)
+	$(SCAN_PYTHON) flow/scan_patterns.py --netlist $(PLACED_NETLIST) --report $(SCAN_CHAINS) --out $(SCAN_SHORT) \
+	  --random 8 --seed $(SCAN_SEED) --sequential 1 --macro-tests $(SCAN_SHORT_MACRO_TESTS)
 	python3 signoff/checks/scan_capture.py --netlist $(PLACED_NETLIST) --patterns $(SCAN_SHORT) --top bwe \
 	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short
 	python3 signoff/checks/scan_capture.py --netlist $(PLACED_NETLIST) --patterns $(SCAN_SHORT) --top bwe \
-	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short_self --self-test
+	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short_self --self-test \
+	  --macro-tests $(SCAN_SHORT_MACRO_TESTS)
 
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 

@@ -99,6 +99,7 @@ class Generator:
         outputs_reached = set()
         clock_gates = set()
         reached = {"macro": 0, "unscanned": 0}
+        unscanned = set()
         frontier = []
         if kind == "flop":
             if pin == "CLK":
@@ -109,6 +110,7 @@ class Generator:
                 flops.add(number)
             else:
                 reached["unscanned"] += 1
+                unscanned.add(number)
         else:
             gate = model.gates[number]
             if number in model.clock_gate_set:
@@ -131,6 +133,7 @@ class Generator:
                     flops.add(flop)
                 else:
                     reached["unscanned"] += 1
+                    unscanned.add(flop)
             for load in model.fanout[net]:
                 load_gate = model.gates[load]
                 if load in model.clock_gate_set:
@@ -146,15 +149,17 @@ class Generator:
                             frontier.append(output)
         for gate in clock_gates:
             flops.update(flop for flop in self.flops_behind.get(gate, []) if model.flops[flop]["kind"] == "scan")
-        for net in seen:
-            reached["macro"] += sum(1 for entry in model.macro_loads.get(net, ()))
+        macro_nets = {net for net in seen if net in model.macro_loads}
+        for net in macro_nets:
+            reached["macro"] += len(model.macro_loads[net])
         return {"gates": gates, "flops": flops, "outputs": outputs_reached, "clock_gates": clock_gates,
-                "reached": reached}
+                "reached": reached, "macro_nets": macro_nets, "unscanned": unscanned}
 
-    def solve(self, fault, relax=(), cone=None, budget=None, observe=None):
+    def solve(self, fault, relax=(), cone=None, budget=None, observe=None, storage=False):
         """('test', cube), ('untestable', None) or ('undecided', None) when the budget of
         conflicts runs out; cube maps a source to its value.  With observe, only that many
-        flops are watched, which serves test generation but proves nothing."""
+        flops are watched, which serves test generation but proves nothing.  With storage,
+        a change at a macro input or at an unscanned flop's data counts as seen too."""
         model = self.model
         cone = cone or self.cone(fault)
         if observe is not None and len(cone["flops"]) > observe:
@@ -200,7 +205,10 @@ class Generator:
             return variable, -variable
 
         # the part of the cone that reaches a watched flop or port
-        targets = list(cone["outputs"])
+        stored = set()
+        if storage:
+            stored = set(cone["macro_nets"]) | {model.flops[flop]["pins"]["D"] for flop in cone["unscanned"]}
+        targets = list(cone["outputs"]) + sorted(stored)
         for flop in cone["flops"]:
             pins = model.flops[flop]["pins"]
             targets.extend(pins[pin_name] for pin_name in ("D", "SE", "SI") if pin_name in pins)
@@ -224,6 +232,7 @@ class Generator:
             for gate in self.path[flop][1]:
                 wanted.update(model.gates[gate]["inputs"][1:])
         wanted.update(cone["outputs"])
+        wanted.update(stored)
         for gate in cone["gates"]:
             wanted.update(model.gates[gate]["inputs"])
         for gate in cone["clock_gates"]:
@@ -296,7 +305,7 @@ class Generator:
                 data = clauses.mux3(pin_value("SE"), pin_value("SI"), pin_value("D"))
                 results.append(clauses.mux3(clocked, data, held))
             detections.append(clauses.differ(*results))
-        for net in cone["outputs"]:
+        for net in sorted(set(cone["outputs"]) | stored):
             detections.append(clauses.differ(good[net], faulty_value(net)))
         detections = [literal for literal in detections if literal != FALSE]
         if not detections:

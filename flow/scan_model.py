@@ -483,6 +483,8 @@ class Model:
             state_one, state_zero = sources["state"][number]
             net = flop["pins"]["QN"]
             one[net], zero[net] = state_zero, state_one
+        for net, (value_one, value_zero) in sources.get("macro", {}).items():
+            one[net], zero[net] = value_one, value_zero
         gates = self.gates
         for index in self.order:
             gate = gates[index]
@@ -546,9 +548,11 @@ class Model:
 
     def propagate(self, one, zero, good_one, good_zero, heap, changed, gates_allowed, fault, mask):
         done = set()
-        cell, pin, value = fault
-        name, base, inputs, outputs, kind, number = self.cells[cell]
-        faulty_gate = number if kind == "gate" else None
+        faulty_gate = None
+        if fault is not None:
+            cell, pin, value = fault
+            name, base, inputs, outputs, kind, number = self.cells[cell]
+            faulty_gate = number if kind == "gate" else None
         gates = self.gates
         fanout = self.fanout
         while heap:
@@ -710,7 +714,8 @@ def _missing(path, chains):
     raise ModelError(f"{path}: chains {sorted(chains)} are not numbered from 0")
 
 
-FORMAT = "bwe-scan-patterns 1"
+FORMAT = "bwe-scan-patterns 2"
+PULSES = {"flush": (0,), "random": (1,), "reset": (1,), "deterministic": (1,), "sequential": (2, 3)}
 
 
 class Patterns:
@@ -746,7 +751,7 @@ class Patterns:
             for name in self.outputs:
                 stream.write(f"output {name}\n")
             for number, pattern in enumerate(self.patterns):
-                stream.write(f"pattern {number} {pattern['kind']} {pattern['clock']}\n")
+                stream.write(f"pattern {number} {pattern['kind']} {pattern['clock']} {pattern['pulses']}\n")
                 for index, bits in enumerate(pattern["load"]):
                     stream.write(f"load {index} {bits}\n")
                 if pattern["clock"] != "none":
@@ -792,9 +797,9 @@ class Patterns:
                             result.inputs.append(words[1])
                         elif key == "output" and len(words) == 2:
                             result.outputs.append(words[1])
-                        elif key == "pattern" and len(words) == 4 and int(words[1]) == len(result.patterns):
-                            pattern = {"kind": words[2], "clock": words[3], "load": [], "unload": [],
-                                       "force": None, "measure": None}
+                        elif key == "pattern" and len(words) == 5 and int(words[1]) == len(result.patterns):
+                            pattern = {"kind": words[2], "clock": words[3], "pulses": int(words[4]), "load": [],
+                                       "unload": [], "force": None, "measure": None}
                         else:
                             raise ValueError
                     elif key == "load" and len(words) == 3 and int(words[1]) == len(pattern["load"]):
@@ -822,7 +827,9 @@ class Patterns:
 
     def check_pattern(self, pattern):
         cycles = self.shift_cycles
-        if pattern["kind"] not in ("flush", "random", "reset", "deterministic"):
+        if pattern["pulses"] not in PULSES.get(pattern["kind"], ()):
+            raise ValueError
+        if (pattern["clock"] == "none") != (pattern["kind"] == "flush"):
             raise ValueError
         if pattern["clock"] not in [chain["clock"] for chain in self.chains] + ["none"]:
             raise ValueError
@@ -1002,7 +1009,7 @@ class ScanTest:
     def sources(self, patterns, extra_flush=True):
         """Sources and masks of the capture patterns, and four shift cycles of the flush load."""
         model = self.model
-        captures = [pattern for pattern in patterns if pattern["clock"] != "none"]
+        captures = [pattern for pattern in patterns if pattern["pulses"] == 1]
         flushes = [pattern for pattern in patterns if pattern["clock"] == "none"]
         shifts = len(self.FLUSH) if flushes and extra_flush else 0
         count = len(captures) + shifts
@@ -1067,7 +1074,7 @@ class ScanTest:
         scan_in.  A flop that shifts a wrong value at this edge passes it down
         the chain to scan_out within the unload."""
         model = self.model
-        captures = [pattern for pattern in patterns if pattern["clock"] != "none"]
+        captures = [pattern for pattern in patterns if pattern["pulses"] == 1]
         mask = (1 << len(captures)) - 1
         shifted = {}
         for name in self.forced:
@@ -1077,7 +1084,7 @@ class ScanTest:
         shifted["scan_en"] = (mask, 0)
         following = {}
         for number, pattern in enumerate(patterns):
-            if pattern["clock"] != "none":
+            if pattern["pulses"] == 1:
                 following[id(pattern)] = patterns[number + 1] if number + 1 < len(patterns) else None
         for index in range(len(self.chains)):
             bits = 0

@@ -14,6 +14,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_model  # noqa: E402
+import scan_sequential  # noqa: E402
 
 RESET_PATTERNS = [
     ("core_rst_n", "core_clk"),
@@ -26,6 +27,7 @@ RESET_ODDS = 16
 OBSERVED = 16
 BUDGET = 20000
 CORE_SHARE = 3
+SEQUENTIAL_PULSES = 3
 
 
 def random_pattern(test, rng, clock, kind="random", reset=None):
@@ -39,12 +41,12 @@ def random_pattern(test, rng, clock, kind="random", reset=None):
             value = rng.getrandbits(1)
         force.append("01"[value])
     del model
-    return {"kind": kind, "clock": clock, "load": test.load_bits(states), "force": "".join(force),
+    return {"kind": kind, "clock": clock, "pulses": 1, "load": test.load_bits(states), "force": "".join(force),
             "measure": None, "unload": None}
 
 
 def flush_pattern(test):
-    return {"kind": "flush", "clock": "none", "load": test.flush_load(), "force": None,
+    return {"kind": "flush", "clock": "none", "pulses": 0, "load": test.flush_load(), "force": None,
             "measure": None, "unload": None}
 
 
@@ -135,10 +137,175 @@ def deterministic_patterns(test, patterns, count, seed, skip, rng, limit):
                 force.append("1")
             else:
                 force.append("01"[rng.getrandbits(1)])
-        result.append({"kind": "deterministic", "clock": clock, "load": test.load_bits(states),
+        result.append({"kind": "deterministic", "clock": clock, "pulses": 1, "load": test.load_bits(states),
                        "force": "".join(force), "measure": None, "unload": None})
     detected = fault_simulate(test, result, missed) if result else set()
-    return result, sample, missed, outcome, len(cubes), len(detected)
+    left = [fault for fault in missed if fault not in detected]
+    return result, sample, missed, outcome, len(cubes), len(detected), left
+
+
+def sequential_pattern(test, cube, clock, rng):
+    states = {number: cube.get(("state", number), rng.getrandbits(1)) for number in test.position}
+    force = []
+    for name in test.forced:
+        if ("input", name) in cube:
+            force.append("01"[cube[("input", name)]])
+        elif name in RESET_INPUTS:
+            force.append("1")
+        else:
+            force.append("01"[rng.getrandbits(1)])
+    return {"kind": "sequential", "clock": clock, "pulses": SEQUENTIAL_PULSES, "load": test.load_bits(states),
+            "force": "".join(force), "measure": None, "unload": None}
+
+
+def sequential_patterns(test, sequential, targets, rng, per_macro, limit):
+    """Patterns that write a word of a macro and read it back: random words for every macro,
+    then words that carry the effect of a target fault."""
+    import scan_atpg
+
+    macros = sequential.macros.macros
+    result = []
+    for macro in macros:
+        clock = test.trace_clock(macro["clock"], macro["name"])[0]
+        cubes, tries = scan_sequential.macro_cubes(test, macro, per_macro, rng)
+        print(f"scan_patterns: {macro['name']}: {len(cubes)} loads that write and read a word ("
+              + ", ".join(f"{count} {label}" for label, count in tries.items() if count) + ")", flush=True)
+        result.extend(sequential_pattern(test, cube, clock, rng) for cube in cubes)
+
+    # faults whose effect reaches write data
+    good = sequential.good(result)
+    remaining = [fault for fault in targets if not sequential.fault_effect(fault, good)[0]]
+    print(f"scan_patterns: {len(targets) - len(remaining)} of {len(targets)} target faults detected by the "
+          f"random words, {len(remaining)} left", flush=True)
+    generator = scan_atpg.Generator(test)
+    data_nets = {}
+    for index, macro in enumerate(macros):
+        for net in macro["pins"][macro["data"]]:
+            data_nets[net] = index
+    targeted = 0
+    failed = 0
+    queue = list(remaining)
+    while queue and targeted < limit:
+        batch = []
+        while queue and len(batch) < 64 and targeted + len(batch) < limit:
+            fault = queue.pop(0)
+            cone = generator.cone(fault)
+            reached = set()
+            if cone is not None:
+                for gate in cone["gates"]:
+                    reached.update(data_nets[net] for net in test.model.gates[gate]["outputs"] if net in data_nets)
+            cube = None
+            for index in sorted(reached):
+                cube = scan_sequential.fault_cube(test, generator, macros[index], fault, rng)
+                if cube:
+                    clock = test.trace_clock(macros[index]["clock"], macros[index]["name"])[0]
+                    batch.append(sequential_pattern(test, cube, clock, rng))
+                    break
+            if cube is None:
+                failed += 1
+        if batch:
+            good = sequential.good(batch)
+            queue = [fault for fault in queue if not sequential.fault_effect(fault, good)[0]]
+            targeted += len(batch)
+            result.extend(batch)
+            print(f"scan_patterns: {targeted} targeted patterns, {len(queue)} target faults left", flush=True)
+    print(f"scan_patterns: {len(result)} sequential patterns, {targeted} of them for target faults; "
+          f"{failed} target faults found no write of their effect", flush=True)
+    return result
+
+
+def macro_targets(test, sequential, faults):
+    """Faults that reach a macro input, or that lie behind a macro output."""
+    import scan_atpg
+
+    model = test.model
+    behind = set()
+    frontier = [net for macro in sequential.macros.macros for net in macro["outputs"]]
+    seen = set(frontier)
+    while frontier:
+        net = frontier.pop()
+        for gate in model.fanout[net]:
+            if gate in behind:
+                continue
+            behind.add(gate)
+            for output in model.gates[gate]["outputs"]:
+                if output not in seen:
+                    seen.add(output)
+                    frontier.append(output)
+    generator = scan_atpg.Generator(test)
+    targets = []
+    for fault in faults:
+        cell, pin, value = fault
+        name, base, inputs, outputs, kind, number = model.cells[cell]
+        if kind == "gate" and number in behind:
+            targets.append(fault)
+            continue
+        cone = generator.cone(fault)
+        if cone is not None and cone["reached"]["macro"]:
+            targets.append(fault)
+    return targets
+
+
+def write_macro_tests(path, test, sequential, patterns, good, read_bits, access, offset):
+    """What the sequential patterns do to each macro, a compared read bit and a write data fault
+    that only they detect, for the capture simulation's self-test."""
+    lines = ["# written by flow/scan_patterns.py: macro accesses of the sequential patterns"]
+    for index, macro in enumerate(sequential.macros.macros):
+        written, read = access[index]
+        both = written & read
+        bits = sum(len(read_bits[number]) for number in range(len(patterns)) if read >> number & 1)
+        lines.append(f"macro {macro['name']} {macro['type']} patterns {bin(both).count('1')} "
+                     f"writes {bin(written).count('1')} reads {bin(read).count('1')} read_bits {bits}")
+    number, (chain, cycle) = next((number, bits[0]) for number, bits in enumerate(read_bits) if bits)
+    lines.append(f"read_bit {offset + number} {chain} {cycle}")
+    found = None
+    for index, macro in enumerate(sequential.macros.macros):
+        for bit in range(64):
+            for value in (0, 1):
+                detected, undecided = sequential.fault_effect(("macro", index, macro["data"], bit, value), good)
+                if detected:
+                    first = (detected & -detected).bit_length() - 1
+                    found = (macro["name"], macro["data"], bit, value, offset + first)
+                    break
+            if found:
+                break
+        if found:
+            break
+    if not found:
+        raise scan_model.ModelError("no write data fault is detected by the sequential patterns")
+    lines.append("write_fault %s %s %d %d %d" % found)
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def expect_sequential(test, sequential, patterns, offset):
+    """Measure and unload of the sequential patterns, and what each writes and reads."""
+    good = sequential.good(patterns)
+    blind = sequential.good(patterns, macros=False)
+    read_bits = []
+    for bit, pattern in enumerate(patterns):
+        pattern["unload"] = test.unload_bits(good["final"], bit)
+        blind_unload = test.unload_bits(blind["final"], bit)
+        measure = []
+        for name in test.measured:
+            one, zero = good["frames"][0]["ports"][name]
+            measure.append("1" if one >> bit & 1 else "0" if zero >> bit & 1 else "X")
+        pattern["measure"] = "".join(measure)
+        bits = [(chain, cycle) for chain, (known, unknown) in enumerate(zip(pattern["unload"], blind_unload))
+                for cycle, (char, other) in enumerate(zip(known, unknown)) if char != "X" and other == "X"]
+        read_bits.append(bits)
+    access = []
+    for index, macro in enumerate(sequential.macros.macros):
+        written = 0
+        read = 0
+        for word in good["frames"][1]["memories"][index].values():
+            for one, zero in word:
+                written |= one | zero
+        for net in macro["outputs"]:
+            one, zero = good["frames"][2]["macro"].get(net, (0, 0))
+            read |= one | zero
+        access.append((written, read))
+    return good, read_bits, access
 
 
 def gate_activity(test, patterns):
@@ -199,6 +366,9 @@ def main():
     parser.add_argument("--skip-faults", type=int, default=0,
                         help="faults at the head of the order, which the coverage check samples")
     parser.add_argument("--atpg-limit", type=int, default=1024, help="most deterministic patterns")
+    parser.add_argument("--sequential", type=int, default=0, help="random-word patterns for each macro")
+    parser.add_argument("--sequential-limit", type=int, default=512, help="most patterns for target faults")
+    parser.add_argument("--macro-tests", help="report of the sequential patterns' macro accesses")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -218,13 +388,37 @@ def main():
         clock = "fh_clk" if number % (CORE_SHARE + 1) == CORE_SHARE else "core_clk"
         patterns.append(random_pattern(test, rng, clock))
     atpg = None
+    left = []
     if arguments.atpg_faults:
-        extra, sample, missed, outcome, cubes, detected = deterministic_patterns(
+        extra, sample, missed, outcome, cubes, detected, left = deterministic_patterns(
             test, patterns, arguments.atpg_faults, arguments.fault_seed, arguments.skip_faults, rng,
             arguments.atpg_limit)
         patterns.extend(extra)
         atpg = (len(sample), len(missed), outcome, cubes, len(extra), detected)
     masked = expect(test, patterns)
+
+    # captures that write and read the macros
+    sequential = None
+    if arguments.sequential:
+        sys.setrecursionlimit(100000)
+        sequential = scan_sequential.Sequential(test)
+        targets = macro_targets(test, sequential, left)
+        extra = sequential_patterns(test, sequential, targets, random.Random(f"sequential {arguments.seed}"),
+                                    arguments.sequential, arguments.sequential_limit)
+        good, read_bits, access = expect_sequential(test, sequential, extra, len(patterns))
+        kept = [number for number, bits in enumerate(read_bits) if bits]
+        print(f"scan_patterns: {len(kept)} of {len(extra)} sequential patterns compare read data; "
+              f"the others are dropped", flush=True)
+        if len(kept) != len(extra):
+            extra = [extra[number] for number in kept]
+            good, read_bits, access = expect_sequential(test, sequential, extra, len(patterns))
+        offset = len(patterns)
+        patterns.extend(extra)
+        for pattern in extra:
+            masked += sum(bits[:chain["length"]].count("X") for chain, bits in zip(test.chains, pattern["unload"]))
+            masked += pattern["measure"].count("X")
+        if arguments.macro_tests:
+            write_macro_tests(arguments.macro_tests, test, sequential, extra, good, read_bits, access, offset)
 
     result = scan_model.Patterns()
     test.header(result, scan_model.sha256(arguments.netlist))
@@ -247,6 +441,7 @@ def main():
     compared += sum((pattern["measure"] or "").count("0") + (pattern["measure"] or "").count("1")
                     for pattern in patterns)
     cycles = len(patterns) * test.shift_cycles + test.shift_cycles
+    pulses = sum(pattern["pulses"] for pattern in patterns)
     for (kind, clock), count in sorted(kinds.items()):
         print(f"scan_patterns: {count:5d} {kind} patterns, capture {clock}")
     gates, both, captured, held = gate_activity(test, patterns)
@@ -267,8 +462,9 @@ def main():
               + f"; {cubes} tests in {extra} patterns, which detect {detected} of the {missed}")
     print(f"scan_patterns: {len(patterns)} patterns, {compared} compared bits, {masked} masked bits, "
           f"{len(test.chains)} chains of up to {test.shift_cycles} flops")
-    print(f"scan_patterns: about {cycles} shift cycles, {cycles * test.SHIFT_PERIOD_NS / 1e6:.2f} ms at "
-          f"{1000 / test.SHIFT_PERIOD_NS:.0f} MHz, without the capture cycles")
+    print(f"scan_patterns: {cycles} shift cycles and {pulses} capture pulses, "
+          f"{(cycles + pulses) * test.SHIFT_PERIOD_NS / 1e6:.2f} ms at {1000 / test.SHIFT_PERIOD_NS:.0f} MHz, "
+          f"without the settling time of the captures")
     print(f"scan_patterns: wrote {arguments.out} in {time.time() - start:.1f} s")
     return 0
 

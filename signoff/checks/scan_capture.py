@@ -14,8 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import (FLOP_DELAY_NS, ROOT, SHIFT_PERIOD_NS, CheckError, cell_models, flop_instances,
                         read_instances, read_ports, read_report)
 
-FORMAT = "bwe-scan-patterns 1"
-KINDS = ["flush", "random", "reset", "deterministic"]
+FORMAT = "bwe-scan-patterns 2"
+KINDS = ["flush", "random", "reset", "deterministic", "sequential"]
 CAPTURE_CYCLES = 3
 MISMATCHES_SHOWN = 20
 MISMATCHES_LOGGED = 100000
@@ -96,12 +96,13 @@ def read_patterns(path):
             if key == "pattern":
                 if record is not None:
                     raise CheckError(f"{where}: pattern {record['number']} has no end")
-                if len(words) != 4 or not words[1].isdigit() or words[2] not in KINDS:
+                if len(words) != 5 or not words[1].isdigit():
                     raise CheckError(f"{where}: line not understood: {text}")
                 if int(words[1]) != len(patterns):
                     raise CheckError(f"{where}: pattern {words[1]} where {len(patterns)} was due")
-                record = {"number": int(words[1]), "kind": words[2], "clock": words[3], "line": number,
-                          "loads": {}, "unloads": {}, "force": None, "measure": None}
+                check_capture(where, *words[2:])
+                record = {"number": int(words[1]), "kind": words[2], "clock": words[3], "pulses": int(words[4]),
+                          "line": number, "loads": {}, "unloads": {}, "force": None, "measure": None}
                 continue
             if record is None:
                 raise CheckError(f"{where}: line outside a pattern: {text}")
@@ -135,6 +136,23 @@ def read_patterns(path):
         raise CheckError(f"{path}: {len(patterns)} patterns, the header announces {header['patterns']}")
     check_patterns(path, header, patterns)
     return header, patterns
+
+
+def check_capture(where, kind, clock, pulses):
+    if kind not in KINDS:
+        raise CheckError(f"{where}: kind {kind} is none of {', '.join(KINDS)}")
+    if not pulses.isdigit():
+        raise CheckError(f"{where}: pulse count {pulses} is not a whole number")
+    if kind == "flush":
+        if clock != "none" or pulses != "0":
+            raise CheckError(f"{where}: a flush pattern needs clock none and 0 pulses, not {clock} and {pulses}")
+        return
+    if clock == "none":
+        raise CheckError(f"{where}: a {kind} pattern needs a capture clock, not none")
+    if kind == "sequential" and pulses not in ("2", "3"):
+        raise CheckError(f"{where}: a sequential pattern needs 2 or 3 pulses, not {pulses}")
+    if kind != "sequential" and pulses != "1":
+        raise CheckError(f"{where}: a {kind} pattern needs 1 pulse, not {pulses}")
 
 
 def check_patterns(path, header, patterns):
@@ -387,7 +405,7 @@ def write_data(work, header, patterns, clocks, width):
             stream.write(banner)
         for pattern in patterns:
             clock = 0 if pattern["clock"] == "none" else clocks.index(pattern["clock"]) + 1
-            info = (pattern["number"] << 8) | (KINDS.index(pattern["kind"]) << 4) | clock
+            info = (pattern["number"] << 12) | (pattern["pulses"] << 8) | (KINDS.index(pattern["kind"]) << 4) | clock
             force = pattern["force"] or ""
             measure = pattern["measure"] or ""
             words = {"pattern_info.hex": info,
@@ -464,6 +482,7 @@ def write_testbench(work, top, ports, header, count, clocks, sources, outputs):
         "  integer output_index;",
         "  integer kind;",
         "  integer number;",
+        "  integer pulse;",
         f"  reg [{3 * width - 1}:0] word;",
         f"  reg [{width - 1}:0] actual;",
         f"  reg [{measured - 1}:0] actual_outputs;",
@@ -482,7 +501,7 @@ def write_testbench(work, top, ports, header, count, clocks, sources, outputs):
         "    begin",
         "      actual = scan_out;",
         "      kind = pattern_info[index][7:4];",
-        "      number = pattern_info[index][39:8];",
+        "      number = pattern_info[index][39:12];",
         f"      for (chain = 0; chain < {width}; chain = chain + 1) begin",
         "        if (mask[chain] === 1'b1) begin",
         "          compared[chain] = compared[chain] + 1;",
@@ -516,7 +535,7 @@ def write_testbench(work, top, ports, header, count, clocks, sources, outputs):
         "      expected_outputs = measure_value[index];",
         "      output_mask = measure_mask[index];",
         "      kind = pattern_info[index][7:4];",
-        "      number = pattern_info[index][39:8];",
+        "      number = pattern_info[index][39:12];",
         f"      for (output_index = 0; output_index < {len(outputs)}; output_index = output_index + 1) begin",
         "        if (output_mask[output_index] === 1'b1) begin",
         "          measure_compared[kind] = measure_compared[kind] + 1;",
@@ -582,7 +601,7 @@ def write_testbench(work, top, ports, header, count, clocks, sources, outputs):
         "        #1;",
         "      end",
         "",
-        "      // capture: inputs, a settling cycle, the strobe and one pulse, scan_en back",
+        "      // capture: inputs, a settling cycle, the strobe and the pulses, scan_en back",
         f"      if (shift < {count}) begin",
         "        if (pattern_info[shift][3:0] != 0) begin",
         "          scan_en = 1'b0;",
@@ -591,17 +610,20 @@ def write_testbench(work, top, ports, header, count, clocks, sources, outputs):
         "          #14;",
         "          compare_outputs(shift);",
         "          #1;",
-        "          case (pattern_info[shift][3:0])",
+        "          for (pulse = 0; pulse < pattern_info[shift][11:8]; pulse = pulse + 1) begin",
+        f"            if (pulse > 0) #{SHIFT_PERIOD_NS - 4};",
+        "            case (pattern_info[shift][3:0])",
     ]
     for number, clock in enumerate(clocks, 1):
-        lines.append(f"            {number}: {clock} = 1'b1;")
+        lines.append(f"              {number}: {clock} = 1'b1;")
     lines += [
-        "            default: $error(\"pattern %0d names no clock\", shift);",
-        "          endcase",
-        "          #4;",
+        "              default: $error(\"pattern %0d names no clock\", shift);",
+        "            endcase",
+        "            #4;",
     ]
-    lines += [f"          {clock} = 1'b0;" for clock in clocks]
+    lines += [f"            {clock} = 1'b0;" for clock in clocks]
     lines += [
+        "          end",
         "          #1;",
         "          scan_en = 1'b1;",
         f"          #{SHIFT_PERIOD_NS};",
@@ -740,9 +762,10 @@ def run(netlist, patterns_path, top, work, report=None, select=None, max_pattern
             stream.write(path + "\n")
 
     captures = sum(pattern["clock"] != "none" for pattern in chosen)
-    cycles = (len(chosen) + 1) * shift + captures * CAPTURE_CYCLES
-    print(f"{len(chosen)} of {total} patterns, {captures} captures of {CAPTURE_CYCLES} cycles, "
-          f"{shift} shift cycles a load, {cycles} cycles of {SHIFT_PERIOD_NS} ns: "
+    extra = sum(pattern["pulses"] - 1 for pattern in chosen if pattern["pulses"] > 1)
+    cycles = (len(chosen) + 1) * shift + captures * CAPTURE_CYCLES + extra
+    print(f"{len(chosen)} of {total} patterns, {captures} captures of {CAPTURE_CYCLES} cycles and {extra} "
+          f"more pulses of one cycle, {shift} shift cycles a load, {cycles} cycles of {SHIFT_PERIOD_NS} ns: "
           f"{cycles * SHIFT_PERIOD_NS / 1000:.1f} us of test time")
     print(f"{len(inputs)} inputs forced, {len(outputs)} outputs measured, {unmeasured} outputs not measured")
 
@@ -845,6 +868,18 @@ def judge(output, mismatch_log, header, chosen, log):
     return sum(counts[0] + counts[2] for counts in kind_counts.values())
 
 
+def write_flipped(path, copy, pattern, index, cycle):
+    chars = pattern["unloads"][index]
+    lines = open(path).read().split("\n")
+    line = next(number for number in range(pattern["line"], len(lines))
+                if lines[number].startswith(f"unload {index} "))
+    flipped = chars[:cycle] + ("1" if chars[cycle] == "0" else "0") + chars[cycle + 1:]
+    lines[line] = f"unload {index} {flipped}"
+    os.makedirs(os.path.dirname(copy), exist_ok=True)
+    with open(copy, "w") as stream:
+        stream.write("\n".join(lines))
+
+
 def flip_bit(path, work, header, patterns):
     width = len(header["chains"])
     for pattern in patterns:
@@ -855,17 +890,57 @@ def flip_bit(path, work, header, patterns):
             cycle = next((number for number, char in enumerate(chars) if char != "X"), None)
             if cycle is None:
                 continue
-            lines = open(path).read().split("\n")
-            line = next(number for number in range(pattern["line"], len(lines))
-                        if lines[number].startswith(f"unload {index} "))
-            flipped = chars[:cycle] + ("1" if chars[cycle] == "0" else "0") + chars[cycle + 1:]
-            lines[line] = f"unload {index} {flipped}"
             copy = os.path.join(work, "flipped_bit.patterns")
-            os.makedirs(work, exist_ok=True)
-            with open(copy, "w") as stream:
-                stream.write("\n".join(lines))
+            write_flipped(path, copy, pattern, index, cycle)
             return copy, pattern["number"], index, cycle
     raise CheckError("self-test: no capture pattern with a compared unload bit")
+
+
+def read_macro_tests(path, header, patterns):
+    if path is None:
+        raise CheckError("self-test: --macro-tests is needed for the read bit and write data cases")
+    if not os.path.isfile(path):
+        raise CheckError(f"self-test: no macro test file {path}")
+    macros = []
+    read_bits = []
+    write_faults = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.rstrip("\n")
+            where = f"{path}:{number}"
+            if text.startswith("#"):
+                continue
+            words = text.split(" ")
+            if re.search(r"[^\S ]", text) or "" in words:
+                raise CheckError(f"{where}: line not understood: {text}")
+            counts = words[3::2] == ["patterns", "writes", "reads", "read_bits"]
+            if words[0] == "macro" and len(words) == 11 and counts and all(word.isdigit() for word in words[4::2]):
+                macros.append(words[1].lstrip("\\"))
+            elif words[0] == "read_bit" and len(words) == 4 and all(word.isdigit() for word in words[1:]):
+                read_bits.append((tuple(int(word) for word in words[1:]), where))
+            elif words[0] == "write_fault" and len(words) == 6 and words[3].isdigit() and words[4] in ("0", "1") \
+                    and words[5].isdigit():
+                write_faults.append(((words[1].lstrip("\\"), words[2], int(words[3]), words[4], int(words[5])),
+                                     where))
+            else:
+                raise CheckError(f"{where}: line not understood: {text}")
+    if not read_bits or not write_faults:
+        raise CheckError(f"{path}: {len(read_bits)} read_bit and {len(write_faults)} write_fault lines, "
+                         f"at least one of each is needed")
+
+    (number, index, cycle), where = read_bits[0]
+    if number >= len(patterns) or patterns[number]["kind"] != "sequential":
+        raise CheckError(f"{where}: pattern {number} is not a sequential pattern of the pattern file")
+    if index not in patterns[number]["unloads"] or cycle >= header["shift_cycles"]:
+        raise CheckError(f"{where}: no chain {index} cycle {cycle} in pattern {number}")
+    if patterns[number]["unloads"][index][cycle] == "X":
+        raise CheckError(f"{where}: pattern {number} expects X at chain {index} cycle {cycle}")
+    fault, where = write_faults[0]
+    if fault[4] >= len(patterns) or patterns[fault[4]]["kind"] != "sequential":
+        raise CheckError(f"{where}: pattern {fault[4]} is not a sequential pattern of the pattern file")
+    if fault[0] not in macros:
+        raise CheckError(f"{where}: {fault[0]} has no macro line")
+    return read_bits[0][0], fault
 
 
 def choose_flop(patterns, chains, shift):
@@ -878,7 +953,7 @@ def choose_flop(patterns, chains, shift):
             step = length - 1 - position
             into_unload = chain["inversions"][position] ^ chain["inversions"][-1] ^ 1
             for pattern in patterns:
-                if pattern["clock"] != chain["domain"]:
+                if pattern["clock"] != chain["domain"] or pattern["pulses"] != 1:
                     continue
                 expected = pattern["unloads"][index][step]
                 if expected == "X":
@@ -932,7 +1007,47 @@ def write_cut_copy(netlist, top, path):
     return target.lstrip("\\"), name
 
 
-def self_test(netlist, patterns_path, top, work, report):
+def pin_width(master, pin):
+    for name in sorted(os.listdir(os.path.join(ROOT, "tb", "macros"))):
+        model = open(os.path.join(ROOT, "tb", "macros", name)).read()
+        match = re.search(r"^\s*module\s+%s\s*\((.*?)\);" % re.escape(master), model, re.M | re.S)
+        if not match:
+            continue
+        port = re.search(r"\b(?:input|output)\s+(?:wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?%s\b" % re.escape(pin),
+                         match.group(1))
+        if not port:
+            raise CheckError(f"self-test: the model of {master} has no pin {pin}")
+        return abs(int(port.group(1)) - int(port.group(2))) + 1 if port.group(1) else 1
+    raise CheckError(f"self-test: no model of {master} in tb/macros")
+
+
+def write_macro_copy(netlist, fault, path):
+    instance, pin, bit, value = fault[:4]
+    text = open(netlist).read()
+    match = re.search(r"^\s*(\w+)\s+\\?%s\s*\((.*?)\);" % re.escape(instance), text, re.M | re.S)
+    if not match:
+        raise CheckError(f"self-test: {instance} not found in the netlist")
+    width = pin_width(match.group(1), pin)
+    if bit >= width:
+        raise CheckError(f"self-test: {pin} of {instance} has {width} bits, not bit {bit}")
+    connection = re.search(r"\.%s\s*\(\s*(\{(?:\\\S+\s|[^{}\\])*\}|\\\S+\s|[^(){}\s]+)\s*\)" % re.escape(pin),
+                           match.group(2))
+    if not connection:
+        raise CheckError(f"self-test: {instance} has no connection on {pin}")
+
+    # members of the concatenation, most significant first
+    start = match.start(2) + connection.start(1)
+    members = list(re.finditer(r"\\\S+\s|[^{},\s]+", connection.group(1)))
+    if len(members) != width:
+        raise CheckError(f"self-test: {pin} of {instance} is connected to {len(members)} nets, not {width} bits")
+    member = members[width - 1 - bit]
+    tied = f"1'b{value}" + (" " if member.group(0).startswith("\\") else "")
+    with open(path, "w") as stream:
+        stream.write(text[:start + member.start()] + tied + text[start + member.end():])
+    return member.group(0).strip()
+
+
+def self_test(netlist, patterns_path, top, work, report, macro_tests):
     outcomes = []
 
     def expect(label, should_pass, check, *arguments, **options):
@@ -952,6 +1067,7 @@ def self_test(netlist, patterns_path, top, work, report):
 
     header, patterns = read_patterns(patterns_path)
     parsed = (header, patterns)
+    read_bit, fault = read_macro_tests(macro_tests, header, patterns)
     expect("good run", True, None, netlist, patterns_path, top, os.path.join(work, "good"),
            report=report, parsed=parsed)
 
@@ -971,10 +1087,14 @@ def self_test(netlist, patterns_path, top, work, report):
     write_tied_copy(netlist, flop, tied)
     print(f"self-test: D of {flop} (chain {index} position {position}) tied to 1'b0 in {tied}, "
           f"pattern {number} expects it to capture 1 over a loaded 0, run on patterns 0 to {number}")
+    # A second pulse carries the tied value on into other flops, so mismatches
+    # elsewhere are allowed in sequential patterns only.
+    several = {str(pattern["number"]) for pattern in patterns if pattern["pulses"] > 1}
     expect("scan mux input", False,
            lambda found: ["unload", "pattern", str(number), "chain", str(index), "cycle", str(step)]
            in [words[:7] for words in found]
-           and all(words[3:7] == ["chain", str(index), "cycle", str(step)] for words in found),
+           and all(words[3:7] == ["chain", str(index), "cycle", str(step)] for words in found
+                   if words[2] not in several),
            tied, patterns_path, top, os.path.join(work, "scan_mux_input"), select=list(range(number + 1)),
            check_sha=False, parsed=parsed)
 
@@ -983,7 +1103,7 @@ def self_test(netlist, patterns_path, top, work, report):
     net, driver = write_cut_copy(netlist, top, cut)
     resets = [pattern["number"] for pattern in patterns if pattern["kind"] == "reset"]
     others = [pattern["number"] for pattern in patterns if pattern["kind"] != "reset"
-              and pattern["clock"] != "none"][:2]
+              and pattern["pulses"] == 1][:2]
     print(f"self-test: {net} cut from its driver {driver} and tied to 1'b0 in {cut}, "
           f"run on {len(resets)} reset patterns and patterns {', '.join(map(str, others)) or 'none'}")
     if not resets:
@@ -999,6 +1119,35 @@ def self_test(netlist, patterns_path, top, work, report):
         failed = sorted({int(words[2]) for words in mismatches if words[2] in reset_numbers})
         print(f"self-test: reset patterns {', '.join(map(str, resets))}, of which "
               f"{', '.join(map(str, failed)) or 'none'} failed")
+
+    # an expected bit that a macro read delivers flipped, its pattern alone
+    number, index, cycle = read_bit
+    copy = os.path.join(work, "flipped_read_bit.patterns")
+    write_flipped(patterns_path, copy, patterns[number], index, cycle)
+    print(f"self-test: read bit of pattern {number} chain {index} unload bit {cycle} flipped in {copy}, "
+          f"run on pattern {number} alone")
+    flipped = ["unload", "pattern", str(number), "chain", str(index), "cycle", str(cycle)]
+    expect("flipped read bit", False, lambda found: [words[:7] for words in found] == [flipped],
+           netlist, copy, top, os.path.join(work, "flipped_read_bit"), select=[number])
+
+    # one bit of a macro's write data tied, on the sequential patterns up to the
+    # one predicted to fail first and on two single-pulse captures
+    instance, pin, bit, value, number = fault
+    faulty = os.path.join(work, "write_data_fault.v")
+    net = write_macro_copy(netlist, fault, faulty)
+    sequential = [pattern["number"] for pattern in patterns[:number + 1] if pattern["kind"] == "sequential"]
+    single = [pattern["number"] for pattern in patterns if pattern["pulses"] == 1][:2]
+    print(f"self-test: {pin}[{bit}] of {instance} ({net}) tied to 1'b{value} in {faulty}, run on "
+          f"{len(sequential)} sequential patterns to {number} and patterns {', '.join(map(str, single))}")
+    numbers = {str(pattern["number"]) for pattern in patterns if pattern["kind"] == "sequential"}
+    mismatches = expect("write data fault", False,
+                        lambda found: bool(found) and min(int(words[2]) for words in found) == number
+                        and all(words[2] in numbers for words in found),
+                        faulty, patterns_path, top, os.path.join(work, "write_data_fault"),
+                        select=sorted(set(sequential + single)), check_sha=False, parsed=parsed)
+    failed = sorted({int(words[2]) for words in mismatches})
+    print(f"self-test: write data fault, patterns {', '.join(map(str, failed)) or 'none'} failed, "
+          f"the first predicted is {number}")
     return all(outcomes)
 
 
@@ -1013,7 +1162,9 @@ def main():
     parser.add_argument("--report", help="chain report, whose order is compared with the netlist's chains")
     parser.add_argument("--max-patterns", type=int, help="apply only the first patterns of the file")
     parser.add_argument("--self-test", action="store_true",
-                        help="also run a flipped expected bit and two broken netlists, each of which must fail")
+                        help="also run two flipped expected bits and three broken netlists, each of which must fail")
+    parser.add_argument("--macro-tests", help="macro read bits and write data faults of the pattern generator, "
+                        "needed by the self-test")
     arguments = parser.parse_args()
 
     if shutil.which("make") is None:
@@ -1028,7 +1179,8 @@ def main():
     try:
         if arguments.self_test:
             report = arguments.report or os.path.join(ROOT, "build/flow/scan_chains.txt")
-            if self_test(arguments.netlist, arguments.patterns, arguments.top, arguments.work, report):
+            if self_test(arguments.netlist, arguments.patterns, arguments.top, arguments.work, report,
+                         arguments.macro_tests):
                 print("scan_capture: PASS, the good run passed and every broken input failed")
                 return 0
             print("scan_capture: FAIL, the self-test went wrong")
