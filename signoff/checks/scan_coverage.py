@@ -11,16 +11,20 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import scan_model  # noqa: E402
+import scan_sequential  # noqa: E402
 
 CLASSES = [
-    ("macro inputs", "reaches only macro inputs, which no capture observes"),
-    ("unscanned flops", "reaches only the unscanned reset synchronizer flops"),
-    ("no load", "reaches no flop, port or macro"),
-    ("tie cell", "stuck at the value that a tie cell holds"),
-    ("scan_mode", "stuck at the value that scan_mode = 1 holds, or seen only through logic that it blocks"),
-    ("macro outputs", "every test needs a known macro output"),
-    ("redundant", "no load and input values detect it in a capture, whatever the macros and scan_mode do"),
+    ("untestable", "tie cell", "stuck at the value that a tie cell holds"),
+    ("untestable", "scan_mode", "stuck at the value that scan_mode = 1 holds, or seen only through logic that it blocks"),
+    ("untestable", "no load", "reaches no flop, port or macro"),
+    ("untestable", "redundant", "no load, input values or macro outputs make it change a flop, an output or a macro "
+                                "input in a capture"),
+    ("ATPG untestable", "macro inputs", "reaches only macro inputs, and no pattern of the set sees it"),
+    ("ATPG untestable", "macro outputs", "every single-pulse test needs a known macro output, and no pattern of the "
+                                         "set sees it"),
+    ("ATPG untestable", "unscanned flops", "seen only through the unscanned reset synchronizer flops"),
 ]
+UNTESTABLE = {"tie cell", "scan_mode", "no load", "redundant"}
 
 
 class CheckError(Exception):
@@ -67,9 +71,9 @@ def classify(model, generator, fault, held, budget):
         return "not detected", "clock network"
     if not cone["flops"] and not cone["outputs"]:
         if cone["reached"]["macro"]:
-            return "untestable", "macro inputs"
+            return "ATPG untestable", "macro inputs"
         if cone["reached"]["unscanned"]:
-            return "untestable", "unscanned flops"
+            return "ATPG untestable", "unscanned flops"
         return "untestable", "no load"
     net = fault_net(model, fault)
     value = fault[2]
@@ -82,17 +86,106 @@ def classify(model, generator, fault, held, budget):
         return "not detected", "testable"
     if status == "undecided":
         return "not detected", "proof undecided"
-    for relax, label in ((("macros",), "macro outputs"), (("scan_mode",), "scan_mode"),
-                         (("unscanned",), "unscanned flops")):
+    for relax, outcome, label in ((("macros",), "ATPG untestable", "macro outputs"),
+                                  (("scan_mode",), "untestable", "scan_mode"),
+                                  (("unscanned",), "ATPG untestable", "unscanned flops")):
         status, cube = generator.solve(fault, relax=relax, cone=cone, budget=budget)
         if status == "test":
-            return "untestable", label
+            return outcome, label
         if status == "undecided":
             return "not detected", "proof undecided"
     cell, pin, stuck = fault
     if model.cells[cell][4] == "flop" and pin == "SE":
         return "not detected", "scan enable, seen only while shifting"
+
+    # a change written into a macro or an unscanned flop may show in a later cycle
+    if cone["macro_nets"] or cone["unscanned"]:
+        status, cube = generator.solve(fault, relax=("macros", "unscanned"), cone=cone, budget=budget, storage=True)
+        if status == "test":
+            return "ATPG untestable", "macro inputs" if cone["macro_nets"] else "unscanned flops"
+        if status == "undecided":
+            return "not detected", "proof undecided"
     return "untestable", "redundant"
+
+
+def coverages(detected, total, by_class):
+    """Fault and test coverage; only faults that no pattern can detect leave the test coverage's denominator."""
+    untestable = 0
+    for (outcome, reason), count in by_class.items():
+        if outcome == "untestable":
+            if reason not in UNTESTABLE:
+                raise CheckError(f"{count} faults of class {reason} are counted as untestable, but a pattern "
+                                 f"could detect them, so they stay in the denominator")
+            untestable += count
+    return untestable, wilson(detected, total), wilson(detected, total - untestable)
+
+
+def domains(model, test):
+    """Clock domains of the flops behind and ahead of every net, as bit masks."""
+    bit = {name: 1 << index for index, name in enumerate(model.clocks)}
+    behind = [0] * len(model.net_names)
+    for number, flop in enumerate(model.flops):
+        behind[flop["pins"]["QN"]] |= bit[test.domain[number]]
+    for index in model.order:
+        gate = model.gates[index]
+        if index in model.clock_gate_set:
+            continue
+        value = 0
+        for net in gate["inputs"]:
+            value |= behind[net]
+        for net in gate["outputs"]:
+            behind[net] |= value
+    ahead = [0] * len(model.net_names)
+    for number, flop in enumerate(model.flops):
+        for pin in ("D", "SE", "SI"):
+            if pin in flop["pins"]:
+                ahead[flop["pins"][pin]] |= bit[test.domain[number]]
+    for gate, flops in test.flops_behind.items():
+        for net in model.gates[gate]["inputs"][1:]:
+            for number in flops:
+                ahead[net] |= bit[test.domain[number]]
+    for index in reversed(model.order):
+        gate = model.gates[index]
+        if index in model.clock_gate_set:
+            continue
+        value = 0
+        for net in gate["outputs"]:
+            value |= ahead[net]
+        for net in gate["inputs"]:
+            ahead[net] |= value
+    return behind, ahead
+
+
+def crossing(model, test, fault, behind, ahead):
+    """Whether the fault's site lies on a path from a flop of one domain to a flop of the other,
+    and whether it lies on no path within one domain."""
+    cell, pin, value = fault
+    name, base, inputs, outputs, kind, number = model.cells[cell]
+    if kind == "flop":
+        pins = model.flops[number]["pins"]
+        own = 1 << model.clocks.index(test.domain[number])
+        if pin == "QN":
+            sources, sinks = own, ahead[pins["QN"]]
+        elif pin == "CLK":
+            return False, False
+        else:
+            sources, sinks = behind[pins[pin]], own
+    else:
+        if number in model.clock_gate_set:
+            return False, False
+        gate = model.gates[number]
+        if pin in inputs:
+            sources = behind[gate["inputs"][inputs.index(pin)]]
+        else:
+            sources = 0
+            for net in gate["inputs"]:
+                sources |= behind[net]
+        sinks = 0
+        for net in gate["outputs"]:
+            sinks |= ahead[net]
+    across = any(sources >> first & 1 and sinks >> second & 1
+                 for first in range(len(model.clocks)) for second in range(len(model.clocks)) if first != second)
+    return across, across and not (sources & sinks)
 
 
 def run(arguments, patterns_path, label=""):
@@ -120,9 +213,19 @@ def run(arguments, patterns_path, label=""):
     shifted, shift_mask, shift_outputs = test.unload_sources(patterns.patterns, sources, good)
     shift_good = test.good(shifted, shift_mask)
     test.check_shift(shifted, shift_good)
+    sequential_patterns = [pattern for pattern in patterns.patterns if pattern["pulses"] > 1]
+    sequential = None
+    if sequential_patterns:
+        sys.setrecursionlimit(100000)
+        sequential = scan_sequential.Sequential(test)
+        sequential_good = sequential.good(sequential_patterns)
+        sequential_outputs = {name: sequential_good["mask"] for name in test.measured}
+    behind, ahead = domains(model, test)
     detected = 0
+    by_sequential = 0
     undecided_faults = 0
     by_class = collections.Counter()
+    across = collections.Counter()
     misses = []
     generator = scan_atpg.Generator(test)
     held = constants(model)
@@ -131,49 +234,68 @@ def run(arguments, patterns_path, label=""):
         if not found:
             found, more = model.fault_effect(fault, shift_good, shift_mask, shift_mask, shift_outputs)
             undecided |= more
+        if not found and sequential:
+            found, more = sequential.fault_effect(fault, sequential_good, sequential_outputs)
+            undecided |= more
+            by_sequential += bool(found)
         if found:
+            outcome, reason = "detected", ""
             detected += 1
-            continue
-        if undecided:
+        elif undecided:
             undecided_faults += 1
             outcome, reason = "not detected", "X at a compared bit"
         else:
             outcome, reason = classify(model, generator, fault, held, arguments.budget)
-        by_class[(outcome, reason)] += 1
-        if outcome == "not detected":
-            misses.append((model.fault_name(fault), reason))
+        if not found:
+            by_class[(outcome, reason)] += 1
+            if outcome != "untestable":
+                misses.append((model.fault_name(fault), outcome, reason))
+        on_path, only = crossing(model, test, fault, behind, ahead)
+        if on_path:
+            across[("any", outcome)] += 1
+            if only:
+                across[("only", outcome)] += 1
 
-    untestable = sum(count for (outcome, reason), count in by_class.items() if outcome == "untestable")
-    fault_coverage = wilson(detected, len(sample))
-    test_coverage = wilson(detected, len(sample) - untestable)
+    untestable, fault_coverage, test_coverage = coverages(detected, len(sample), by_class)
+    atpg_untestable = sum(count for (outcome, reason), count in by_class.items() if outcome == "ATPG untestable")
+    not_detected = len(sample) - detected - untestable - atpg_untestable
+    single = sum(pattern["pulses"] == 1 for pattern in patterns.patterns)
     lines = [
         f"scan_coverage{label}: {len(universe)} stuck-at faults on the pins of {len(model.cells)} standard cells, "
         f"sample of {len(sample)}, the head of their random order of seed {arguments.seed}",
-        f"scan_coverage{label}: {len(patterns.patterns)} patterns ({len(captures)} captures and the flush), "
-        f"every pattern at once in one word per net, each fault simulated alone from its site through its "
-        f"fanout and dropped when detected; the shift credits a fault that changes a flop's shifted value "
-        f"in one of {len(test.FLUSH)} shift cycles of the flush or at the first shift edge of an unload",
-        f"scan_coverage{label}: detected {detected}, untestable {untestable}, not detected "
-        f"{len(sample) - detected - untestable}, of which {undecided_faults} faults reached a compared bit "
-        f"only as X",
+        f"scan_coverage{label}: {len(patterns.patterns)} patterns ({single} single-pulse captures, "
+        f"{len(sequential_patterns)} sequential captures and the flush), every pattern at once in one word per "
+        f"net, each fault simulated alone from its site through its fanout and dropped when detected; the "
+        f"sequential captures are simulated frame by frame with the macros written and read; the shift credits "
+        f"a fault that changes a flop's shifted value in one of {len(test.FLUSH)} shift cycles of the flush or at "
+        f"the first shift edge of a single-pulse capture's unload",
+        f"scan_coverage{label}: detected {detected} ({by_sequential} only by sequential captures), untestable "
+        f"{untestable}, ATPG untestable {atpg_untestable}, not detected {not_detected}, of which "
+        f"{undecided_faults} faults reached a compared bit only as X",
     ]
-    for key, description in CLASSES:
-        count = by_class.get(("untestable", key), 0)
-        lines.append(f"scan_coverage{label}:   untestable, {key}: {count} ({description})")
+    for outcome, key, description in CLASSES:
+        count = by_class.get((outcome, key), 0)
+        lines.append(f"scan_coverage{label}:   {outcome}, {key}: {count} ({description})")
     for (outcome, reason), count in sorted(by_class.items()):
         if outcome == "not detected":
             lines.append(f"scan_coverage{label}:   not detected, {reason}: {count}")
+    for scope, text in (("any", "on a path from a flop of one clock domain to a flop of the other"),
+                        ("only", "on such paths and on no path within one domain")):
+        counts = {outcome: count for (kind, outcome), count in across.items() if kind == scope}
+        lines.append(f"scan_coverage{label}: {sum(counts.values())} sampled faults {text}: "
+                     + ", ".join(f"{outcome} {counts.get(outcome, 0)}"
+                                 for outcome in ("detected", "untestable", "ATPG untestable", "not detected")))
     lines.append(f"scan_coverage{label}: fault coverage {100 * fault_coverage[0]:.2f}% "
                  f"(95% interval {100 * fault_coverage[1]:.2f} to {100 * fault_coverage[2]:.2f})")
     lines.append(f"scan_coverage{label}: test coverage {100 * test_coverage[0]:.2f}% "
                  f"(95% interval {100 * test_coverage[1]:.2f} to {100 * test_coverage[2]:.2f}), "
-                 f"target {arguments.target:g}%")
-    for name, reason in misses[:arguments.list]:
-        lines.append(f"scan_coverage{label}:   missed {name} ({reason})")
+                 f"target {arguments.target:g}%, over every fault but the untestable")
+    for name, outcome, reason in misses[:arguments.list]:
+        lines.append(f"scan_coverage{label}:   missed {name} ({outcome}, {reason})")
     lines.append(f"scan_coverage{label}: {time.time() - start:.0f} s")
     for line in lines:
         print(line, flush=True)
-    return lines, 100 * test_coverage[0]
+    return lines, 100 * test_coverage[0], by_class
 
 
 def main():
@@ -202,13 +324,29 @@ def main():
                                  "self_test.patterns")
             os.makedirs(os.path.dirname(short), exist_ok=True)
             patterns.write(short)
-            lines, coverage = run(arguments, short, " self-test")
+            lines, coverage, by_class = run(arguments, short, " self-test")
+            failures = []
             if coverage >= arguments.target:
-                print(f"scan_coverage: FAIL, the self-test's {len(patterns.patterns)} patterns reach the target")
+                failures.append(f"the self-test's {len(patterns.patterns)} patterns reach the target")
+
+            # the same tally with the macro-input faults taken out of the denominator must be refused
+            moved = collections.Counter(by_class)
+            count = moved.pop(("ATPG untestable", "macro inputs"), 0)
+            if not count:
+                failures.append("the self-test's sample holds no macro-input fault")
+            moved[("untestable", "macro inputs")] = count
+            try:
+                coverages(0, sum(moved.values()), moved)
+                failures.append(f"{count} macro-input faults counted as untestable were accepted")
+            except CheckError as error:
+                print(f"scan_coverage self-test: {count} macro-input faults counted as untestable: refused, {error}")
+            if failures:
+                print(f"scan_coverage: FAIL, {'; '.join(failures)}")
                 return 1
-            print(f"scan_coverage: self-test PASS, {len(patterns.patterns)} patterns fall short of the target")
+            print(f"scan_coverage: self-test PASS, {len(patterns.patterns)} patterns fall short of the target and "
+                  f"macro-input faults may not leave the denominator")
             return 0
-        lines, coverage = run(arguments, arguments.patterns)
+        lines, coverage, by_class = run(arguments, arguments.patterns)
     except (CheckError, scan_model.ModelError) as error:
         print(f"scan_coverage: FAIL, {error}")
         return 1
