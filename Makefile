@@ -107,7 +107,8 @@ SCAN_RANDOM = 1024
 SCAN_SEED = 1
 SCAN_FAULT_SEED = 1
 SCAN_COVERAGE_FAULTS = 2500
-SCAN_ATPG_FAULTS = 60000
+SCAN_ATPG_FAULTS = 120000
+SCAN_ATPG_LIMIT = 2048
 SCAN_SEQUENTIAL = 32
 SCAN_SEQUENTIAL_LIMIT = 512
 SCAN_COVERAGE_TARGET = 98
@@ -122,14 +123,15 @@ $(SCAN_INPUTS): FORCE
 	mkdir -p $(dir $@)
 	{ sha256sum $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py \
 	  flow/scan_sequential.py; echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_FAULT_SEED) $(SCAN_COVERAGE_FAULTS) \
-	  $(SCAN_ATPG_FAULTS) $(SCAN_SEQUENTIAL) $(SCAN_SEQUENTIAL_LIMIT)"; } > $@.new
+	  $(SCAN_ATPG_FAULTS) $(SCAN_ATPG_LIMIT) $(SCAN_SEQUENTIAL) $(SCAN_SEQUENTIAL_LIMIT)"; } > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
 $(SCAN_PATTERNS): $(SCAN_INPUTS)
 	set -o pipefail; $(SCAN_PYTHON) flow/scan_patterns.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) --out $@ \
 	  --random $(SCAN_RANDOM) --seed $(SCAN_SEED) --fault-seed $(SCAN_FAULT_SEED) \
-	  --skip-faults $(SCAN_COVERAGE_FAULTS) --atpg-faults $(SCAN_ATPG_FAULTS) --sequential $(SCAN_SEQUENTIAL) \
+	  --skip-faults $(SCAN_COVERAGE_FAULTS) --atpg-faults $(SCAN_ATPG_FAULTS) --atpg-limit $(SCAN_ATPG_LIMIT) \
+	  --sequential $(SCAN_SEQUENTIAL) \
 	  --sequential-limit $(SCAN_SEQUENTIAL_LIMIT) --macro-tests $(SCAN_MACRO_TESTS) | tee $(dir $@)scan_patterns.log
 
 scan-capture: $(SCAN_PATTERNS)

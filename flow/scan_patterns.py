@@ -184,9 +184,11 @@ def sequential_patterns(test, sequential, targets, rng, per_macro, limit):
             data_nets[net] = index
     targeted = 0
     failed = 0
+    missed = 0
     queue = list(remaining)
     while queue and targeted < limit:
         batch = []
+        tried = []
         while queue and len(batch) < 64 and targeted + len(batch) < limit:
             fault = queue.pop(0)
             cone = generator.cone(fault)
@@ -200,17 +202,22 @@ def sequential_patterns(test, sequential, targets, rng, per_macro, limit):
                 if cube:
                     clock = test.trace_clock(macros[index]["clock"], macros[index]["name"])[0]
                     batch.append(sequential_pattern(test, cube, clock, rng))
+                    tried.append(fault)
                     break
             if cube is None:
                 failed += 1
         if batch:
             good = sequential.good(batch)
             queue = [fault for fault in queue if not sequential.fault_effect(fault, good)[0]]
+            missed += sum(1 for fault in tried if not sequential.fault_effect(fault, good)[0])
             targeted += len(batch)
             result.extend(batch)
-            print(f"scan_patterns: {targeted} targeted patterns, {len(queue)} target faults left", flush=True)
-    print(f"scan_patterns: {len(result)} sequential patterns, {targeted} of them for target faults; "
-          f"{failed} target faults found no write of their effect", flush=True)
+            print(f"scan_patterns: {targeted} targeted patterns, {len(queue)} target faults not yet tried",
+                  flush=True)
+    print(f"scan_patterns: {len(result)} sequential patterns, {targeted} of them for target faults; of the "
+          f"{len(remaining)} target faults that the random words miss, {failed} have no write of their effect "
+          f"into a macro that SAT finds, {missed} are still missed by their own pattern, and {len(queue)} were "
+          f"not tried", flush=True)
     return result
 
 

@@ -366,13 +366,14 @@ class Sequential:
 class Unroller:
     """Clauses of the good machine over the frames of a capture that pulses one clock."""
 
-    def __init__(self, test, clock):
+    def __init__(self, test, clock, proof=False):
         import scan_atpg
 
         self.atpg = scan_atpg
         self.test = test
         self.model = test.model
         self.clock = clock
+        self.proof = proof
         self.clauses = scan_atpg.Clauses()
         self.free = {}
         self.values = {}
@@ -397,7 +398,7 @@ class Unroller:
             port = kind[1]
             if port == "scan_mode":
                 result = (true, false)
-            elif port == "scan_en" or port.startswith("scan_in["):
+            elif (port == "scan_en" or port.startswith("scan_in[")) and not self.proof:
                 result = (false, true)
             elif port in model.clocks:
                 raise ModelError(f"clock {port} reached as data")
@@ -408,7 +409,11 @@ class Unroller:
             state = self.state(kind[1], frame)
             result = (state[1], state[0])
         elif kind[0] == "macro":
-            result = (false, false)
+            if self.proof:
+                variable = self.variable(("macro", net, frame))
+                result = (variable, -variable)
+            else:
+                result = (false, false)
         else:
             index = kind[1]
             if index in model.clock_gate_set:
@@ -427,7 +432,7 @@ class Unroller:
             return known
         model = self.model
         if frame == 0:
-            if model.flops[flop]["kind"] == "scan":
+            if model.flops[flop]["kind"] == "scan" or self.proof:
                 variable = self.variable(("state", flop))
                 result = (variable, -variable)
             else:
@@ -600,3 +605,47 @@ def fault_cube(test, generator, macro, fault, rng, budget=50000):
             return None
         assignment = set(literal for literal in solver.get_model() if literal > 0)
     return {key: int(variable in assignment) for key, variable in unroller.free.items()}
+
+
+def write_masked(test, generator, fault, cone, budget=200000):
+    """For a fault that reaches only the write data of macros: 'redundant' when, in any state,
+    with any scan_en and macro outputs, it never changes a data bit that its macro writes at
+    that edge, else 'test' or 'undecided'."""
+    from pysat.solvers import Solver
+    import scan_atpg
+
+    model = test.model
+    cell, pin, value = fault
+    if model.cells[cell][4] == "flop" and pin != "QN":
+        return "test"
+    macros = Macros(model)
+    data = {}
+    for index, macro in enumerate(macros.macros):
+        for pin in MACRO_TYPES[macro["master"]]["pins"]:
+            for net in macro["pins"][pin]:
+                if net in cone["macro_nets"]:
+                    if pin != macro["data"]:
+                        return "test"
+                    data.setdefault(index, set()).add(net)
+    if not data:
+        return "test"
+    unroller = Unroller(test, "core_clk", proof=True)
+    chosen = []
+    for index in sorted(data):
+        macro = macros.macros[index]
+        pins = macro["pins"]
+        if macro["type"] == "1rw":
+            write = unroller.clauses.both(unroller.net(pins["ce_in"][0], 0)[0], unroller.net(pins["we_in"][0], 0)[0])
+        else:
+            write = unroller.net(pins["wen_in"][0], 0)[0]
+        literal = fault_into_data(unroller, generator, fault, macro)
+        if literal is not None:
+            chosen.append(unroller.clauses.both(literal, write))
+    chosen = [literal for literal in chosen if literal != scan_atpg.FALSE]
+    if not chosen:
+        return "redundant"
+    unroller.clauses.clauses.append(chosen)
+    with Solver(name=scan_atpg.SOLVER, bootstrap_with=unroller.clauses.clauses) as solver:
+        solver.conf_budget(budget)
+        answer = solver.solve_limited()
+    return "undecided" if answer is None else "test" if answer else "redundant"

@@ -19,12 +19,14 @@ CLASSES = [
     ("untestable", "no load", "reaches no flop, port or macro"),
     ("untestable", "redundant", "no load, input values or macro outputs make it change a flop, an output or a macro "
                                 "input in a capture"),
+    ("untestable", "write masked", "reaches only macro write data, and no load, scan_en or macro outputs make it "
+                                   "change a data bit at an edge that writes it"),
     ("ATPG untestable", "macro inputs", "reaches only macro inputs, and no pattern of the set sees it"),
     ("ATPG untestable", "macro outputs", "every single-pulse test needs a known macro output, and no pattern of the "
                                          "set sees it"),
     ("ATPG untestable", "unscanned flops", "seen only through the unscanned reset synchronizer flops"),
 ]
-UNTESTABLE = {"tie cell", "scan_mode", "no load", "redundant"}
+UNTESTABLE = {"tie cell", "scan_mode", "no load", "redundant", "write masked"}
 
 
 class CheckError(Exception):
@@ -70,6 +72,12 @@ def classify(model, generator, fault, held, budget):
     if cone is None:
         return "not detected", "clock network"
     if not cone["flops"] and not cone["outputs"]:
+        if cone["reached"]["macro"] and not cone["reached"]["unscanned"]:
+            masked = scan_sequential.write_masked(generator.test, generator, fault, cone, budget)
+            if masked == "redundant":
+                return "untestable", "write masked"
+            if masked == "undecided":
+                return "not detected", "proof undecided"
         if cone["reached"]["macro"]:
             return "ATPG untestable", "macro inputs"
         if cone["reached"]["unscanned"]:
@@ -101,6 +109,10 @@ def classify(model, generator, fault, held, budget):
     # a change written into a macro or an unscanned flop may show in a later cycle
     if cone["macro_nets"] or cone["unscanned"]:
         status, cube = generator.solve(fault, relax=("macros", "unscanned"), cone=cone, budget=budget, storage=True)
+        if status == "test" and cone["macro_nets"] and not cone["unscanned"]:
+            status = scan_sequential.write_masked(generator.test, generator, fault, cone, budget)
+            if status == "redundant":
+                return "untestable", "write masked"
         if status == "test":
             return "ATPG untestable", "macro inputs" if cone["macro_nets"] else "unscanned flops"
         if status == "undecided":

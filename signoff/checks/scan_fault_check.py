@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Faults of the coverage sample planted in netlist copies and run in the simulator.
 
-A fault that the fault simulator detects must make the capture simulation
-fail first at the pattern that the fault simulator names.  A fault that the
-coverage check calls redundant, or that reaches only macro inputs, must pass
-every pattern.
+A fault that the fault simulator detects in a capture, single-pulse or
+sequential, must make the capture simulation fail first at the pattern that
+the fault simulator names.  A fault that the coverage check credits at the
+first shift edge of an unload must fail at that pattern or before.  A fault
+that the coverage check calls redundant or write masked, or that reaches
+only macro inputs and no pattern sees, must pass every pattern.
 """
 
 import argparse
@@ -19,6 +21,7 @@ import scan_model  # noqa: E402
 import scan_atpg  # noqa: E402
 import scan_capture  # noqa: E402
 import scan_coverage  # noqa: E402
+import scan_sequential  # noqa: E402
 
 
 class CheckError(Exception):
@@ -70,34 +73,65 @@ def choose(arguments, model, test, patterns):
     good = test.good(sources, mask)
     shifted, shift_mask, shift_outputs = test.unload_sources(patterns.patterns, sources, good)
     shift_good = test.good(shifted, shift_mask)
-    file_index = [number for number, pattern in enumerate(patterns.patterns) if pattern["clock"] != "none"]
+    file_index = [number for number, pattern in enumerate(patterns.patterns) if pattern["pulses"] == 1]
+    sequential_index = [number for number, pattern in enumerate(patterns.patterns) if pattern["pulses"] > 1]
+    sequential = None
+    if sequential_index:
+        sys.setrecursionlimit(100000)
+        sequential = scan_sequential.Sequential(test)
+        sequential_good = sequential.good([patterns.patterns[number] for number in sequential_index])
+        sequential_outputs = {name: sequential_good["mask"] for name in test.measured}
     generator = scan_atpg.Generator(test)
     held = scan_coverage.constants(model)
-    detected = []
-    undetectable = {"redundant": [], "macro inputs": []}
+    wanted = {"detected": arguments.detected, "sequential": arguments.sequential, "shift": arguments.shift,
+              "redundant": arguments.undetectable, "write masked": arguments.undetectable,
+              "macro inputs": arguments.undetectable}
+    chosen = {kind: [] for kind in wanted}
+
+    def full(kind):
+        return len(chosen[kind]) >= wanted[kind]
+
     for fault in scan_model.fault_order(model, arguments.seed)[:arguments.faults]:
+        if all(full(kind) for kind in wanted):
+            break
         cell, pin, value = fault
         name, base, inputs, outputs, kind, number = model.cells[cell]
-        if kind != "gate" or number in model.clock_gate_set:
+        if number in model.clock_gate_set and kind == "gate":
+            continue
+        if kind == "flop" and pin != "SE":
             continue
         found, undecided = model.fault_effect(fault, good, mask, mask, output_masks)
         if found & capture_mask:
-            if len(detected) < arguments.detected:
+            if kind == "gate" and not full("detected"):
                 first = (found & -found).bit_length() - 1
-                detected.append((fault, file_index[first]))
+                chosen["detected"].append((fault, file_index[first]))
             continue
         if found or undecided:
             continue
         shift_found, shift_undecided = model.fault_effect(fault, shift_good, shift_mask, shift_mask, shift_outputs)
-        if shift_found or shift_undecided:
+        if shift_found:
+            if not full("shift"):
+                first = (shift_found & -shift_found).bit_length() - 1
+                chosen["shift"].append((fault, file_index[first]))
+            continue
+        if shift_undecided or kind != "gate":
+            continue
+        if sequential:
+            sequential_found, sequential_undecided = sequential.fault_effect(fault, sequential_good,
+                                                                             sequential_outputs)
+            if sequential_found:
+                if not full("sequential"):
+                    first = (sequential_found & -sequential_found).bit_length() - 1
+                    chosen["sequential"].append((fault, sequential_index[first]))
+                continue
+            if sequential_undecided:
+                continue
+        if full("redundant") and full("write masked") and full("macro inputs"):
             continue
         outcome, reason = scan_coverage.classify(model, generator, fault, held, arguments.budget)
-        if reason in undetectable and len(undetectable[reason]) < arguments.undetectable:
-            undetectable[reason].append(fault)
-        if len(detected) >= arguments.detected and all(len(faults) >= arguments.undetectable
-                                                        for faults in undetectable.values()):
-            break
-    return detected, undetectable
+        if reason in ("redundant", "write masked", "macro inputs") and not full(reason):
+            chosen[reason].append((fault, None))
+    return chosen
 
 
 def main():
@@ -110,6 +144,8 @@ def main():
     parser.add_argument("--faults", type=int, default=2500, help="size of the coverage sample")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--detected", type=int, default=6, help="detected faults to plant")
+    parser.add_argument("--sequential", type=int, default=2, help="faults that only sequential captures detect")
+    parser.add_argument("--shift", type=int, default=2, help="faults that the first shift edge of an unload detects")
     parser.add_argument("--undetectable", type=int, default=2, help="faults to plant of each undetectable class")
     parser.add_argument("--budget", type=int, default=200000)
     parser.add_argument("--self-test", action="store_true",
@@ -123,16 +159,16 @@ def main():
         if patterns.netlist != scan_model.sha256(arguments.netlist):
             raise CheckError(f"{arguments.patterns} was written for another netlist")
         parsed = scan_capture.read_patterns(arguments.patterns)
-        detected, undetectable = choose(arguments, model, test, patterns)
-        if len(detected) < arguments.detected or any(len(faults) < arguments.undetectable
-                                                     for faults in undetectable.values()):
-            raise CheckError(f"the sample holds too few faults to plant: {len(detected)} detected, "
-                             + ", ".join(f"{len(faults)} {reason}" for reason, faults in undetectable.items()))
-        cases = [(fault, "detected", first) for fault, first in detected]
-        for reason, faults in undetectable.items():
-            cases.extend((fault, reason, None) for fault in faults)
+        chosen = choose(arguments, model, test, patterns)
+        wanted = {"detected": arguments.detected, "sequential": arguments.sequential, "shift": arguments.shift,
+                  "redundant": arguments.undetectable, "write masked": arguments.undetectable,
+                  "macro inputs": arguments.undetectable}
+        if any(len(chosen[kind]) < count for kind, count in wanted.items()):
+            raise CheckError("the sample holds too few faults to plant: "
+                             + ", ".join(f"{len(chosen[kind])} of {count} {kind}" for kind, count in wanted.items()))
+        cases = [(fault, kind, first) for kind in wanted for fault, first in chosen[kind]]
         if arguments.self_test:
-            cases = [(detected[0][0], "claimed to pass", None)]
+            cases = [(chosen["detected"][0][0], "claimed to pass", None)]
 
         wrong = []
         os.makedirs(arguments.work, exist_ok=True)
@@ -141,12 +177,18 @@ def main():
             plant(arguments.netlist, model, fault, copy)
             last = first if first is not None else len(patterns.patterns) - 1
             if arguments.self_test:
-                last = detected[0][1]
+                last = chosen["detected"][0][1]
             seen = simulate(copy, arguments.patterns, parsed, arguments.top,
                             os.path.join(arguments.work, f"fault_{number}"), list(range(last + 1)))
-            good = seen == first
+
+            # a broken shift path may already spoil an earlier load or unload
+            if label == "shift":
+                good = seen is not None and seen <= first
+                expected = f"fails at pattern {first} or before"
+            else:
+                good = seen == first
+                expected = f"first fails at pattern {first}" if first is not None else "passes every pattern"
             verdict = "as predicted" if good else "NOT AS PREDICTED"
-            expected = f"first fails at pattern {first}" if first is not None else "passes every pattern"
             outcome = f"first failed at pattern {seen}" if seen is not None else f"passed patterns 0 to {last}"
             print(f"scan_fault_check: {model.fault_name(fault)}, {label}: {expected}; {outcome}, {verdict}",
                   flush=True)
@@ -164,8 +206,8 @@ def main():
     if wrong:
         print(f"scan_fault_check: FAIL, {len(wrong)} of {len(cases)} planted faults not as predicted")
         return 1
-    print(f"scan_fault_check: PASS, {len(detected)} detected faults failed first at their predicted pattern "
-          f"and {len(cases) - len(detected)} undetectable faults passed every pattern")
+    print(f"scan_fault_check: PASS, {len(cases)} planted faults as predicted: "
+          + ", ".join(f"{len(chosen[kind])} {kind}" for kind in chosen))
     return 0
 
 
