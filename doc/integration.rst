@@ -386,13 +386,17 @@ it, at 10 ns on both clocks with ``scan_mode`` at 1.
    Each cycle puts the pattern's next load bit on every ``scan_in`` pin and
    strobes every ``scan_out`` pin against the previous pattern's unload before
    the rising edges.
-#. Capture in three cycles: ``scan_en`` to 0 and ``scan_in`` to 0, the
-   pattern's input values applied, the outputs strobed, one pulse of the
-   pattern's capture clock with the other clock held low, and ``scan_en``
-   back to 1.
+#. Capture: ``scan_en`` to 0 and ``scan_in`` to 0, the pattern's input
+   values applied and held, the outputs strobed, the pattern's pulses of its
+   capture clock with the other clock held low, and ``scan_en`` back to 1.
+   A single-pulse capture takes three cycles.  A sequential capture pulses
+   the clock three times, 10 ns apart, and takes five.
 #. After the last pattern, one more shift of 410 cycles unloads it.
 
 Only one clock is pulsed per capture because the domains are asynchronous.
+A sequential capture writes a word of a macro at its first pulse, reads it at
+the second and captures the read data at the third, so that the logic around
+the macros is tested without a memory self-test.
 The reset pins are inputs of the pattern like any other, and a pattern with
 a reset pin at 0 checks the reset bypass of scan mode: the pulsed domain's
 registers take their reset values and the other domain keeps its load.
@@ -404,12 +408,12 @@ cell models and the macro models (``signoff/checks/scan_capture.py``) before
 the view is written, and the views' check requires the view to be the file
 that passed on the signed-off netlist.
 
-.. list-table:: Pattern file (``bwe-scan-patterns 1``), one record a line
+.. list-table:: Pattern file (``bwe-scan-patterns 2``), one record a line
    :header-rows: 1
 
    * - record
      - meaning
-   * - ``bwe-scan-patterns 1``
+   * - ``bwe-scan-patterns 2``
      - the format and its version, on the first line; lines from ``#`` on
        are comments
    * - ``design``, ``netlist``
@@ -426,15 +430,17 @@ that passed on the signed-off netlist.
      - the inputs set and the outputs strobed in a capture, one bit a line,
        in the order of the ``force`` and ``measure`` strings.  The clocks,
        ``scan_en``, ``scan_in`` and ``scan_out`` are not listed.
-   * - ``pattern k kind clock``
-     - starts pattern ``k``.  The kind is ``flush``, ``reset``, ``random``
-       or ``deterministic``, and the clock is the capture clock, or ``none``
-       for the flush, which has no capture.
+   * - ``pattern k kind clock pulses``
+     - starts pattern ``k``.  The kind is ``flush``, ``reset``, ``random``,
+       ``deterministic`` or ``sequential``, the clock is the capture clock,
+       or ``none`` for the flush, which has no capture, and pulses is the
+       number of capture pulses: 0 for the flush, 3 for a sequential
+       pattern and 1 for the others.
    * - ``load n bits``
      - the bits for ``scan_in[n]``, the first one shifted in first
    * - ``force bits``, ``measure bits``
-     - the input values of the capture, and the expected outputs strobed
-       before its clock pulse
+     - the input values of the capture, held for all its pulses, and the
+       expected outputs strobed before its first clock pulse
    * - ``unload n bits``
      - the expected ``scan_out[n]`` before each shift edge of the next shift,
        the first one strobed first
@@ -442,9 +448,9 @@ that passed on the signed-off netlist.
      - ends the pattern
 
 An ``X`` in ``measure`` or ``unload`` is not compared.  It stands where the
-value depends on a macro's read data, which the test does not set, or on an
-unscanned reset synchronizer flop, and where a chain shorter than 410 flops
-has already emptied.
+value depends on read data of a macro word that the capture has not written,
+or on an unscanned reset synchronizer flop, and where a chain shorter than
+410 flops has already emptied.
 
 .. list-table:: Scan test of release 1.1 (Runs, runs 15 and 17)
    :header-rows: 1

@@ -428,22 +428,38 @@ The scan test runs with ``scan_mode`` at 1 and both clocks at 10 ns
    of the longest chain, with both clocks pulsed in each cycle.  A shorter
    chain takes the same number of bits, and its first bits fall out.
 #. Capture: ``scan_en`` falls to 0, ``scan_in`` is held at 0, the other inputs
-   take the pattern's values, the outputs are strobed, and then exactly one
-   of the two clocks is pulsed once while the other stays low.  The capture
-   takes three test clock periods.
+   take the pattern's values and hold them, the outputs are strobed, and then
+   one of the two clocks is pulsed while the other stays low.  A single-pulse
+   capture pulses the clock once and takes three test clock periods.  A
+   sequential capture pulses it three times, 10 ns apart, and takes five.
 #. Unload: the next pattern's load shifts the captured state out, and every
    ``scan_out`` bit is strobed before each shift edge.
 
-The two clock domains are asynchronous, so a capture pulses one clock and
-the flops of the other domain keep their load.  Paths between the domains
-are not captured by this test.  A flush pattern shifts ``0011`` through every
-chain without a capture.
+A flush pattern shifts ``0011`` through every chain without a capture.
 
 The expected response is computed from the netlist with each flop set to its
-load and one capture evaluated, never from a simulation of the shift.  A bit
-is not compared only where its value cannot be known: read data of the
-macros, whose contents the test does not set, and the eight unscanned reset
+load and the capture evaluated pulse by pulse, never from a simulation of the
+shift.  A bit is not compared only where its value cannot be known: read data
+of a macro that holds no known word, and the eight unscanned reset
 synchronizer flops.
+
+Sequential captures test the logic around the SRAM macros.  The load sets up
+a write of one word at the first pulse and a read of the same word at the
+second, and the third pulse captures the read data in scan flops.  A macro
+holds no known word when a capture starts, because the shift drives its
+controls with chain data.  A word written at a known address with known data
+reads back known at a later pulse of the same capture.  Every other read is
+unknown: a word not written in the capture, a read in the same edge as a
+register file write that may hit the same word, the read port of a
+single-port bank after a write, and the outputs after an edge without a read.
+
+The two clock domains are asynchronous, so a capture pulses one clock and the
+flops of the other domain keep their load.  A path from a flop of one domain
+into the other domain's logic is still captured: the receiving clock's pulse
+takes the value that the load sets at the path's start, so a stuck-at on it
+is detected like any other.  What the one-clock capture leaves out is a
+launch by one clock and a capture by the other within one pattern, which a
+test of delay faults across the boundary would need.
 
 In scan mode the reset pins reach the registers through the synchronizers'
 bypass.  Every register resets synchronously, so a reset acts at a capture
@@ -457,26 +473,41 @@ Stuck-at coverage
 
 Faults are single stuck-at-0 and stuck-at-1 faults at every pin of every
 standard cell of the final netlist, without the physical-only cells and the
-macros' insides.  Fault coverage is the share of faults that the patterns
-detect.  Test coverage is the share of detected faults among those that the
-scan test can detect at all.  A fault is untestable when it reaches only
-macro inputs or unscanned flops, when it sticks a net at the value that a tie
-cell or ``scan_mode`` holds, when every test of it needs a known macro
-output, or when no load and input values detect it in any capture (redundant
-logic).  A fault is detected when a compared unload or output bit differs
-from the good circuit's value with both values known, and a fault that
+macros' insides.  A fault is detected when a compared unload or output bit
+differs from the good circuit's value with both values known.  A fault that
 reaches a compared bit only as an unknown value counts as not detected.  A
 fault on the shift path counts as detected when a flop shifts a wrong value
 in the flush or at the first shift of an unload.
+
+Fault coverage is the share of all faults that the patterns detect.  Test
+coverage leaves out of its denominator only the untestable faults, which no
+pattern of any kind can detect in scan mode:
+
+- stuck at the value that a tie cell or ``scan_mode`` holds, or seen only
+  through logic that ``scan_mode`` blocks,
+- on a net that reaches no flop, output or macro,
+- redundant, when no load, input values or macro outputs let it change a
+  flop, an output or a macro input in a capture,
+- write masked, when it reaches only macro write data and no state, value of
+  ``scan_en`` or macro output lets it change a data bit at an edge that
+  writes that bit.
+
+Every other undetected fault stays in the denominator.  That includes the
+ATPG-untestable faults, which the pattern set cannot detect although a test
+of another form could: a fault that reaches only macro inputs, one whose
+every single-pulse test needs a known macro output, and one seen only through
+the unscanned flops.
 
 The block must reach a stuck-at test coverage of at least 98%, taken from a
 random sample of faults large enough for a 95% interval of about two points
 either way.  A test of coverage T leaves a defect level of about
 1 - Y^(1 - T) (Williams and Brown), so at a block yield Y of 0.95, 98%
 coverage lets about 1,000 defective blocks per million pass the scan test,
-against 2,600 at 95%.  Fault coverage is reported beside it.  The macros have
-no bypass and no memory self-test in this block, so the logic that only feeds
-them is untestable here and lowers fault coverage alone.
+against 2,600 at 95%.  The estimate holds only with the logic around the
+macros in the denominator, because a defect there escapes the scan test like
+one elsewhere.  Fault coverage is reported beside it.  The macros have no
+bypass and no memory self-test in this block, so their cells are not tested
+by the scan test.
 
 Size
 ----
