@@ -71,6 +71,12 @@ def classify(model, generator, fault, held, budget):
     cone = generator.cone(fault)
     if cone is None:
         return "not detected", "clock network"
+    net = fault_net(model, fault)
+    value = fault[2]
+    ties, test_mode = held
+    for low, label in ((ties, "tie cell"), (test_mode, "scan_mode")):
+        if (low[0][net] & 1 and value == 1) or (low[1][net] & 1 and value == 0):
+            return "untestable", label
     if not cone["flops"] and not cone["outputs"]:
         if cone["reached"]["macro"] and not cone["reached"]["unscanned"]:
             masked = scan_sequential.write_masked(generator.test, generator, fault, cone, budget)
@@ -83,12 +89,6 @@ def classify(model, generator, fault, held, budget):
         if cone["reached"]["unscanned"]:
             return "ATPG untestable", "unscanned flops"
         return "untestable", "no load"
-    net = fault_net(model, fault)
-    value = fault[2]
-    ties, test_mode = held
-    for low, label in ((ties, "tie cell"), (test_mode, "scan_mode")):
-        if (low[0][net] & 1 and value == 1) or (low[1][net] & 1 and value == 0):
-            return "untestable", label
     status, cube = generator.solve(fault, cone=cone, budget=budget)
     if status == "test":
         return "not detected", "testable"

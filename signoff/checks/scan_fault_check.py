@@ -3,7 +3,8 @@
 
 A fault that the fault simulator detects in a capture, single-pulse or
 sequential, must make the capture simulation fail first at the pattern that
-the fault simulator names.  A fault that the coverage check credits at the
+the fault simulator names, or at an earlier pattern where the fault
+simulator sees the fault only as an unknown value.  A fault that the coverage check credits at the
 first shift edge of an unload must fail at that pattern or before.  A fault
 that the coverage check calls redundant or write masked, or that reaches
 only macro inputs and no pattern sees, must pass every pattern.
@@ -104,7 +105,8 @@ def choose(arguments, model, test, patterns):
         if found & capture_mask:
             if kind == "gate" and not full("detected"):
                 first = (found & -found).bit_length() - 1
-                chosen["detected"].append((fault, file_index[first]))
+                unknown = {file_index[bit] for bit in range(first) if undecided >> bit & 1}
+                chosen["detected"].append((fault, file_index[first], unknown))
             continue
         if found or undecided:
             continue
@@ -112,7 +114,7 @@ def choose(arguments, model, test, patterns):
         if shift_found:
             if not full("shift"):
                 first = (shift_found & -shift_found).bit_length() - 1
-                chosen["shift"].append((fault, file_index[first]))
+                chosen["shift"].append((fault, file_index[first], set()))
             continue
         if shift_undecided or kind != "gate":
             continue
@@ -122,7 +124,8 @@ def choose(arguments, model, test, patterns):
             if sequential_found:
                 if not full("sequential"):
                     first = (sequential_found & -sequential_found).bit_length() - 1
-                    chosen["sequential"].append((fault, sequential_index[first]))
+                    unknown = {sequential_index[bit] for bit in range(first) if sequential_undecided >> bit & 1}
+                    chosen["sequential"].append((fault, sequential_index[first], unknown))
                 continue
             if sequential_undecided:
                 continue
@@ -130,7 +133,7 @@ def choose(arguments, model, test, patterns):
             continue
         outcome, reason = scan_coverage.classify(model, generator, fault, held, arguments.budget)
         if reason in ("redundant", "write masked", "macro inputs") and not full(reason):
-            chosen[reason].append((fault, None))
+            chosen[reason].append((fault, None, set()))
     return chosen
 
 
@@ -166,13 +169,13 @@ def main():
         if any(len(chosen[kind]) < count for kind, count in wanted.items()):
             raise CheckError("the sample holds too few faults to plant: "
                              + ", ".join(f"{len(chosen[kind])} of {count} {kind}" for kind, count in wanted.items()))
-        cases = [(fault, kind, first) for kind in wanted for fault, first in chosen[kind]]
+        cases = [(fault, kind, first, unknown) for kind in wanted for fault, first, unknown in chosen[kind]]
         if arguments.self_test:
-            cases = [(chosen["detected"][0][0], "claimed to pass", None)]
+            cases = [(chosen["detected"][0][0], "claimed to pass", None, set())]
 
         wrong = []
         os.makedirs(arguments.work, exist_ok=True)
-        for number, (fault, label, first) in enumerate(cases):
+        for number, (fault, label, first, unknown) in enumerate(cases):
             copy = os.path.join(arguments.work, f"fault_{number}.v")
             plant(arguments.netlist, model, fault, copy)
             last = first if first is not None else len(patterns.patterns) - 1
@@ -181,13 +184,17 @@ def main():
             seen = simulate(copy, arguments.patterns, parsed, arguments.top,
                             os.path.join(arguments.work, f"fault_{number}"), list(range(last + 1)))
 
-            # a broken shift path may already spoil an earlier load or unload
+            # a broken shift path may already spoil an earlier load or unload, and
+            # a pattern where the fault simulator sees only X may fail or pass
             if label == "shift":
                 good = seen is not None and seen <= first
                 expected = f"fails at pattern {first} or before"
             else:
-                good = seen == first
+                good = seen == first or (seen is not None and first is not None and seen < first
+                                         and seen in unknown)
                 expected = f"first fails at pattern {first}" if first is not None else "passes every pattern"
+                if unknown:
+                    expected += f", or at one of the {len(unknown)} earlier patterns where it is seen only as X"
             verdict = "as predicted" if good else "NOT AS PREDICTED"
             outcome = f"first failed at pattern {seen}" if seen is not None else f"passed patterns 0 to {last}"
             print(f"scan_fault_check: {model.fault_name(fault)}, {label}: {expected}; {outcome}, {verdict}",
