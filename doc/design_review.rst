@@ -241,3 +241,55 @@ make targets.
      - the stitch step lists every chain's flops with their inversion
      - the shift check reads the order and matches it to the report's ends;
        Runs, run 15
+   * - Test coverage left faults around the macros out of its denominator,
+       although a write and a read-back detects many of them, so 98.76% read
+       high; by the usual convention release 1.1's patterns reach 90.23%
+     - high
+     - only faults that no pattern can detect leave the denominator (tie
+       cell, ``scan_mode``, unused, redundant, write masked), and faults that
+       reach only macro inputs or need a known macro output stay in it as
+       ATPG untestable
+     - ``make scan-coverage``, whose self-test refuses a tally with
+       macro-input faults counted as untestable; Runs, run 20
+   * - No capture wrote or read a macro, so the logic around the macros was
+       tested only where one capture reached it
+     - high
+     - sequential patterns pulse ``core_clk`` three times to write a word,
+       read it back and capture it, with expected values from a functional
+       model of the macros; every macro is written and read in 21 or more
+       patterns
+     - ``make scan-capture`` on every pattern, with a self-test that a
+       flipped expected read bit and a netlist with one write data bit tied
+       fail; Runs, runs 21 and 23
+   * - A fault on a write data multiplexer that only acts while the bank is
+       not written would have counted against coverage, though no test can
+       see it
+     - low
+     - SAT proves such faults write masked over every state, ``scan_en``
+       value and macro output
+     - ``make scan-coverage``; two write-masked faults planted in netlist
+       copies pass every pattern (Runs, runs 20 and 22)
+   * - The planted-fault check covered no sequential and no shift-path
+       detection
+     - medium
+     - it also plants faults that only sequential patterns detect, faults
+       that the first shift edge of an unload detects, and write-masked
+       faults
+     - ``make scan-fault-check``, with a self-test that a wrong claim fails;
+       Runs, run 22
+   * - The hand-off check's failure on a pattern view that did not pass the
+       capture simulation was shown once by hand
+     - low
+     - the check's self-test breaks the pattern view in a copy and requires
+       ``patterns/capture`` to fail, and counts the case as missed without a
+       capture record
+     - ``make handoff-self-test``; Runs, run 23
+   * - The Test section said that paths between the clock domains are not
+       captured
+     - low
+     - the section states that a stuck-at on such a path is captured by the
+       receiving clock and that only a launch and capture across the domains
+       within one pattern is absent; the coverage check counts the sampled
+       faults on such paths by class
+     - ``make scan-coverage``: 45 sampled faults, 39 detected and 6
+       redundant; Runs, run 20

@@ -452,29 +452,44 @@ value depends on read data of a macro word that the capture has not written,
 or on an unscanned reset synchronizer flop, and where a chain shorter than
 410 flops has already emptied.
 
-.. list-table:: Scan test of release 1.1 (Runs, runs 15 and 17)
+.. list-table:: Scan test of release 1.2 (Runs, runs 21 and 23)
    :header-rows: 1
 
    * - item
      - figure
    * - patterns
-     - 1,858: the flush, 4 reset patterns, 1,024 random (seed 1) and 829
-       generated for faults that the random patterns miss; 1,589 capture
-       ``core_clk`` and 268 capture ``fh_clk``
+     - 3,121: the flush, 4 reset patterns, 1,024 random (seed 1), 1,563
+       generated for faults that the random patterns miss, and 529
+       sequential; 2,846 capture ``core_clk`` and 274 capture ``fh_clk``
+   * - capture pulses
+     - one in every capture but the sequential ones, which have three
    * - test time at 100 MHz
-     - 767,761 periods, 7.68 ms
+     - 1,290,438 periods, 12.90 ms
    * - compared and masked bits
-     - 15,104,412 compared, 175,616 masked, every masked bit behind a macro's
-       read data
+     - 25,199,809 compared and 467,131 masked, every masked bit behind
+       the read data of a macro word that the capture has not written
    * - stuck-at test coverage
-     - 98.76% (95% interval 98.20 to 99.15), specification 98% or more
+     - 98.16% (95% interval 97.53 to 98.62), specification 98% or more
    * - stuck-at fault coverage
-     - 86.08% (95% interval 84.67 to 87.38)
+     - 93.64% (95% interval 92.61 to 94.53)
 
-Both coverages come from a random sample of 2,500 of the 326,866 pin faults.
-Of the sample, 196 faults reach only macro inputs and 37 need a known macro
-output, so the logic around the macros is tested only as far as the scan test
-reaches it.  The macros themselves have no test in this block.
+Both coverages come from a random sample of 2,500 of the 326,866 pin faults,
+by the convention of the specification's Stuck-at coverage section.  Every
+macro is written and read back in at least 21 sequential patterns, so the
+logic around the macros is tested.  The macros themselves have no memory
+self-test in this block, and the scan test does not test their cells.
+
+.. list-table:: Sequential patterns per macro (release 1.2)
+   :header-rows: 1
+
+   * - macros
+     - patterns that write and read each
+   * - ``u_scatter.u_grid_0``, ``u_grid_1`` (1R1W 128x64)
+     - 23, 21
+   * - ``u_transpose.u_buffer_0``, ``u_buffer_1`` (1R1W 128x64)
+     - 33, 32
+   * - ``u_weights.u_bank_0`` to ``u_bank_7`` (1RW 256x64), by pair
+     - 124, 146, 97, 114
 
 Power
 -----
@@ -681,11 +696,15 @@ The kit's DRC deck ran on 65 of the die's 322 windows, the sample that
 sign-off draws, and LVS traces metal and vias only, because the kit has no
 device deck.
 
-The scan patterns capture one clock domain at a time, so no path between
-the domains is tested, and the capture simulation checks function, not
+The scan patterns capture one clock domain at a time.  A stuck-at on a path
+between the domains is captured by the receiving clock, but no pattern
+launches with one clock and captures with the other, so delay faults across
+the boundary are not tested.  The capture simulation checks function, not
 timing at the test clock.  The macros have neither a bypass nor a memory
-self-test, so about 9% of the stuck-at faults, those around the macros, are
-untestable, and the macros' own cells are not tested by this block.
+self-test.  Sequential patterns test the logic around them, but address,
+enable and mask paths that only a fourth pulse could tell apart stay
+untested (Runs, run 21), and the macros' own cells are not tested by this
+block.
 
 The worst hold slack inside the block is +5.2 ps at FF (Runs, run 13).  A
 chip-level run that times the block flat, with the top's clock tree ahead of
