@@ -479,7 +479,7 @@ macro is written and read back in at least 21 sequential patterns, so the
 logic around the macros is tested.  The macros themselves have no memory
 self-test in this block, and the scan test does not test their cells.
 
-.. list-table:: Sequential patterns per macro (release 1.2)
+.. list-table:: Sequential patterns per macro (Runs, run 21)
    :header-rows: 1
 
    * - macros

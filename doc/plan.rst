@@ -459,7 +459,10 @@ into the other domain's logic is still captured: the receiving clock's pulse
 takes the value that the load sets at the path's start, so a stuck-at on it
 is detected like any other.  What the one-clock capture leaves out is a
 launch by one clock and a capture by the other within one pattern, which a
-test of delay faults across the boundary would need.
+test of delay faults across the boundary would need.  Of the 2,500 sampled
+faults of the coverage figure, 45 lie on a path from a flop of one domain to
+a flop of the other, 22 of them on no path within one domain.  Of the 45,
+39 are detected and 6 are redundant (Runs, run 21).
 
 In scan mode the reset pins reach the registers through the synchronizers'
 bypass.  Every register resets synchronously, so a reset acts at a capture

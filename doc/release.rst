@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 tests the logic around the SRAM macros and states stuck-at
+coverage by the usual convention.  RTL, constraints and layout are those of
+release 1.1: the final DEF and netlist are those of run 13, so every figure
+recorded for release 1.0 still holds.  The release commit is 024ecef (tag
+``release-1.2``), and ``make release`` from a clean checkout of it built and
+signed off the block, ran the own checks with the new scan test, and wrote
+and checked the views in 51 min 54 s (Runs, run 23).
+
+What this release closes:
+
+- Test coverage leaves out of its denominator only the faults that no
+  pattern can detect: tie-cell and ``scan_mode`` constants, unused nets,
+  redundant and write-masked faults.  Faults that reach only macro inputs or
+  need a known macro output stay in it as ATPG untestable (Specification,
+  Test, Stuck-at coverage).  Release 1.1's patterns read 90.23% by this
+  convention (Runs, run 20).
+- Sequential patterns pulse ``core_clk`` three times: a macro word is
+  written at the first edge, read at the second, and the read data are
+  captured at the third.  Every macro is written and read back in 21 to 146
+  of the 529 sequential patterns, and the expected values come from the
+  netlist with a functional model of the macros.
+- The 3,121 patterns pass the capture simulation on the final netlist with
+  25,199,809 compared bits and no mismatch, and the simulation's self-test
+  fails on a flipped expected read bit and on a netlist with one write data
+  bit tied (Runs, runs 21 and 23).
+- Stuck-at test coverage is 98.16% (95% interval 97.53 to 98.62) against the
+  specification's 98%, and fault coverage 93.64% (92.61 to 94.53), on the
+  sample of 2,500 faults of seed 1 (Runs, run 21).
+- The planted-fault check also plants faults that only sequential patterns
+  detect, shift-path faults and write-masked faults (Runs, run 22), and the
+  hand-off check's self-test requires a pattern view that did not pass the
+  capture simulation to fail.
+
+The pattern file is in format 2, which adds the pulse count to each pattern
+(Integration notes, Scan test).  The test takes 1,290,438 periods, 12.90 ms
+at 100 MHz.
+
+The views are those of release 1.0 with the pattern file of this release.
+Every view but the GDS, whose merge writes a time stamp, and the pattern file
+came out of the release run byte-identical to release 1.0's, so their
+checksums are those listed below for release 1.0.
+
+.. list-table:: Views that differ from release 1.0 (Runs, run 23)
+   :header-rows: 1
+
+   * - file
+     - view
+     - SHA-256
+   * - ``bwe.gds``
+     - layout, the same content with a new time stamp
+     - ``b8aa58398af89a163245a7d6f8278de3abfbff562b508bd916b774ca5fc378b8``
+   * - ``bwe_scan.patterns``
+     - scan patterns with expected responses, format 2
+     - ``a00c63d04fc8e1d4b5c83f92cd49cb24191d9828aaba3ec846a2086a7d681338``
+
+Known weaknesses added or kept:
+
+- The macros have no bypass and no memory self-test, and their cells are not
+  tested.  Of the sample, 14 faults on address, enable, mask and write data
+  paths and 10 on read data paths stay ATPG untestable, and 11 reach a
+  compared bit only as an unknown value.  Most of them need a fourth pulse or
+  a scan-mode bypass, which would gain at most 1.5 points.
+- Test coverage meets 98% by 0.16 points, and the 95% interval of the sample
+  reaches down to 97.53%.  Eight sampled faults have single-pulse tests that
+  the patterns miss.
+- No pattern launches with one clock and captures with the other, so delay
+  faults across the domains are not tested.  Every sampled stuck-at fault on
+  a path between the domains is detected or redundant.
+- The fault simulator treats an unknown value as not detected.  One planted
+  sequential fault failed in the simulator at an earlier pattern where the
+  fault simulator saw only an unknown value (Runs, run 22).
+- The credit of a shift edge still assumes that one wrong flop reaches
+  ``scan_out`` unchanged, the planted-fault check runs on demand only, and
+  the weaknesses of releases 1.1 and 1.0 below stand otherwise.
+
 Release 1.1
 -----------
 

@@ -169,3 +169,35 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,429
+   * - 20, release 1.1's patterns under the usual coverage convention
+     - scan test of the final netlist, 90.23%, FAIL against 98%; layout of run 13
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429
+   * - 21, sequential captures that write and read the macros
+     - 3,121 patterns pass, 98.16% test coverage, PASS; layout of run 13
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429
+   * - 22, sequential, shift-path and write-masked faults planted in the netlist
+     - 16 of 16 faults as predicted, PASS (first run 15 of 16); layout of run 13
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429
+   * - 23, release 1.2 from a clean checkout
+     - sign-off with release bars, PASS; scan test; hand-off views
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,429

@@ -17,31 +17,31 @@ specification), the ports and registers (BWE interface), the integration notes
 (Integration notes), the design review (Design review) and the release notes
 (Release notes).  The runs and their records are in `runs/` (Runs).
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of the block, at commit 7cc4311 (tag `release-1.1`).
-It adds the scan test to release 1.0 (commit 4d92e1e, tag `release-1.0`):
-scan capture and the reset in scan mode simulated on the final netlist,
-stuck-at coverage, and the scan patterns as a hand-off view.  The layout is
-that of release 1.0, byte for byte, so its figures below still hold.  A first
-release run from commit 21ee94f passed in 31 min 56 s (Runs, run 16), and
-release 1.1 was made again after a correction of the coverage check (Runs,
-run 17).  `make release` from a clean checkout of 7cc4311 rebuilt the block,
-gave SIGNOFF PASS with the release bars (`signoff run --release`, nothing
-open) and every recorded figure of run 13 again, passed the own checks with
-the scan test, and wrote and checked the hand-off views with the patterns, in
-40 min 26 s beside a landing run (Runs, run 18).  The layout picture and the
-IR maps below are the same, byte for byte, in those builds.  The views, their
-checksums and how each is made are listed in the release notes (Release
-notes) and the integration notes (Integration notes, Hand-off views).
+This is release 1.2 of the block, at commit 024ecef (tag `release-1.2`).  It
+tests the logic around the SRAM macros and states stuck-at coverage by the
+usual convention: only faults that no pattern can detect leave the test
+coverage's denominator.  Sequential patterns pulse `core_clk` three times to
+write a macro word, read it back and capture the read data.  RTL,
+constraints and layout are those of release 1.1 and 1.0, so the layout
+figures below still hold.  `make release` from a clean checkout of 024ecef
+rebuilt the block, gave SIGNOFF PASS with the release bars (`signoff run
+--release`, nothing open) and every recorded figure of run 13 again, passed
+the own checks with the new scan test, and wrote and checked the hand-off
+views with the new patterns, in 51 min 54 s beside other runs (Runs, run
+23).  Release 1.1 is commit 7cc4311 (tag `release-1.1`) and release 1.0
+commit 4d92e1e (tag `release-1.0`).  The views, their checksums and how each is made are listed
+in the release notes (Release notes) and the integration notes (Integration
+notes, Hand-off views).
 
 ## Targets and results
 
 Figures come from run 13 (Runs), the whole sign-off of the layout with
 input hold repaired for an ideal driver (SIGNOFF PASS, recorded in
 `runs/signoff.csv`), repeated with the same figures from clean checkouts of
-the release commits in runs 14, 16 and 18.  The scan test figures come from
-runs 15 and 17 and were repeated in run 18.  The RTL is frozen at 565b7bc.
+the release commits in runs 14, 16, 18 and 23.  The scan test figures come
+from run 21 and were repeated in run 23.  The RTL is frozen at 565b7bc.
 Power and drop rest on typical-only SRAM views and the stated macro power, so
 they are estimates.
 
@@ -63,9 +63,10 @@ they are estimates.
 | scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | met |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes | met |
 | DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | met |
-| scan capture and reset in scan mode | every pattern passes on the final netlist | 1,858 patterns, 15.1 M bits compared, no mismatch (run 15) | met |
-| stuck-at test coverage | >= 98% | 98.76% (95% interval 98.20 to 99.15), sample of 2,500 (run 17) | met |
-| stuck-at fault coverage | reported | 86.08% (84.67 to 87.38); 9.3% of faults lie around the macros (run 17) | reported |
+| scan capture and reset in scan mode | every pattern passes on the final netlist | 3,121 patterns (529 sequential), 25.2 M bits compared, no mismatch (run 21) | met |
+| logic around the macros | every macro written and read back in capture | 21 to 146 sequential patterns per macro (run 21) | met |
+| stuck-at test coverage, usual convention | >= 98% | 98.16% (95% interval 97.53 to 98.62), sample of 2,500 (run 21) | met |
+| stuck-at fault coverage | reported | 93.64% (92.61 to 94.53) (run 21) | reported |
 | size, corrected plan | 32,501 cells after synthesis (first estimate 45,000 to 50,000) | 32,501 synthesized, 40,796 placed | met |
 
 The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
@@ -78,11 +79,17 @@ IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png`.
 
 ## Status
 
+Closed in release 1.2: the logic around the macros tested by sequential
+patterns that write and read every macro; stuck-at test coverage by the usual
+convention, with release 1.1's patterns at 90.23% on the same sample (run
+20); a check that plants sequential, shift-path and write-masked faults in
+netlist copies (run 22); a self-test case for the pattern view in the
+hand-off check.
+
 Closed in release 1.1: scan capture in both clock domains and the reset
-bypass of scan mode, simulated on the final netlist; stuck-at coverage
-against the specification's 98%; the scan patterns as a hand-off view that
-must be the file that passed; a preflight check that names a missing tool or
-package before the first stage.
+bypass of scan mode, simulated on the final netlist; the scan patterns as a
+hand-off view that must be the file that passed; a preflight check that names
+a missing tool or package before the first stage.
 
 Closed in release 1.0: the outline goal in the specification's limits;
 input hold at the pins without reliance on the chip's driver; the write
@@ -92,13 +99,18 @@ readable IR maps.
 
 Open, none of which fails a check:
 
+- The macros have no bypass and no memory self-test, and the scan test does
+  not test their cells.  Around them, 14 sampled faults on address, enable,
+  mask and data paths and 10 on read data paths stay ATPG untestable, and 11
+  reach a compared bit only as an unknown value.  A fourth capture pulse or
+  a scan-mode bypass would be needed for most of them.
+- Test coverage meets 98% by 0.16 points, and its 95% interval reaches down
+  to 97.53%.
+- No pattern launches with one clock and captures with the other, so delay
+  faults across the domains are not tested; stuck-at faults on those paths
+  are (45 sampled, none missed).
 - DRC ran the kit's deck on a sample of 65 of 322 windows, and LVS traces
   metal and vias only, because the kit has no LVS deck.
-- The macros have no bypass and no memory self-test, so the faults around
-  them (9.3% of the sample) are untestable and fault coverage is 86.08%.
-  Each capture pulses one clock, so paths between the domains are not
-  tested.  Of the sampled faults, 24 (1.0%) have a test that the patterns
-  miss, and 3 reach a compared bit only as an unknown value.
 - The worst hold inside the block is +5.2 ps at FF; flat chip-level timing
   may read it a few picoseconds worse (Integration notes, Known limitations).
 - The FIFO's reset margin holds only at the stated clock ratio, and power and
@@ -115,13 +127,14 @@ present (`make preflight`), then runs the reference model's checks, the
 sign-off command's lock, design, bench and mutant checks, synthesis with the
 SLVT share check, the layout flow through placement with the floorplan and
 scan check, equivalence of the placed netlist with the RTL, a short scan
-capture test of the placed netlist (a few patterns a domain), and the
+capture test of the placed netlist (a few patterns a domain and one
+sequential pattern a macro), and the
 sign-off command's early check on the placed design.  `make signoff` rebuilds the design from a clean checkout to GDS and
 runs every sign-off check and the project's own checks, `make handoff`
 writes the hand-off views, and `make release` does both, with the sign-off's
 release bars.  From a clean checkout on this machine the landing checks took
-11 to 12 minutes and `make release` 32 minutes alone (Runs, runs 16 and
-18).
+11 to 13 minutes and `make release` 52 minutes beside other runs (Runs,
+runs 18 and 23).
 
 The project's own checks, run by `make own-checks` after sign-off, cover what
 the sign-off command does not measure: the SLVT share, port register
@@ -129,11 +142,12 @@ distances, scan shift through every chain, a four-state reset run of the
 final netlist, clock insertion, the IR maps, hold from every data input
 with an ideal driver (`make port-hold`), and the scan test: the patterns
 (`make scan-patterns`), their capture simulation on the final netlist with
-the reset patterns (`make scan-capture`) and stuck-at coverage
+the reset and sequential patterns (`make scan-capture`) and stuck-at coverage
 (`make scan-coverage`).  Each has a self-test on a bad input.  `make
 scan-fault-check`, which is not part of the release because it takes
-8 minutes, plants sampled faults in netlist copies and runs them in the
-simulator against the coverage check's verdicts (Runs, run 19).
+22 minutes, plants sampled faults in netlist copies and runs them in the
+simulator against the fault simulator's and the coverage check's verdicts
+(Runs, run 22).
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
