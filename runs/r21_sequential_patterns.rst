@@ -34,34 +34,55 @@ patterns missed, so the second set generated them for 120,000 faults.  Both sets
 release 1.1's flush, reset and random patterns unchanged as their first
 1,029.
 
-.. list-table:: The two pattern sets
+.. list-table:: Release 1.1's set (run 20) and the two new sets, by the check of d031257
    :header-rows: 1
 
    * - item
+     - release 1.1's set (run 20)
      - first set (commit 5036497)
      - final set (commit 8028300)
    * - deterministic, single pulse
      - 829, for 60,000 faults
+     - 829, for 60,000 faults
      - 1,563, for 120,000 faults
    * - sequential
+     - none
      - 493 kept of 515 (384 random words, 131 for target faults)
      - 529 kept of 551 (384 random words, 167 for target faults)
    * - patterns in all
+     - 1,858
      - 2,351
      - 3,121
    * - capture simulation
+     - PASS, 15,104,412 bits, no mismatch (run 15)
      - PASS, 18,971,480 bits, no mismatch
      - PASS, 25,199,809 bits, no mismatch
    * - test time at 100 MHz
+     - 767,761 periods, 7.68 ms
      - 972,356 periods, 9.72 ms
      - 1,290,438 periods, 12.90 ms
    * - detected, of which only by sequential captures
+     - 2,152, none
      - 2,334, 182
      - 2,341, 178
+   * - untestable (tie cell, redundant, write masked)
+     - 115 (1, 87, 27)
+     - 115 (1, 87, 27)
+     - 115 (1, 87, 27)
+   * - ATPG untestable (macro inputs, macro outputs, unscanned)
+     - 206 (168, 37, 1)
+     - 25 (14, 10, 1)
+     - 25 (14, 10, 1)
+   * - not detected (testable, X at a compared bit)
+     - 27 (24, 3)
+     - 26 (15, 11)
+     - 19 (8, 11)
    * - test coverage
+     - 90.23% (88.97 to 91.36)
      - 97.86% (97.20 to 98.37)
      - 98.16% (97.53 to 98.62)
    * - fault coverage
+     - 86.08% (84.67 to 87.38)
      - 93.36% (92.32 to 94.27)
      - 93.64% (92.61 to 94.53)
 

@@ -63,10 +63,10 @@ they are estimates.
 | scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | met |
 | signal layers | M1 to M7, M8 and M9 power only | routing check passes | met |
 | DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | met |
-| scan capture and reset in scan mode | every pattern passes on the final netlist | 3,121 patterns (529 sequential), 25.2 M bits compared, no mismatch (run 21) | met |
-| logic around the macros | every macro written and read back in capture | 21 to 146 sequential patterns per macro (run 21) | met |
-| stuck-at test coverage, usual convention | >= 98% | 98.16% (95% interval 97.53 to 98.62), sample of 2,500 (run 21) | met |
-| stuck-at fault coverage | reported | 93.64% (92.61 to 94.53) (run 21) | reported |
+| scan capture and reset in scan mode | every pattern passes on the final netlist | 3,121 patterns (529 sequential), 25.2 M bits compared, no mismatch (runs 21 and 23, commit 024ecef) | met |
+| logic around the macros | every macro written and read back in capture | 21 to 146 sequential patterns per macro (runs 21 and 23, commit 024ecef) | met |
+| stuck-at test coverage, usual convention | >= 98% | 98.16% (95% interval 97.53 to 98.62), sample of 2,500 (runs 21 and 23, commit 024ecef) | met |
+| stuck-at fault coverage | reported | 93.64% (92.61 to 94.53) (runs 21 and 23, commit 024ecef) | reported |
 | size, corrected plan | 32,501 cells after synthesis (first estimate 45,000 to 50,000) | 32,501 synthesized, 40,796 placed | met |
 
 The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
