@@ -11,6 +11,7 @@ HANDOFF_DIR ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_FINAL ?= $(HANDOFF_ROOT)/build/flow/results/asap7/bwe/eco
 HANDOFF_ODB = $(HANDOFF_FINAL)/6_final.odb
+HANDOFF_TOML ?= $(HANDOFF_ROOT)/signoff/bwe.toml
 HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/bwe
 HANDOFF_IR_MAPS ?=
 HANDOFF_PATTERNS ?=
@@ -129,7 +130,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt
 HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/signoff/checks/handoff_views.py --dir $(HANDOFF_DIR) \
   --work $(HANDOFF_WORK)/check --tech-lef $(HANDOFF_TECH_LEF) --openroad $(HANDOFF_OPEN_EXE) \
   --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc \
-  --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_IR_MAPS),--ir-maps) \
+  --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --toml $(HANDOFF_TOML) --signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_IR_MAPS),--ir-maps) \
   $(if $(HANDOFF_PATTERNS),--patterns-passed $(abspath $(HANDOFF_PATTERNS_PASSED)))
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.txt

@@ -93,6 +93,34 @@ $(PNR_ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.odb $(PNR_ECO_RESULTS)/6
 $(PNR_ECO_RESULTS)/6_final.gds: $(PNR_ECO_RESULTS)/6_1_fill.odb
 	$(PNR_ECO_MAKE) do-6_report do-gds
 
+# ECO 1 (revision 02): a variant that starts from the final database of the
+# ECO above, the signed-off layout of release 1.2
+PNR_ECO1_RESULTS = $(PNR_BUILD)/results/asap7/bwe/eco1
+PNR_ECO1_MAKE = $(PNR_MAKE) FLOW_VARIANT=eco1
+
+.PHONY: pnr-eco1
+pnr-eco1: pnr-eco
+	$(MAKE) --no-print-directory $(PNR_ECO1_RESULTS)/6_final.gds
+	rm -f $(PNR_ECO1_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_ECO1_RESULTS)/6_final.def
+
+$(PNR_ECO1_RESULTS)/6_0_start.spef: $(PNR_ECO_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	echo 'read_liberty $$::env(PNR_UNITS_LIB); foreach lef $$::env(PNR_LEFS) { read_lef $$lef }; read_def $$::env(PNR_DEF); source $$::env(PNR_PLATFORM)/setRC.tcl; define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $$::env(PNR_PLATFORM)/rcx_patterns.rules; write_spef $$::env(PNR_SPEF)' > $@.tcl
+	PNR_UNITS_LIB=$(firstword $(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_*.lib*)) \
+	  PNR_LEFS="$(PNR_LEFS)" PNR_DEF=$(PNR_ECO_RESULTS)/6_final.def PNR_PLATFORM=$(PNR_PLATFORM) PNR_SPEF=$@ \
+	  $(PNR_OPEN_EXE) -no_splash -threads 8 -exit $@.tcl > $@.log 2>&1
+	rm -f $@.tcl
+
+$(PNR_ECO1_RESULTS)/6_1_fill.odb: $(PNR_ECO_RESULTS)/6_final.odb $(PNR_ECO1_RESULTS)/6_0_start.spef \
+  $(PNR_ROOT)/flow/eco1.tcl
+	$(PNR_ECO1_MAKE) RUN_SCRIPT=$(PNR_ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
+	  BWE_ECO_START=$(PNR_ECO_RESULTS)/6_final.odb BWE_ECO_SPEF=$(PNR_ECO1_RESULTS)/6_0_start.spef run
+	cp $(PNR_ECO_RESULTS)/6_1_fill.sdc $(PNR_ECO1_RESULTS)/6_1_fill.sdc
+
+$(PNR_ECO1_RESULTS)/6_final.gds: $(PNR_ECO1_RESULTS)/6_1_fill.odb
+	$(PNR_ECO1_MAKE) do-6_report do-gds
+
 $(PNR_BUMPS): $(PNR_RESULTS)/2_floorplan.def $(PNR_ROOT)/flow/bump_sources.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/bump_sources.py --def $< --toml $@ --table $(PNR_BUILD)/bump_sites.txt
 
@@ -106,6 +134,15 @@ pnr-route-picture: $(PNR_BUILD)/bwe_route.png
 $(PNR_BUILD)/bwe_place.png: $(PNR_RESULTS)/3_place.def $(PNR_ROOT)/flow/picture.tcl
 $(PNR_BUILD)/bwe_route.png: $(PNR_RESULTS)/6_final.def $(PNR_ROOT)/flow/picture.tcl
 $(PNR_BUILD)/bwe_place.png $(PNR_BUILD)/bwe_route.png:
+	PNR_DEF=$< PNR_IMAGE=$@ PNR_LEFS="$(PNR_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(PNR_OPEN_EXE) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
+	  > $@.log 2>&1
+
+# ECO 1: the whole block
+.PHONY: pnr-eco1-picture
+pnr-eco1-picture: $(PNR_BUILD)/bwe_eco1.png
+
+$(PNR_BUILD)/bwe_eco1.png: $(PNR_ECO1_RESULTS)/6_final.def $(PNR_ROOT)/flow/picture.tcl
 	PNR_DEF=$< PNR_IMAGE=$@ PNR_LEFS="$(PNR_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPEN_EXE) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
 	  > $@.log 2>&1

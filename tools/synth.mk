@@ -7,8 +7,9 @@ SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= high
 SYNTH_SDC ?= constraints/bwe_func.sdc
-DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DESIGN ?= design.json
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(SYNTH_DESIGN)"))["top"])')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
 
 ASAP7_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -24,7 +25,7 @@ SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn 
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/$(DESIGN_TOP).sdc
 
-$(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(SYNTH_SDC) design.json $(DESIGN_FILES)
+$(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(SYNTH_SDC) $(SYNTH_DESIGN) $(DESIGN_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_RUN) $(DESIGN_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(DESIGN_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
