@@ -6,8 +6,24 @@ SIGNOFF_JOBS ?= 8
 PLOT_PYTHON ?= /usr/bin/python3
 RESULTS = build/flow/results/asap7/bwe/base
 PLACED_NETLIST = build/synth/place/bwe_place.v
+
+# the level that sign-off and the own checks judge: bwe, the routed base with
+# its hold ECO, or bwe_eco1, revision 02 made by ECO 1 on that database
+LEVEL ?= bwe
+ifeq ($(LEVEL),bwe_eco1)
+FINAL = build/flow/results/asap7/bwe/eco1
+LEVEL_DIR = build/bwe_eco1
+SCAN_FAULT_SEED = 2
+SCAN_COVERAGE_FAULTS = 12000
+else ifeq ($(LEVEL),bwe)
 FINAL = build/flow/results/asap7/bwe/eco
+LEVEL_DIR = build
+else
+$(error LEVEL is bwe or bwe_eco1)
+endif
 FINAL_NETLIST = $(FINAL)/6_final.v
+CHECKS = $(LEVEL_DIR)/checks
+SIGNOFF_OUT = build/signoff/$(LEVEL)
 
 include tools/preflight.mk
 include tools/synth.mk
@@ -18,15 +34,16 @@ include tools/fourstate.mk
 include tools/scan_capture.mk
 -include tools/handoff.mk
 
-.PHONY: all preflight preflight-self-test model cases views bench early ports scan checks-self-test ci signoff \
+.PHONY: all preflight preflight-self-test model cases views bench eco-sources eco-model eco-bench early ports scan checks-self-test ci signoff \
   own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
-  scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean
+  scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean \
+  signoff-base signoff-eco1 synth-eco1 release-views eco-ci eco1-cells-picture
 
 all: ci
 
 # every command, kit and package of the build, before its first stage
 
-PREFLIGHT_COMMANDS = make python3 g++ signoff openroad yosys verilator klayout $(TOOL_COMMANDS)
+PREFLIGHT_COMMANDS = make python3 g++ patch rsync signoff openroad yosys verilator klayout $(TOOL_COMMANDS)
 SCAN_VENV = build/venv-scan
 SCAN_VENV_PACKAGES = python-sat==1.9.dev27
 SCAN_PYTHON = $(SCAN_VENV)/bin/python
@@ -58,6 +75,28 @@ model:
 
 cases:
 	python3 model/make_cases.py
+
+# ECO 1: the frozen RTL, model and testbench copied and patched under build/,
+# written over the last copy only where the content changed
+ECO_SRC = build/eco1/src
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+
+eco-sources:
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model $(ECO_SRC).new/
+	for file in $(ECO_PATCHES); do \
+	  [ -f $$file ] || { echo "eco: missing $$file"; exit 1; }; \
+	  patch -d $(ECO_SRC).new -p1 --fuzz=0 --no-backup-if-mismatch < $$file || exit 1; done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+eco-model: eco-sources
+	python3 $(ECO_SRC)/model/test_bwe_model.py
+
+eco-bench: eco-sources $(SRAM_VIEWS)
+	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco1_bench
 
 # SRAM power views without internal power, for sign-off's power and drop
 
@@ -102,65 +141,69 @@ checks-self-test: $(RESULTS)/3_place.def
 # whose expected values come from the netlist with its flops set directly
 
 SCAN_CHAINS = build/flow/scan_chains.txt
-SCAN_PATTERNS = build/scan/patterns/bwe_scan.patterns
+SCAN_PATTERNS = $(LEVEL_DIR)/scan/patterns/bwe_scan.patterns
 SCAN_RANDOM = 1024
 SCAN_SEED = 1
-SCAN_FAULT_SEED = 1
-SCAN_COVERAGE_FAULTS = 2500
 SCAN_ATPG_FAULTS = 120000
 SCAN_ATPG_LIMIT = 2048
 SCAN_SEQUENTIAL = 32
 SCAN_SEQUENTIAL_LIMIT = 512
 SCAN_COVERAGE_TARGET = 98
-SCAN_MACRO_TESTS = build/scan/patterns/macro_tests.txt
+
+# Test generation draws its faults from the order of seed 1 after the first
+# 2,500, which are release 1.2's coverage sample, at both levels. The sample of
+# revision 02 is drawn with its own seed, so no pattern was chosen from it.
+SCAN_ATPG_SEED = 1
+SCAN_ATPG_SKIP = 2500
+SCAN_MACRO_TESTS = $(LEVEL_DIR)/scan/patterns/macro_tests.txt
 
 scan-patterns: $(SCAN_PATTERNS)
 
 # the patterns are written again when the content of an input or a setting
 # changes, whatever the files' times say
-SCAN_INPUTS = build/scan/patterns/inputs.txt
+SCAN_INPUTS = $(LEVEL_DIR)/scan/patterns/inputs.txt
 $(SCAN_INPUTS): FORCE
 	mkdir -p $(dir $@)
 	{ sha256sum $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py \
-	  flow/scan_sequential.py; echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_FAULT_SEED) $(SCAN_COVERAGE_FAULTS) \
+	  flow/scan_sequential.py; echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_ATPG_SEED) $(SCAN_ATPG_SKIP) \
 	  $(SCAN_ATPG_FAULTS) $(SCAN_ATPG_LIMIT) $(SCAN_SEQUENTIAL) $(SCAN_SEQUENTIAL_LIMIT)"; } > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
 $(SCAN_PATTERNS): $(SCAN_INPUTS)
 	set -o pipefail; $(SCAN_PYTHON) flow/scan_patterns.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) --out $@ \
-	  --random $(SCAN_RANDOM) --seed $(SCAN_SEED) --fault-seed $(SCAN_FAULT_SEED) \
-	  --skip-faults $(SCAN_COVERAGE_FAULTS) --atpg-faults $(SCAN_ATPG_FAULTS) --atpg-limit $(SCAN_ATPG_LIMIT) \
+	  --random $(SCAN_RANDOM) --seed $(SCAN_SEED) --fault-seed $(SCAN_ATPG_SEED) \
+	  --skip-faults $(SCAN_ATPG_SKIP) --atpg-faults $(SCAN_ATPG_FAULTS) --atpg-limit $(SCAN_ATPG_LIMIT) \
 	  --sequential $(SCAN_SEQUENTIAL) \
 	  --sequential-limit $(SCAN_SEQUENTIAL_LIMIT) --macro-tests $(SCAN_MACRO_TESTS) | tee $(dir $@)scan_patterns.log
 
 scan-capture: $(SCAN_PATTERNS)
 	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
-	  --report $(SCAN_CHAINS) --work build/checks/scan_capture
+	  --report $(SCAN_CHAINS) --work $(CHECKS)/scan_capture
 
 scan-capture-self-test: $(SCAN_PATTERNS)
 	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
-	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_self --self-test --macro-tests $(SCAN_MACRO_TESTS)
+	  --report $(SCAN_CHAINS) --work $(CHECKS)/scan_capture_self --self-test --macro-tests $(SCAN_MACRO_TESTS)
 
 scan-coverage: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
 	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
-	  --target $(SCAN_COVERAGE_TARGET) --out build/checks/scan_coverage/coverage.txt
+	  --target $(SCAN_COVERAGE_TARGET) --out $(CHECKS)/scan_coverage/coverage.txt
 
 scan-coverage-self-test: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
 	  --patterns $(SCAN_PATTERNS) --faults 500 --seed $(SCAN_FAULT_SEED) \
-	  --target $(SCAN_COVERAGE_TARGET) --out build/checks/scan_coverage_self/coverage.txt --self-test
+	  --target $(SCAN_COVERAGE_TARGET) --out $(CHECKS)/scan_coverage_self/coverage.txt --self-test
 
 # faults of the coverage sample planted in netlist copies: detected ones must
 # fail at the pattern that the fault simulator names, undetectable ones never
 scan-fault-check: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_fault_check.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
 	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
-	  --work build/checks/scan_fault_check
+	  --work $(CHECKS)/scan_fault_check
 	$(SCAN_PYTHON) signoff/checks/scan_fault_check.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
 	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
-	  --work build/checks/scan_fault_check_self --self-test
+	  --work $(CHECKS)/scan_fault_check_self --self-test
 
 # a few patterns a domain on the placed netlist, for the landing checks
 SCAN_SHORT = build/scan/patterns/bwe_place.patterns
@@ -178,30 +221,58 @@ scan-capture-short:
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 
 ci: preflight model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir equivalence-place scan \
-  scan-capture-short early checks-self-test
+  scan-capture-short early checks-self-test eco-ci
 
-# every check on the routed design, from a clean build
+# ECO 1 at landing: the patches apply, and the patched model, design and bench pass
+eco-ci: eco-model $(SRAM_VIEWS)
+	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1_ci
 
-signoff: preflight $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
+# every check on the routed design at both levels, from a clean build
+
+signoff: signoff-base signoff-eco1
+
+signoff-base: preflight $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks LEVEL=bwe
 
-# the signed-off block with the release bars, then every hand-off view
+# ECO 1: the patched RTL synthesized for the equivalence check, and the ECO
+# script on the base's final database
+synth-eco1: eco-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=build/eco1/synth SYNTH_DESIGN=eco/design.json
+
+signoff-eco1: preflight $(SRAM_VIEWS) synth-eco1 pnr-eco1 pnr-eco1-picture eco1-cells-picture
+	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_eco1
+	$(MAKE) --no-print-directory own-checks LEVEL=bwe_eco1
+
+# both levels with the release bars, then every hand-off view of revision 02
+# from the ECO's database
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff \
-	  HANDOFF_IR_MAPS="build/ir_pictures/ir_vdd.png build/ir_pictures/ir_vss.png" \
-	  HANDOFF_PATTERNS=$(SCAN_PATTERNS) HANDOFF_PATTERNS_PASSED=build/checks/scan_capture/passed.txt
+	$(MAKE) --no-print-directory release-views LEVEL=bwe_eco1
+
+# the added cells among their neighbours
+ECO1_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+eco1-cells-picture:
+	mkdir -p build/bwe_eco1
+	$(PLOT_PYTHON) flow/eco_picture.py --def build/flow/results/asap7/bwe/eco1/6_final.def \
+	  $(addprefix --lef ,$(ECO1_LEFS)) --prefix eco1_ --out build/bwe_eco1/eco1_cells.png
+
+release-views:
+	$(MAKE) --no-print-directory handoff handoff-self-test HANDOFF_FINAL=$(abspath $(FINAL)) HANDOFF_SIGNOFF=$(abspath $(SIGNOFF_OUT)) \
+	  HANDOFF_TOML=$(abspath signoff/$(LEVEL).toml) HANDOFF_DIR=$(abspath $(LEVEL_DIR)/handoff) \
+	  HANDOFF_IR_MAPS="$(LEVEL_DIR)/ir_pictures/ir_vdd.png $(LEVEL_DIR)/ir_pictures/ir_vss.png" \
+	  HANDOFF_PATTERNS=$(SCAN_PATTERNS) HANDOFF_PATTERNS_PASSED=$(CHECKS)/scan_capture/passed.txt
 
 own-checks:
 	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)
 	python3 signoff/checks/port_distance.py --def $(FINAL)/6_final.def
 	python3 signoff/checks/scan_shift.py --netlist $(FINAL_NETLIST) --report build/flow/scan_chains.txt \
-	  --top bwe --work build/checks/scan_final
-	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1
-	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=build/signoff/bwe/parasitics/SS.spef \
+	  --top bwe --work $(CHECKS)/scan_final
+	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1 \
+	  FOURSTATE_WORK=$(CHECKS)/fourstate
+	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
-	python3 signoff/checks/ir_maps.py --dir build/signoff/bwe/ir --out build/ir_maps
+	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
 	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
 	  scan-coverage-self-test
@@ -209,8 +280,8 @@ own-checks:
 # hold from every data input, with an ideal driver and with the specification's,
 # at each corner in each mode, one session each
 
-PORT_HOLD_DIR = build/checks/port_hold
-PORT_HOLD_SPEF = build/signoff/bwe/parasitics
+PORT_HOLD_DIR = $(CHECKS)/port_hold
+PORT_HOLD_SPEF = $(SIGNOFF_OUT)/parasitics
 PORT_HOLD_CASES = $(foreach corner,SS TT FF,$(foreach mode,func shift,$(foreach drive,ideal driver,$(corner)-$(mode)-$(drive))))
 port_hold_run = HOLD_DEF=$(abspath $(FINAL)/6_final.def) \
   HOLD_SPEF=$(abspath $(PORT_HOLD_SPEF))/$(1).spef HOLD_CORNER=$(1) HOLD_MODE=$(2) HOLD_DRIVE=$(3) \
@@ -235,8 +306,8 @@ port-hold-self-test:
 # maps of the static drop for chip integration, from sign-off's IR run
 ir-pictures:
 	$(PLOT_PYTHON) flow/ir_picture.py --self-test
-	$(PLOT_PYTHON) flow/ir_picture.py --ir-dir build/signoff/bwe/ir --def $(FINAL)/6_final.def \
-	  --bumps signoff/bwe_bumps.toml --out-dir build/ir_pictures --supply 0.7
+	$(PLOT_PYTHON) flow/ir_picture.py --ir-dir $(SIGNOFF_OUT)/ir --def $(FINAL)/6_final.def \
+	  --bumps signoff/bwe_bumps.toml --out-dir $(LEVEL_DIR)/ir_pictures --supply 0.7
 
 FORCE:
 

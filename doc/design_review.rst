@@ -6,7 +6,12 @@ only, before the RTL was written.  Each row below is a case that the reviews
 showed to fail, its severity, what was changed, and the test or run that
 covers it.  A later reading of the signed-off block's constraints, flow
 scripts, records and specification found the cases in the third table, and
-the scan test of release 1.1 added the checks in the last.  Test names are runs of the top-level testbench (``+test=NAME``) or
+the scan test of release 1.1 added the checks in the fourth.  ECO 1
+(revision 02) was reviewed in the same way before its patch was written, by
+working its meeting cases through the RTL cycle by cycle, with a simulation
+of the planned RTL beside a model of the planned gates and a proof of the
+gate decode.  Its table is the last.  Test names are runs of the top-level
+testbench (``+test=NAME``) or
 make targets.
 
 .. list-table:: First review
@@ -293,3 +298,34 @@ make targets.
        faults on such paths by class
      - ``make scan-coverage``: 45 sampled faults, 39 detected and 6
        redundant; Runs, run 20
+
+.. list-table:: ECO 1, the clear of the error counters
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The plan gated both changed ``ID`` bits of ``st_tdata`` with an AND.
+       A read of ``ID`` would then return 0x4257_4500, since bit 1 goes from
+       0 to 1
+     - low
+     - bit 0 takes an AND with the inverted read term and bit 1 an OR with
+       it, and the term keeps the core reset so that bit 1 stays 0 in reset
+     - ``registers`` and ``clear`` (the new ``ID``); equivalence of the ECO's
+       netlist with the patched RTL
+   * - The interface's row for a read of ``ERRORS`` right behind a clearing
+       write also spoke of packets between the two, which cannot occur
+     - low
+     - the row is split into a read right behind the write and a read with
+       packets between
+     - ``clear`` (a read right behind the write, and one after an error
+       packet that follows it)
+   * - The pattern file of release 1.2 carries the old netlist's checksum,
+       and captures that load a write to ``ERRORS`` or a read of ``ID``
+       expect the old values on the ECO's netlist
+     - low
+     - the patterns, the coverage figures and the hand-off pattern view are
+       regenerated for the ECO's netlist
+     - ``make signoff-eco1``: capture simulation and coverage of revision 02

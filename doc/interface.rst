@@ -175,6 +175,23 @@ Requests that meet
    * - a register read of a counter while beam IDs are in flight
      - the value is the counter's at the time the parser executes the read,
        which follows every earlier packet of the stream
+   * - a write to ``ERRORS`` and an error of the packet just ahead of it
+       in the stream, counted in the cycle of the clear
+     - the error is counted before the clear: a selected counter reads 0
+       afterwards, and an unselected one counts the error
+   * - a write to ``ERRORS`` and an error of a packet behind it in the stream
+     - the error is counted after the clear, so a selected counter reads 1
+   * - a write to ``ERRORS`` while a short beam ID is in flight
+     - the short packet was counted at the beam ID's ``fh_tlast``, ahead of
+       the write, so a selected short-packet counter reads 0 afterwards
+   * - a read of ``ERRORS`` right behind a write to it
+     - the read returns the cleared counters
+   * - a read of ``ERRORS`` behind a write to it, with packets between the
+       two
+     - the read returns the cleared counters with the errors of the packets
+       between the two counted
+   * - a write to ``ERRORS`` of a counter at 255
+     - the counter reads 0 and counts again from the next error
 
 Resets
 ------
@@ -231,3 +248,12 @@ reset pin must stay low for at least 64 ns with both clocks running.
 A beat transferred at the port while either reset acts in the fronthaul
 domain is lost.  After both resets are released, the first beat transferred is
 taken as a header unless a packet was left open by a core reset alone.
+
+Revisions
+---------
+
+This page describes revision 02, which ``ID`` reads as 0x4257_4502
+(release 1.3).  Revision 01 (``ID`` 0x4257_4501, releases 1.0 to 1.2)
+ignores writes to ``ERRORS``, so its error counters are cleared only by a core
+reset.  The ports, the other registers and every other case above are the
+same in both revisions.

@@ -140,8 +140,8 @@ addresses are ignored, and reads of unused addresses return 0.
    * - 0x00
      - ``ID``
      - read
-     - 0x4257_4501
-     - block identifier and version
+     - 0x4257_4502
+     - block identifier and revision
    * - 0x01
      - ``GAIN``
      - read, write
@@ -166,10 +166,11 @@ addresses are ignored, and reads of unused addresses return 0.
        2\ :sup:`32`
    * - 0x05
      - ``ERRORS``
-     - read
+     - read, write
      - 0
      - four counters of 8 bits that stop at 255: bits 7:0 count errors,
-       15:8 disabled slots, 23:16 short packets, 31:24 type errors
+       15:8 disabled slots, 23:16 short packets, 31:24 type errors.  A
+       write clears the counters selected by data bits 3:0
    * - 0x06
      - ``STATUS``
      - read
@@ -177,6 +178,52 @@ addresses are ignored, and reads of unused addresses return 0.
      - bit 0: a beam ID is in flight (``IDS_ACCEPTED`` differs from
        ``IDS_WRITTEN``);
        bits 7:4: slot of the last beam ID written
+
+Each error counter counts one event of the packet list above and stops at
+255.  A write to ``ERRORS`` clears the counters whose select bits in the
+written data are 1 and leaves the others counting.  Bits 31:4 of the data are
+ignored.
+
+.. list-table:: Select bits of a write to ``ERRORS``
+   :header-rows: 1
+
+   * - data bit
+     - counter cleared
+     - ``ERRORS`` bits
+   * - 0
+     - count errors
+     - 7:0
+   * - 1
+     - disabled slots
+     - 15:8
+   * - 2
+     - short packets
+     - 23:16
+   * - 3
+     - type errors
+     - 31:24
+
+The clear acts in stream order, as every write does.  An event of a packet
+ahead of the write in the stream is counted before the clear, and one of a
+packet behind it after the clear.  A short packet belongs to its beam ID and
+is counted when the parser reads that beam ID's ``fh_tlast``, so it is cleared
+by a write that follows the beam ID in the stream, even when the beam ID is
+still in flight.  The counters are updated one cycle after the parser reads
+the header or ``fh_tlast`` that causes the event, while a write acts in the
+cycle in which its header is read.  The event of the packet just ahead of a
+write can therefore meet the clear in one cycle, and the counter is then 0
+after that cycle.  An event of a later packet never meets the clear.  A
+counter at 255 that is cleared counts from 0 again.  A core reset clears
+every counter, and a fronthaul reset leaves them as they are.
+
+Revisions
+~~~~~~~~~
+
+``ID`` gives the revision in bits 7:0.  Revision 01 (``ID`` 0x4257_4501,
+releases 1.0 to 1.2) has ``ERRORS`` as a read-only register whose counters
+only a core reset clears, and ignores writes to it.  Revision 02 (``ID``
+0x4257_4502, release 1.3) adds the clear.  Nothing else differs between the
+two: ports, addresses, reset values, latencies and budgets are the same.
 
 Dequantization
 --------------

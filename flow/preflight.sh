@@ -13,7 +13,7 @@ report() {
 
 hint() {
   case "$1" in
-    make|g++) echo "install it with apt-get install $1" ;;
+    make|g++|patch|rsync) echo "install it with apt-get install $1" ;;
     python3) echo "Python 3.11 or newer must be python3 on PATH" ;;
     signoff) echo "the sign-off command, installed with the machine's EDA tools" ;;
     openroad|yosys|verilator|klayout) echo "$1 is one of the open EDA tools that the machine provides on PATH" ;;
