@@ -368,6 +368,12 @@ def check_parasitics(args, report):
                   % (", ".join("%s %d" % item for item in counts.items()), "the same" if same else "different"))
 
 
+def configuration_name(path):
+    with open(path, "rb") as stream:
+        name = tomllib.load(stream).get("name")
+    return name if isinstance(name, str) else os.path.splitext(os.path.basename(path))[0]
+
+
 def signed_off_files(args):
     """{gds|def: path} of the layout that the sign-off configuration names."""
     with open(args.toml, "rb") as stream:
@@ -744,7 +750,8 @@ def strip_timing(pin):
 
 
 def self_test(args):
-    """Breaks one view at a time in a copy of the folder; the named check must fail."""
+    """Checks an unbroken copy of the folder, then breaks one view at a time; the named check must turn
+    from PASS to FAIL."""
     def edit(pattern, replacement):
         def apply(text):
             broken, count = re.subn(pattern, replacement, text, count=1, flags=re.M | re.S)
@@ -753,6 +760,7 @@ def self_test(args):
             return broken
         return apply
 
+    signed_off_gds = signed_off_files(args)["gds"][0]
     cases = [
         ("an obstruction over the notch", "lef/notch", "bwe.lef",
          edit(r"^    LAYER M4 ;\n", "    LAYER M4 ;\n      RECT 150.000 100.000 160.000 110.000 ;\n")),
@@ -783,7 +791,7 @@ def self_test(args):
         ("a cell missing from the netlist", "netlist/layout", "bwe.v",
          edit(r"^ BUFx2_ASAP7_75t_R hold\d+ \(.*?\);\n", "")),
         ("a sign-off report of another layout", "signoff/report", "@report",
-         edit(r'("build/flow/results/asap7/bwe/eco/6_final.gds": ")[0-9a-f]+', r"\g<1>%s" % ("0" * 64))),
+         edit(r'("%s": ")[0-9a-f]+' % re.escape(signed_off_gds), r"\g<1>%s" % ("0" * 64))),
         ("no sign-off report", "signoff/report", "@report", lambda text: None),
         ("a sign-off figure missing", "slack_ff", "@report", edit(r'^\s*"hold_slack_func_FF_ns": [-\d.e]+,\n', "")),
         ("an SS hold 20 ps off sign-off's", "slack_ss", "@log_ss",
@@ -794,13 +802,15 @@ def self_test(args):
     views = VIEWS + ([PATTERNS] if args.patterns_passed else [])
     missed = []
     with tempfile.TemporaryDirectory() as folder:
-        for case, expected, view, apply in cases:
-            if view == PATTERNS and not args.patterns_passed:
-                print("self test: %s: MISSED" % case)
-                print("  no capture record given (--patterns-passed), so the pattern view is not checked")
-                missed.append(case)
-                continue
-            copy, logs, signoff = (os.path.join(folder, name) for name in ("views", "logs", "signoff"))
+        copy, logs, signoff = (os.path.join(folder, name) for name in ("views", "logs", "signoff"))
+        views_sdc = os.path.join(folder, "bwe_views.sdc")
+        places = {"@views": (views_sdc, args.views_sdc),
+                  "@report": (os.path.join(signoff, "report.json"), os.path.join(args.signoff, "report.json")),
+                  "@log_ss": (os.path.join(logs, "corner_ss.log"), os.path.join(args.logs, "corner_ss.log")),
+                  "@log_ff": (os.path.join(logs, "corner_ff.log"), os.path.join(args.logs, "corner_ff.log"))}
+
+        def run(view="", apply=None):
+            """(result, {check: PASS|FAIL}) of the check on a fresh copy, with one view broken by apply."""
             for place in (copy, logs, signoff):
                 shutil.rmtree(place, ignore_errors=True)
                 os.makedirs(place)
@@ -809,14 +819,9 @@ def self_test(args):
             for corner in CORNERS:
                 shutil.copy(os.path.join(args.logs, "corner_%s.log" % corner), logs)
             shutil.copy(os.path.join(args.signoff, "report.json"), signoff)
-            views_sdc = os.path.join(folder, "bwe_views.sdc")
             shutil.copy(args.views_sdc, views_sdc)
             after_manifest = view.startswith("#")
             view, _, source = view.lstrip("#").partition("<")
-            places = {"@views": (views_sdc, args.views_sdc),
-                      "@report": (os.path.join(signoff, "report.json"), os.path.join(args.signoff, "report.json")),
-                      "@log_ss": (os.path.join(logs, "corner_ss.log"), os.path.join(args.logs, "corner_ss.log")),
-                      "@log_ff": (os.path.join(logs, "corner_ff.log"), os.path.join(args.logs, "corner_ff.log"))}
             target, origin = places.get(view, (os.path.join(copy, view), os.path.join(args.dir, source or view)))
             broken = None
             if apply:
@@ -843,14 +848,49 @@ def self_test(args):
             if args.patterns_passed:
                 command += ["--patterns-passed", os.path.abspath(args.patterns_passed)]
             result = subprocess.run(command, capture_output=True, text=True)
+            verdicts = {}
+            for state, name in re.findall(r"^(PASS|FAIL) (\S+): ", result.stdout, re.M):
+                if verdicts.get(name) != "FAIL":
+                    verdicts[name] = state
+            return result, verdicts
+
+        def last_words(result):
+            return (result.stdout.strip().splitlines() or [result.stderr.strip()[-300:]])[-1]
+
+        # the cases mean nothing unless the copy passes as it stands
+        result, unbroken = run()
+        failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+        if result.returncode != 0 or failures:
+            print("self test: unbroken copy: FAIL, exit %d" % result.returncode)
+            for line in failures[:5]:
+                print("  %s" % line[:160])
+            if not failures:
+                print("  %s" % last_words(result))
+            print("self test: FAIL (the unbroken copy does not pass, so no case was run)")
+            return 1
+        print("self test: unbroken copy: PASS, %d checks passed" % len(unbroken))
+
+        for case, expected, view, apply in cases:
+            if view == PATTERNS and not args.patterns_passed:
+                print("self test: %s: MISSED" % case)
+                print("  no capture record given (--patterns-passed), so the pattern view is not checked")
+                missed.append(case)
+                continue
+            result, verdicts = run(view, apply)
             failures = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
-            caught = result.returncode == 1 and any(line.startswith("FAIL %s:" % expected) for line in failures)
-            print("self test: %s: %s" % (case, "caught by %s" % expected if caught else "MISSED"))
+            reasons = []
+            if unbroken.get(expected) != "PASS":
+                reasons.append("%s printed no PASS on the unbroken copy" % expected)
+            if verdicts.get(expected) != "FAIL":
+                reasons.append("%s printed %s on the broken copy" % (expected, verdicts.get(expected, "nothing")))
+            if result.returncode != 1:
+                reasons.append("exit %d" % result.returncode)
+            print("self test: %s: %s" % (case, "MISSED" if reasons else "caught by %s (passed unbroken)" % expected))
             for line in failures[:2]:
                 print("  %s" % line[:160])
-            if not caught:
+            if reasons:
                 missed.append(case)
-                print("  exit %d; %s" % (result.returncode, result.stdout.strip().splitlines()[-1:] or result.stderr[-300:]))
+                print("  %s; %s" % ("; ".join(reasons), last_words(result)))
     print("self test: %s" % ("FAIL (%s)" % ", ".join(missed) if missed else "PASS"))
     return 1 if missed else 0
 
@@ -867,17 +907,19 @@ def main():
     parser.add_argument("--root", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."),
                         help="repository root, against which the sign-off configuration's paths count")
     parser.add_argument("--toml", help="sign-off configuration (default signoff/bwe.toml under the root)")
-    parser.add_argument("--signoff", help="sign-off output folder (default build/signoff/bwe under the root)")
+    parser.add_argument("--signoff", help="sign-off output folder (default build/signoff/NAME under the root, "
+                        "NAME being the configuration's name, or its file's stem if it has none)")
     parser.add_argument("--tolerance", type=float, default=SLACK_TOLERANCE_PS,
                         help="ps by which a corner's worst slack may differ from sign-off's")
     parser.add_argument("--ir-maps", action="store_true", help="the set holds the IR maps")
     parser.add_argument("--patterns-passed", help="the capture simulation's record; the set holds the patterns")
-    parser.add_argument("--self-test", action="store_true", help="check that broken copies of the views fail")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check that an unbroken copy of the views passes and broken copies fail")
     args = parser.parse_args()
     args.root = os.path.abspath(args.root)
-    args.toml = args.toml or os.path.join(args.root, "signoff", "bwe.toml")
-    args.signoff = args.signoff or os.path.join(args.root, "build", "signoff", "bwe")
+    args.toml = os.path.abspath(args.toml or os.path.join(args.root, "signoff", "bwe.toml"))
     try:
+        args.signoff = args.signoff or os.path.join(args.root, "build", "signoff", configuration_name(args.toml))
         sys.exit(self_test(args) if args.self_test else check(args))
     except (OSError, ValueError, KeyError, AttributeError, UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
         print("handoff_views: cannot run: %s" % error)
