@@ -7,6 +7,8 @@ FOURSTATE_SCAN ?= 0
 FOURSTATE_WORK ?= build/checks/fourstate
 FOURSTATE_THREADS ?= 2
 FOURSTATE_SEED ?= 1
+# more plusargs of the bench, such as +block_id=HEX
+FOURSTATE_PLUSARGS ?=
 
 fourstate_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 fourstate_models := $(addprefix $(fourstate_cells)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -37,7 +39,7 @@ endef
 .PHONY: fourstate fourstate-self-test
 
 fourstate: $(FOURSTATE_NETLIST)
-	$(call fourstate_run,$(FOURSTATE_NETLIST),$(FOURSTATE_WORK),$(if $(filter 1,$(FOURSTATE_SCAN)),+scan_chains))
+	$(call fourstate_run,$(FOURSTATE_NETLIST),$(FOURSTATE_WORK),$(if $(filter 1,$(FOURSTATE_SCAN)),+scan_chains) $(FOURSTATE_PLUSARGS))
 
 # the same netlist with core_rst_n cut off inside, which must fail
 fourstate-self-test: $(FOURSTATE_NETLIST)
@@ -45,7 +47,8 @@ fourstate-self-test: $(FOURSTATE_NETLIST)
 	sed 's/(core_rst_n)/(fourstate_cut)/g' $(FOURSTATE_NETLIST) > $(FOURSTATE_WORK)-cut/bwe_cut.v
 	grep -q "(fourstate_cut)" $(FOURSTATE_WORK)-cut/bwe_cut.v
 	if $(MAKE) --no-print-directory -f tools/fourstate.mk fourstate FOURSTATE_NETLIST=$(FOURSTATE_WORK)-cut/bwe_cut.v \
-	    FOURSTATE_WORK=$(FOURSTATE_WORK)-cut/run FOURSTATE_SCAN=$(FOURSTATE_SCAN); then \
+	    FOURSTATE_WORK=$(FOURSTATE_WORK)-cut/run FOURSTATE_SCAN=$(FOURSTATE_SCAN) \
+	    FOURSTATE_PLUSARGS="$(FOURSTATE_PLUSARGS)"; then \
 	  echo "fourstate self-test: FAIL, a netlist without core reset passed"; exit 1; \
 	fi
 	grep -q "^fourstate: error.* is X" $(FOURSTATE_WORK)-cut/run/simulator.log || \
