@@ -13,11 +13,13 @@ LEVEL ?= bwe
 ifeq ($(LEVEL),bwe_eco1)
 FINAL = build/flow/results/asap7/bwe/eco1
 LEVEL_DIR = build/bwe_eco1
+BLOCK_ID = 42574502
 SCAN_FAULT_SEED = 2
 SCAN_COVERAGE_FAULTS = 12000
 else ifeq ($(LEVEL),bwe)
 FINAL = build/flow/results/asap7/bwe/eco
 LEVEL_DIR = build
+BLOCK_ID = 42574501
 else
 $(error LEVEL is bwe or bwe_eco1)
 endif
@@ -269,7 +271,7 @@ own-checks:
 	python3 signoff/checks/scan_shift.py --netlist $(FINAL_NETLIST) --report build/flow/scan_chains.txt \
 	  --top bwe --work $(CHECKS)/scan_final
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1 \
-	  FOURSTATE_WORK=$(CHECKS)/fourstate
+	  FOURSTATE_WORK=$(CHECKS)/fourstate FOURSTATE_PLUSARGS=+block_id=$(BLOCK_ID)
 	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
 	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps

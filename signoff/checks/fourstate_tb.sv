@@ -6,7 +6,7 @@ module fourstate_tb;
   localparam real FH_PERIOD = 2.56;
   localparam real RESET_NS = 64.0;
   localparam real TIMEOUT_NS = 20000.0;
-  localparam logic [31:0] BLOCK_ID = 32'h4257_4501;
+  localparam logic [31:0] REVISION_01_ID = 32'h4257_4501;
 
   localparam logic [3:0] TYPE_ID = 4'd1;
   localparam logic [3:0] TYPE_READ = 4'd3;
@@ -211,7 +211,11 @@ module fourstate_tb;
   initial begin
     logic [31:0] value;
     int polls;
+    logic [31:0] block_id = REVISION_01_ID;
     scan_chains = $test$plusargs("scan_chains");
+
+    // the ID of the revision under test
+    void'($value$plusargs("block_id=%h", block_id));
 
     // both resets from time 0 for exactly the minimum length, inputs at 0
     #(RESET_NS - 0.1);
@@ -229,7 +233,7 @@ module fourstate_tb;
     $display("fourstate: resets released at %0.3f ns", $realtime);
 
     // register reads
-    expect_register(REG_ID, BLOCK_ID);
+    expect_register(REG_ID, block_id);
     expect_register(REG_ENABLE, 32'h0000_ffff);
     expect_register(REG_ERRORS, 32'd0);
 
