@@ -64,13 +64,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +sram_scramble_idle",
       "+test=registers +verilator+rand+reset+2",
-      "+test=errors",
+      "+test=errors +clear",
       "+test=collisions",
       "+test=core_reset +verilator+rand+reset+2",
       "+test=fh_reset +verilator+rand+reset+2",
       "+test=both_resets +verilator+rand+reset+2",
-      "+test=vectors",
-      "+test=clear"
+      "+test=vectors"
     ],
     "timescale": "1ns/1ps"
   },
