@@ -14,7 +14,8 @@ ifeq ($(LEVEL),bwe_eco1)
 FINAL = build/flow/results/asap7/bwe/eco1
 LEVEL_DIR = build/bwe_eco1
 BLOCK_ID = 42574502
-SCAN_FAULT_SEED = 2
+SCAN_ATPG_CELLS = eco1_
+SCAN_FAULT_SEED = 3
 SCAN_COVERAGE_FAULTS = 12000
 else ifeq ($(LEVEL),bwe)
 FINAL = build/flow/results/asap7/bwe/eco
@@ -39,7 +40,8 @@ include tools/scan_capture.mk
 .PHONY: all preflight preflight-self-test model cases views bench eco-sources eco-model eco-bench early ports scan checks-self-test ci signoff \
   own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
   scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean \
-  signoff-base signoff-eco1 synth-eco1 release-views eco-ci eco1-cells-picture
+  signoff-base signoff-eco1 synth-eco1 release-views eco-ci eco1-cells-picture \
+  scan-coverage-cells
 
 all: ci
 
@@ -167,7 +169,7 @@ SCAN_INPUTS = $(LEVEL_DIR)/scan/patterns/inputs.txt
 $(SCAN_INPUTS): FORCE
 	mkdir -p $(dir $@)
 	{ sha256sum $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py \
-	  flow/scan_sequential.py; echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_ATPG_SEED) $(SCAN_ATPG_SKIP) \
+	  flow/scan_sequential.py; echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_ATPG_SEED) $(SCAN_ATPG_SKIP) $(SCAN_ATPG_CELLS) \
 	  $(SCAN_ATPG_FAULTS) $(SCAN_ATPG_LIMIT) $(SCAN_SEQUENTIAL) $(SCAN_SEQUENTIAL_LIMIT)"; } > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
@@ -176,6 +178,7 @@ $(SCAN_PATTERNS): $(SCAN_INPUTS)
 	set -o pipefail; $(SCAN_PYTHON) flow/scan_patterns.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) --out $@ \
 	  --random $(SCAN_RANDOM) --seed $(SCAN_SEED) --fault-seed $(SCAN_ATPG_SEED) \
 	  --skip-faults $(SCAN_ATPG_SKIP) --atpg-faults $(SCAN_ATPG_FAULTS) --atpg-limit $(SCAN_ATPG_LIMIT) \
+	  $(if $(SCAN_ATPG_CELLS),--atpg-cells $(SCAN_ATPG_CELLS)) \
 	  --sequential $(SCAN_SEQUENTIAL) \
 	  --sequential-limit $(SCAN_SEQUENTIAL_LIMIT) --macro-tests $(SCAN_MACRO_TESTS) | tee $(dir $@)scan_patterns.log
 
@@ -191,6 +194,13 @@ scan-coverage: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
 	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
 	  --target $(SCAN_COVERAGE_TARGET) --out $(CHECKS)/scan_coverage/coverage.txt
+
+# every fault on the cells that an ECO added, at the level that has them
+scan-coverage-cells: $(SCAN_PATTERNS)
+	$(if $(SCAN_ATPG_CELLS),,@echo "scan-coverage-cells: the level $(LEVEL) names no added cells"; exit 1)
+	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
+	  --patterns $(SCAN_PATTERNS) --cells $(SCAN_ATPG_CELLS) --list 50 \
+	  --target $(SCAN_COVERAGE_TARGET) --out $(CHECKS)/scan_coverage_cells/coverage.txt
 
 scan-coverage-self-test: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
@@ -277,7 +287,7 @@ own-checks:
 	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
 	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
-	  scan-coverage-self-test
+	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells)
 
 # hold from every data input, with an ideal driver and with the specification's,
 # at each corner in each mode, one session each

@@ -87,15 +87,24 @@ def fault_simulate(test, patterns, faults):
     return detected
 
 
-def deterministic_patterns(test, patterns, count, seed, skip, rng, limit):
+def deterministic_patterns(test, patterns, count, seed, skip, rng, limit, cells=None):
     """Patterns from SAT for the faults of a sample that the others miss."""
     import scan_atpg
 
     model = test.model
     sample = scan_model.fault_order(model, seed)[skip:skip + count]
+
+    # every fault on the named cells, such as those of an ECO, joins the targets
+    if cells:
+        chosen = set(sample)
+        named = [fault for fault in model.fault_universe() if model.fault_name(fault).startswith(cells)]
+        if not named:
+            raise SystemExit(f"scan_patterns: no fault on a cell named {cells}*")
+        sample = sample + [fault for fault in named if fault not in chosen]
+        print(f"scan_patterns: {len(named)} faults on the cells named {cells}* join the targets", flush=True)
     detected = fault_simulate(test, patterns, sample)
     missed = [fault for fault in sample if fault not in detected]
-    print(f"scan_patterns: {len(missed)} of {count} sampled faults missed by the random patterns", flush=True)
+    print(f"scan_patterns: {len(missed)} of {len(sample)} sampled faults missed by the random patterns", flush=True)
     generator = scan_atpg.Generator(test)
     cubes = []
     outcome = {"test": 0, "untestable": 0, "undecided": 0, "clock network": 0, "unobservable": 0}
@@ -373,6 +382,7 @@ def main():
     parser.add_argument("--skip-faults", type=int, default=0,
                         help="faults at the head of the order, which the coverage check samples")
     parser.add_argument("--atpg-limit", type=int, default=1024, help="most deterministic patterns")
+    parser.add_argument("--atpg-cells", help="every fault on the cells whose names begin so is a target too")
     parser.add_argument("--sequential", type=int, default=0, help="random-word patterns for each macro")
     parser.add_argument("--sequential-limit", type=int, default=512, help="most patterns for target faults")
     parser.add_argument("--macro-tests", help="report of the sequential patterns' macro accesses")
@@ -399,7 +409,7 @@ def main():
     if arguments.atpg_faults:
         extra, sample, missed, outcome, cubes, detected, left = deterministic_patterns(
             test, patterns, arguments.atpg_faults, arguments.fault_seed, arguments.skip_faults, rng,
-            arguments.atpg_limit)
+            arguments.atpg_limit, arguments.atpg_cells)
         patterns.extend(extra)
         atpg = (len(sample), len(missed), outcome, cubes, len(extra), detected)
     masked = expect(test, patterns)
@@ -433,7 +443,8 @@ def main():
         "written by flow/scan_patterns.py from the netlist and the chain report of the stitch step",
         f"random seed {arguments.seed}, {arguments.random} random patterns",
         f"deterministic patterns for {arguments.atpg_faults} faults of the random order of seed "
-        f"{arguments.fault_seed}, after its first {arguments.skip_faults}",
+        f"{arguments.fault_seed}, after its first {arguments.skip_faults}"
+        + (f", and every fault on the cells named {arguments.atpg_cells}*" if arguments.atpg_cells else ""),
     ]
     result.patterns = patterns
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)

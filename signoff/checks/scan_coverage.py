@@ -217,7 +217,12 @@ def run(arguments, patterns_path, label=""):
     universe = model.fault_universe()
     if arguments.faults > len(universe):
         raise CheckError(f"a sample of {arguments.faults} from {len(universe)} faults")
-    sample = scan_model.fault_order(model, arguments.seed)[:arguments.faults]
+    if arguments.cells:
+        sample = [fault for fault in universe if model.fault_name(fault).startswith(arguments.cells)]
+        if not sample:
+            raise CheckError(f"no fault on a cell named {arguments.cells}*")
+    else:
+        sample = scan_model.fault_order(model, arguments.seed)[:arguments.faults]
 
     import scan_atpg
     sources, mask, capture_mask, output_masks, captures = test.sources(patterns.patterns)
@@ -274,7 +279,8 @@ def run(arguments, patterns_path, label=""):
     single = sum(pattern["pulses"] == 1 for pattern in patterns.patterns)
     lines = [
         f"scan_coverage{label}: {len(universe)} stuck-at faults on the pins of {len(model.cells)} standard cells, "
-        f"sample of {len(sample)}, the head of their random order of seed {arguments.seed}",
+        + (f"all {len(sample)} on the cells named {arguments.cells}*" if arguments.cells else
+           f"sample of {len(sample)}, the head of their random order of seed {arguments.seed}"),
         f"scan_coverage{label}: {len(patterns.patterns)} patterns ({single} single-pulse captures, "
         f"{len(sequential_patterns)} sequential captures and the flush), every pattern at once in one word per "
         f"net, each fault simulated alone from its site through its fanout and dropped when detected; the "
@@ -317,6 +323,7 @@ def main():
     parser.add_argument("--patterns", required=True)
     parser.add_argument("--top", default="bwe")
     parser.add_argument("--faults", type=int, default=2500)
+    parser.add_argument("--cells", help="every fault on the cells whose names begin so, in place of a sample")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--target", type=float, required=True, help="test coverage asked for, in percent")
     parser.add_argument("--budget", type=int, default=200000, help="SAT conflicts a proof may take")
