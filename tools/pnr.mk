@@ -98,8 +98,11 @@ $(PNR_ECO_RESULTS)/6_final.gds: $(PNR_ECO_RESULTS)/6_1_fill.odb
 PNR_ECO1_RESULTS = $(PNR_BUILD)/results/asap7/bwe/eco1
 PNR_ECO1_MAKE = $(PNR_MAKE) FLOW_VARIANT=eco1
 
+# It reads the ECO's final database as it stands, so that it can run beside
+# checks that read that database; pnr-eco must have run first.
 .PHONY: pnr-eco1
-pnr-eco1: pnr-eco
+pnr-eco1:
+	test -f $(PNR_ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(PNR_ECO1_RESULTS)/6_final.gds
 	rm -f $(PNR_ECO1_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(PNR_ECO1_RESULTS)/6_final.def
