@@ -40,7 +40,7 @@ include tools/scan_capture.mk
 .PHONY: all preflight preflight-self-test model cases views bench eco-sources eco-model eco-bench early ports scan checks-self-test ci signoff \
   own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
   scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean \
-  signoff-base signoff-eco1 synth-eco1 release-views eco-ci eco1-cells-picture \
+  signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco-ci eco1-cells-picture \
   scan-coverage-cells
 
 all: ci
@@ -241,10 +241,15 @@ eco-ci: eco-model $(SRAM_VIEWS)
 
 # every check on the routed design at both levels, from a clean build
 
-signoff: signoff-base signoff-eco1
+signoff: signoff-base
+	$(MAKE) --no-print-directory -j 2 own-checks-base signoff-eco1-run
 
+# the base's own checks and the whole of ECO 1 run side by side once the base
+# is signed off
 signoff-base: preflight $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
 	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe
+
+own-checks-base:
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe
 
 # ECO 1: the patched RTL synthesized for the equivalence check, and the ECO
@@ -252,7 +257,10 @@ signoff-base: preflight $(SRAM_VIEWS) synth pnr-eco pnr-route-picture
 synth-eco1: eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=build/eco1/synth SYNTH_DESIGN=eco/design.json
 
-signoff-eco1: preflight $(SRAM_VIEWS) synth-eco1 pnr-eco1 pnr-eco1-picture eco1-cells-picture
+signoff-eco1: pnr-eco
+	$(MAKE) --no-print-directory signoff-eco1-run
+
+signoff-eco1-run: preflight $(SRAM_VIEWS) synth-eco1 pnr-eco1 pnr-eco1-picture eco1-cells-picture
 	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_eco1
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_eco1
 
