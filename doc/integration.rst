@@ -30,6 +30,23 @@ the north end of the block's west edge.
         x = 0                    x = W/2                     x = W
                           south channel, beamformer
 
+Revisions
+---------
+
+These notes describe revision 02 of the block (release 1.3), whose ``ID``
+register reads 0x4257_4502.  It differs from revision 01 (releases 1.0 to
+1.2, ``ID`` 0x4257_4501) in one register: a write to ``ERRORS`` clears the
+error counters that its data bits 3:0 select, where revision 01 ignores the
+write and only a core reset clears them.  Software that clears the counters
+should read ``ID`` first, since on revision 01 the write has no effect.
+
+Revision 02 was made by ECO 1 on the signed-off database of release 1.2.  Its
+50 added gates sit in free sites next to the register block, and only the
+116 nets whose pins changed were routed again.  The outline, pins, pin order,
+placement of every other cell, clock tree and power grid are those of release
+1.2, so the abstract and the pin order are unchanged, and the timing, power
+and drop figures below hold for both revisions.
+
 Outline
 -------
 
@@ -452,44 +469,49 @@ value depends on read data of a macro word that the capture has not written,
 or on an unscanned reset synchronizer flop, and where a chain shorter than
 410 flops has already emptied.
 
-.. list-table:: Scan test of release 1.2 (Runs, runs 21 and 23)
+.. list-table:: Scan test of revision 02 (Runs, run 25)
    :header-rows: 1
 
    * - item
      - figure
    * - patterns
-     - 3,121: the flush, 4 reset patterns, 1,024 random (seed 1), 1,563
-       generated for faults that the random patterns miss, and 529
-       sequential; 2,846 capture ``core_clk`` and 274 capture ``fh_clk``
+     - 3,109: the flush, 4 reset patterns, 1,024 random (seed 1), 1,573
+       generated for faults that the random patterns miss and for every
+       fault on the cells of ECO 1, and 507 sequential; 2,837 capture
+       ``core_clk`` and 271 capture ``fh_clk``
    * - capture pulses
      - one in every capture but the sequential ones, which have three
    * - test time at 100 MHz
-     - 1,290,438 periods, 12.90 ms
+     - 1,285,438 periods, 12.85 ms
    * - compared and masked bits
-     - 25,199,809 compared and 467,131 masked, every masked bit behind
+     - 25,110,734 compared and 457,518 masked, every masked bit behind
        the read data of a macro word that the capture has not written
    * - stuck-at test coverage
-     - 98.16% (95% interval 97.53 to 98.62), specification 98% or more
+     - 98.29% (95% interval 98.04 to 98.51), specification 98% or more
    * - stuck-at fault coverage
-     - 93.64% (95% interval 92.61 to 94.53)
+     - 94.59% (95% interval 94.17 to 94.98)
+   * - faults on the 50 cells of ECO 1
+     - 329 of 329 testable faults detected, 3 untestable
 
-Both coverages come from a random sample of 2,500 of the 326,866 pin faults,
-by the convention of the specification's Stuck-at coverage section.  Every
-macro is written and read back in at least 21 sequential patterns, so the
-logic around the macros is tested.  The macros themselves have no memory
-self-test in this block, and the scan test does not test their cells.
+Both coverages come from a random sample of 12,000 of the 327,198 pin
+faults (seed 3), by the convention of the specification's Stuck-at coverage
+section.  Every macro is written and read back in at least 21 sequential
+patterns, so the logic around the macros is tested.  The macros themselves
+have no memory self-test in this block, and the scan test does not test
+their cells.  The patterns of revision 01 (release 1.2) do not fit revision
+02, whose netlist differs in the ECO's cells.
 
-.. list-table:: Sequential patterns per macro (Runs, run 21)
+.. list-table:: Sequential patterns per macro (Runs, run 25)
    :header-rows: 1
 
    * - macros
      - patterns that write and read each
    * - ``u_scatter.u_grid_0``, ``u_grid_1`` (1R1W 128x64)
-     - 23, 21
+     - 22, 21
    * - ``u_transpose.u_buffer_0``, ``u_buffer_1`` (1R1W 128x64)
-     - 33, 32
+     - 34, 32
    * - ``u_weights.u_bank_0`` to ``u_bank_7`` (1RW 256x64), by pair
-     - 124, 146, 97, 114
+     - 120, 129, 91, 118
 
 Power
 -----
@@ -597,10 +619,11 @@ Hand-off views
 --------------
 
 ``make release`` builds the block from a clean checkout, runs the whole
-sign-off with its release bars and the block's own checks, and then writes
-the views into ``build/handoff`` (``make handoff`` alone writes them from an
-existing build).  Every view comes from the ECO database that sign-off judged
-(``build/flow/results/asap7/bwe/eco``), and ``MANIFEST.txt`` lists each file
+sign-off of both levels with its release bars and the block's own checks,
+and then writes the views of revision 02 into ``build/bwe_eco1/handoff``
+(``make release-views LEVEL=bwe_eco1`` alone writes them from an existing
+build).  Every view comes from the database of ECO 1 that sign-off judged
+(``build/flow/results/asap7/bwe/eco1``), and ``MANIFEST.txt`` lists each file
 with its SHA-256 checksum.
 
 .. list-table:: Views

@@ -506,10 +506,10 @@ into the other domain's logic is still captured: the receiving clock's pulse
 takes the value that the load sets at the path's start, so a stuck-at on it
 is detected like any other.  What the one-clock capture leaves out is a
 launch by one clock and a capture by the other within one pattern, which a
-test of delay faults across the boundary would need.  Of the 2,500 sampled
-faults of the coverage figure, 45 lie on a path from a flop of one domain to
-a flop of the other, 22 of them on no path within one domain.  Of the 45,
-39 are detected and 6 are redundant (Runs, run 21).
+test of delay faults across the boundary would need.  Of the 12,000 sampled
+faults of revision 02's coverage figure, 258 lie on a path from a flop of one
+domain to a flop of the other, 95 of them on no path within one domain.  Of
+the 258, 225 are detected and 33 are redundant (Runs, run 25).
 
 In scan mode the reset pins reach the registers through the synchronizers'
 bypass.  Every register resets synchronously, so a reset acts at a capture
@@ -550,7 +550,11 @@ the unscanned flops.
 
 The block must reach a stuck-at test coverage of at least 98%, taken from a
 random sample of faults large enough for a 95% interval of about two points
-either way.  A test of coverage T leaves a defect level of about
+either way.  For revision 02 the sample holds 12,000 faults, for an interval
+of at most 0.3 points either way, and is drawn with a seed of its own once
+the pattern set is fixed, so that no pattern is chosen from it.  Every fault
+on the cells that an ECO adds is also a target of test generation and is
+counted in full beside the sample.  A test of coverage T leaves a defect level of about
 1 - Y^(1 - T) (Williams and Brown), so at a block yield Y of 0.95, 98%
 coverage lets about 1,000 defective blocks per million pass the scan test,
 against 2,600 at 95%.  The estimate holds only with the logic around the

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is revision 02 of the block, whose ``ID`` reads 0x4257_4502.  A
+write to ``ERRORS`` now clears the error counters that its data bits 3:0
+select, in stream order (Specification, Registers).  Nothing else of the
+function changes.  The change was made as ECO 1 on the signed-off database of
+release 1.2: 50 gates were added in free sites next to the register block and
+the 116 nets whose pins changed were routed again, with no start cell moved
+or removed (Runs, run 24).  The frozen RTL, testbench and scripts still
+rebuild release 1.2's database, and the RTL, model and testbench changes are
+patches in ``eco/`` that the build applies to a copy.  The block is signed
+off at two levels: ``bwe``, the base of release 1.2, and ``bwe_eco1``,
+revision 02, whose sign-off configuration keeps the base's ports, pins, pin
+order, outline, placement and clock tree.
+
+What this release closes:
+
+- ``ERRORS`` is read and write.  The specification gives the outcome where a
+  clear meets an event of the packet ahead of it, one behind it, a short beam
+  ID in flight, a counter at 255 and a read right behind, and the interface
+  lists each case.
+- The testbench's clear checks run after the errors test of the frozen bench,
+  and a planted clear that ignores one select bit fails them.
+- The ECO's netlist is equivalent to the patched RTL, resynthesized.  Its
+  worst setup slack (+28.3 ps at SS), worst hold slack (+5.2 ps at FF) and
+  static drop (10.1 mV) equal release 1.2's, and power rises by 2 uW
+  (Runs, run 24).
+- Patterns for the ECO's netlist: 3,109 patterns pass the capture
+  simulation, and every testable fault on the 50 added cells is detected.
+  On a fresh sample of 12,000 faults the test coverage is 98.29% (95%
+  interval 98.04 to 98.51) and the fault coverage 94.59% (94.17 to 94.98).
+  The first pattern set read 98.22% (97.97 to 98.45) on another sample and
+  missed 8 faults of the added cells (Runs, run 25).
+- The hand-off check's self-test first runs the unbroken views and counts a
+  case as caught only where its check passed before.
+
 Release 1.2
 -----------
 
