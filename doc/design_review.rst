@@ -313,15 +313,15 @@ make targets.
      - low
      - bit 0 takes an AND with the inverted read term and bit 1 an OR with
        it, and the term keeps the core reset so that bit 1 stays 0 in reset
-     - ``registers`` and ``clear`` (the new ``ID``); equivalence of the ECO's
-       netlist with the patched RTL
+     - ``registers`` and the clear checks of ``errors`` with ``+clear`` (the
+       new ``ID``); equivalence of the ECO's netlist with the patched RTL
    * - The interface's row for a read of ``ERRORS`` right behind a clearing
        write also spoke of packets between the two, which cannot occur
      - low
      - the row is split into a read right behind the write and a read with
        packets between
-     - ``clear`` (a read right behind the write, and one after an error
-       packet that follows it)
+     - the clear checks of ``errors`` with ``+clear`` (a read right behind the
+       write, and one after an error packet that follows it)
    * - The pattern file of release 1.2 carries the old netlist's checksum,
        and captures that load a write to ``ERRORS`` or a read of ``ID``
        expect the old values on the ECO's netlist

@@ -201,3 +201,19 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,429
+   * - 24, ECO 1 (revision 02) on the database of release 1.2
+     - 50 cells added, 116 nets rerouted, sign-off of ``bwe_eco1`` PASS
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,434
+   * - 25, scan test of revision 02
+     - 3,109 patterns pass, 98.29% test coverage on a new sample, PASS
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,434

@@ -17,3 +17,21 @@ bwe,setup_slack_ns,0.028295
 bwe,synth_cells,32501
 bwe,timed_endpoints,43039
 bwe,wire_length_um,347598
+bwe_eco1,bench_engine_width,4
+bwe_eco1,bench_id_cycles,64
+bwe_eco1,bench_id_cycles_bf,64
+bwe_eco1,cell_area_um2,6433.89
+bwe_eco1,core_area_um2,29273.8
+bwe_eco1,cycles_per_id,64
+bwe_eco1,cycles_per_id_bf,64
+bwe_eco1,die_area_um2,30815.4
+bwe_eco1,excepted_endpoints,162
+bwe_eco1,exceptions,9
+bwe_eco1,hold_slack_ns,0.005201
+bwe_eco1,max_delays_ns,1
+bwe_eco1,period_ns,1
+bwe_eco1,power_mw,47.2263
+bwe_eco1,setup_slack_ns,0.028295
+bwe_eco1,synth_cells,32319
+bwe_eco1,timed_endpoints,43039
+bwe_eco1,wire_length_um,348961
