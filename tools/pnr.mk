@@ -90,8 +90,11 @@ $(PNR_ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.odb $(PNR_ECO_RESULTS)/6
 	  BWE_ECO_REPAIR_OPTIONS=-hold_missed_only run
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(PNR_ECO_RESULTS)/6_1_fill.sdc
 
+# The report writes the DEF that the GDS merge reads, so the two run one
+# after the other even under make -j.
 $(PNR_ECO_RESULTS)/6_final.gds: $(PNR_ECO_RESULTS)/6_1_fill.odb
-	$(PNR_ECO_MAKE) do-6_report do-gds
+	$(PNR_ECO_MAKE) do-6_report
+	$(PNR_ECO_MAKE) do-gds
 
 # ECO 1 (revision 02): a variant that starts from the final database of the
 # ECO above, the signed-off layout of release 1.2
@@ -122,7 +125,8 @@ $(PNR_ECO1_RESULTS)/6_1_fill.odb: $(PNR_ECO_RESULTS)/6_final.odb $(PNR_ECO1_RESU
 	cp $(PNR_ECO_RESULTS)/6_1_fill.sdc $(PNR_ECO1_RESULTS)/6_1_fill.sdc
 
 $(PNR_ECO1_RESULTS)/6_final.gds: $(PNR_ECO1_RESULTS)/6_1_fill.odb
-	$(PNR_ECO1_MAKE) do-6_report do-gds
+	$(PNR_ECO1_MAKE) do-6_report
+	$(PNR_ECO1_MAKE) do-gds
 
 $(PNR_BUMPS): $(PNR_RESULTS)/2_floorplan.def $(PNR_ROOT)/flow/bump_sources.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/bump_sources.py --def $< --toml $@ --table $(PNR_BUILD)/bump_sites.txt
