@@ -260,7 +260,12 @@ synth-eco1: eco-sources
 signoff-eco1: pnr-eco
 	$(MAKE) --no-print-directory signoff-eco1-run
 
-signoff-eco1-run: preflight $(SRAM_VIEWS) synth-eco1 pnr-eco1 pnr-eco1-picture eco1-cells-picture
+# one step after the other, since make signoff runs this beside the base's checks with -j 2
+signoff-eco1-run:
+	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory synth-eco1
+	$(MAKE) --no-print-directory pnr-eco1
+	$(MAKE) --no-print-directory pnr-eco1-picture eco1-cells-picture
 	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_eco1
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_eco1
 
