@@ -21,6 +21,8 @@ else ifeq ($(LEVEL),bwe)
 FINAL = build/flow/results/asap7/bwe/eco
 LEVEL_DIR = build
 BLOCK_ID = 42574501
+SCAN_FAULT_SEED = 1
+SCAN_COVERAGE_FAULTS = 2500
 else
 $(error LEVEL is bwe or bwe_eco1)
 endif
