@@ -38,6 +38,80 @@ What this release closes:
 - The hand-off check's self-test first runs the unbroken views and counts a
   case as caught only where its check passed before.
 
+The release commit is 3de6d9a (tag ``release-1.3``).  ``make release`` from
+a clean checkout of it signed off both levels with the release bars, passed
+every own check at both levels and wrote and checked the views of revision 02
+in 95 min 52 s (Runs, run 26).  The views are written into
+``build/bwe_eco1/handoff`` from the database of ECO 1 that sign-off judged.
+The abstract, the pin order, the pin table and the shift constraints are
+byte-identical to release 1.2's, so a chip that placed revision 01 needs no
+new floorplan.  The functional constraints as written by the timer differ
+only in the reference registers of the port delays, which follow clock
+arrivals that the ECO's extraction moved by fractions of a picosecond.
+
+.. list-table:: Views of release 1.3 (Runs, run 26)
+   :header-rows: 1
+
+   * - file
+     - view
+     - SHA-256
+   * - ``bwe.gds``
+     - layout of revision 02
+     - ``bb7f0c612da7af8da5b8394c6de230ac1a2d821feb32ff87904f657b671f28e0``
+   * - ``bwe.lef``
+     - abstract, as release 1.2
+     - ``1330dfa14b5987f19094272bb3230020ac0ff54a2288b938ac0ff53ad076d275``
+   * - ``bwe_ss.lib``
+     - timing model, SS
+     - ``55f06e30e3e6128c0e7a916df81ac9444157a6b29e83e3c1e8de927332bd3a04``
+   * - ``bwe_ff.lib``
+     - timing model, FF
+     - ``b63b63fbb0d82feda199b330d54077102512444b1b49852c66c9cc1a35e498d4``
+   * - ``bwe_ss.spef``
+     - parasitics, SS session
+     - ``87d1ce11767579bf33603e593728139d28cba6e491f2c065b68084fbd3f56067``
+   * - ``bwe_ff.spef``
+     - parasitics, FF session
+     - ``40d95ada16b0333fce0a42edb06c62fc2a4c24bbc1d6aa23a0d83b660d63bc58``
+   * - ``bwe.v``
+     - signed-off netlist of revision 02 with scan chains
+     - ``f565e087268c4c5e335c40fe4d1f522c26e1327d856c6ddfb3aa3f55336aa726``
+   * - ``bwe.sdc``
+     - functional constraints
+     - ``37d1b3b0ba3a5f970440730f3d6a373e0a87ed93813bfaeb550423da82db3db2``
+   * - ``bwe_shift.sdc``
+     - shift constraints, as release 1.2
+     - ``32a7c93b3f8f3444a6d23021c2d02c9d9ef1a82cbb1a4591b66cac9c5d5c5269``
+   * - ``pin_order.txt``
+     - pin order, as release 1.2
+     - ``47f2f983d85a0e3fc658c968bd539c48ff08e45c187fce70b7d35194c33d7c6f``
+   * - ``bwe_pins.txt``
+     - pin table, as release 1.2
+     - ``50b40c14d9182b44a642b0c491e4c1f6a0a7ffcef988b0ea562ab6c9ad4c0aaf``
+   * - ``ir_vdd.png``
+     - static drop map, VDD
+     - ``e39afb5d534a6d565150454392a15036e6395b3b24afa50e490cd9a3ff6302cd``
+   * - ``ir_vss.png``
+     - static drop map, VSS
+     - ``5eca3c16825d8a03cb5026f31296b0ce789a0338402c696acd4357017c691574``
+   * - ``bwe_scan.patterns``
+     - scan patterns of revision 02, format 2
+     - ``b465a8dbfc2c41f33edad9c60f41fdaa1da21e0793f1c8d6de4cf3a38528dc6a``
+
+Known weaknesses added or kept:
+
+- The bench cannot see that an event and a clear meet in one cycle.  That
+  they do was seen once with a probe in a scratch build.  The clear checks
+  run after the errors test in one run, since sign-off allows twelve runs.
+- Sign-off's mutant draw put one mutant in the clear logic.  Two more
+  variants, an increment that wins over the clear and a clear that ignores
+  the address, failed the clear checks in scratch builds only.
+- The landing checks took 23 to 28 minutes beside other runs, over the 20
+  aimed at, mostly in compiling the ECO configuration's bench.
+- The weaknesses of release 1.2 stand, with the sample of revision 02: 54
+  macro-input and 46 macro-output faults stay ATPG untestable and 72 reach a
+  compared bit only as an unknown value.
+
 Release 1.2
 -----------
 

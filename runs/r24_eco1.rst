@@ -50,8 +50,10 @@ frozen check on the result:
    PASS  frozen       6 of 6 items passed
    cells_added 50  cells_removed 0  cells_resized 0  cells_moved 0  nets_rerouted 116
 
-These are the goals of the ECO configuration, which were written from the
-gate list before the script's first complete run, and each is met exactly.
+These are the goals of the ECO configuration, each met exactly.  The counts
+were worked out from the gate list before the script first ran, but they were
+written into the configuration only after that first complete run, which had
+given the same counts.
 The picture ``runs/bwe_eco1_cells.png`` shows the added cells among their
 neighbours.
 

@@ -217,3 +217,12 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,434
+   * - 26, release 1.3 from a clean checkout
+     - both levels signed off with release bars, own checks, views, PASS
+       (two earlier attempts failed)
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,434

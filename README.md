@@ -12,7 +12,8 @@ quarter belongs to the decoder, with a power grid fed from the package bumps.
 
 ![routed layout](runs/bwe_layout.png)
 
-The 50 cells that ECO 1 added, among their neighbours: `runs/bwe_eco1_cells.png`.
+The picture shows revision 02.  The 50 cells that ECO 1 added are shown among
+their neighbours in `runs/bwe_eco1_cells.png`.
 
 The documents in `doc/` are the specification (Beamspace weight expander:
 specification), the ports and registers (BWE interface), the integration notes
@@ -31,7 +32,11 @@ Sign-off judges two levels, `bwe` (signoff/bwe.toml, the base of release 1.2)
 and `bwe_eco1` (signoff/bwe_eco1.toml, revision 02), and the hand-off views
 come from the ECO's database.  Release 1.2 is commit 024ecef (tag
 `release-1.2`), release 1.1 commit 7cc4311 (tag `release-1.1`) and release
-1.0 commit 4d92e1e (tag `release-1.0`).  The views, their checksums and how
+1.0 commit 4d92e1e (tag `release-1.0`).  Release 1.3 is commit 3de6d9a (tag
+`release-1.3`): `make release` from a clean checkout of it gave SIGNOFF PASS
+with the release bars at both levels, passed every own check at both levels
+and wrote and checked the views of revision 02 in 95 min 52 s (Runs, run
+26).  The views, their checksums and how
 each is made are listed in the release notes (Release notes) and the
 integration notes (Integration notes, Hand-off views).
 
@@ -39,12 +44,13 @@ integration notes (Integration notes, Hand-off views).
 
 Figures are those of revision 02, from the sign-off of ECO 1's database
 (run 24, SIGNOFF PASS, recorded in `runs/signoff.csv` under `bwe_eco1`) and
-its scan test (run 25), made with the scripts of commit ce9989d.  Every timing, power, drop and
-layout figure equals release 1.2's (run 13) to the shown digits, except the
-shift-mode setup slack (+6.03 ns before) and the placed cells, which grow by
-the ECO's 50.  The RTL of
-revision 01 is frozen at 565b7bc, and revision 02 is that RTL with
-`eco/rtl.patch`.  Power and drop rest on typical-only SRAM views and the
+its scan test (run 25), made with the scripts of commit ce9989d and repeated
+with the same figures and byte-identical netlist, layout and patterns from a
+clean checkout of the release commit 3de6d9a (run 26).  Every timing, power,
+drop and layout figure equals release 1.2's (run 13) to the shown digits,
+except the shift-mode setup slack (+6.03 ns before) and the placed cells,
+which grow by the ECO's 50.  The RTL of revision 01 is frozen at 565b7bc, and
+revision 02 is that RTL with `eco/rtl.patch`.  Power and drop rest on typical-only SRAM views and the
 stated macro power, so they are estimates.
 
 | target | specification | measured | status |
@@ -147,9 +153,9 @@ bench checks on the patched copy (`make eco-ci`).  `make signoff` rebuilds
 the design from a clean checkout to GDS, runs ECO 1 on it, and runs every
 sign-off check and the project's own checks at both levels.  `make release`
 does this with the sign-off's release bars and then writes and checks the
-hand-off views of revision 02.  From a clean checkout on this machine the landing checks took
-11 to 13 minutes and `make release` 52 minutes beside other runs (Runs,
-runs 18 and 23).
+hand-off views of revision 02.  From a clean checkout on this machine the
+landing checks took 23 to 28 minutes beside other runs, over the 20 minutes
+aimed at, and `make release` took 96 minutes (Runs, run 26).
 
 The project's own checks, run by `make own-checks` after sign-off, cover what
 the sign-off command does not measure: the SLVT share, port register
