@@ -13,6 +13,8 @@ HANDOFF_FINAL ?= $(HANDOFF_ROOT)/build/flow/results/asap7/bwe/eco
 HANDOFF_ODB = $(HANDOFF_FINAL)/6_final.odb
 HANDOFF_TOML ?= $(HANDOFF_ROOT)/signoff/bwe.toml
 HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/bwe
+HANDOFF_FUNC_SDC ?= $(HANDOFF_ROOT)/constraints/bwe_func.sdc
+HANDOFF_CORE_PERIOD ?= 1000
 HANDOFF_IR_MAPS ?=
 HANDOFF_PATTERNS ?=
 HANDOFF_PATTERNS_PASSED ?=
@@ -94,7 +96,7 @@ $(HANDOFF_DIR)/bwe_pins.txt: $(HANDOFF_FINAL)/6_final.def $(HANDOFF_ROOT)/flow/h
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/handoff_pins.py --def $< --out $@
 
 # The views' constraints are the functional ones less the input drivers.
-$(HANDOFF_WORK)/bwe_views.sdc: $(HANDOFF_ROOT)/constraints/bwe_func.sdc | $(HANDOFF_WORK)
+$(HANDOFF_WORK)/bwe_views.sdc: $(HANDOFF_FUNC_SDC) | $(HANDOFF_WORK)
 	grep -q '^[[:space:]]*set_driving_cell' $<
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
@@ -112,9 +114,9 @@ $(HANDOFF_DIR)/bwe_%.lib $(HANDOFF_DIR)/bwe_%.spef: $(HANDOFF_ODB) $(HANDOFF_WOR
 	  || { tail -20 $(HANDOFF_WORK)/corner_$*.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_WORK)/corner_$*.log
 
-$(HANDOFF_DIR)/bwe.v $(HANDOFF_DIR)/bwe.sdc &: $(HANDOFF_ODB) $(HANDOFF_ROOT)/constraints/bwe_func.sdc \
+$(HANDOFF_DIR)/bwe.v $(HANDOFF_DIR)/bwe.sdc &: $(HANDOFF_ODB) $(HANDOFF_FUNC_SDC) \
   $(HANDOFF_ROOT)/flow/handoff_netlist.tcl $(HANDOFF_WORK)/source.txt
-	HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/bwe_func.sdc \
+	HANDOFF_LIBS="$(call handoff_libs,SS)" HANDOFF_SDC=$(HANDOFF_FUNC_SDC) \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/bwe.v HANDOFF_WRITTEN_SDC=$(HANDOFF_DIR)/bwe.sdc \
 	  $(HANDOFF_RUN) $(HANDOFF_ROOT)/flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
@@ -130,7 +132,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_WORK)/views.txt
 HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/signoff/checks/handoff_views.py --dir $(HANDOFF_DIR) \
   --work $(HANDOFF_WORK)/check --tech-lef $(HANDOFF_TECH_LEF) --openroad $(HANDOFF_OPEN_EXE) \
   --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc \
-  --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --toml $(HANDOFF_TOML) --signoff $(HANDOFF_SIGNOFF) $(if $(HANDOFF_IR_MAPS),--ir-maps) \
+  --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --toml $(HANDOFF_TOML) --signoff $(HANDOFF_SIGNOFF) --core-period $(HANDOFF_CORE_PERIOD) $(if $(HANDOFF_IR_MAPS),--ir-maps) \
   $(if $(HANDOFF_PATTERNS),--patterns-passed $(abspath $(HANDOFF_PATTERNS_PASSED)))
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.txt

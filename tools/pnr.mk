@@ -128,6 +128,56 @@ $(PNR_ECO1_RESULTS)/6_final.gds: $(PNR_ECO1_RESULTS)/6_1_fill.odb
 	$(PNR_ECO1_MAKE) do-6_report
 	$(PNR_ECO1_MAKE) do-gds
 
+# The 1.1 GHz grade: its own netlist, constraints and settings, in a
+# variant of the flow with results of its own
+PNR_G1100_VARIANT ?= g1100
+PNR_G1100_RESULTS = $(PNR_BUILD)/results/asap7/bwe/$(PNR_G1100_VARIANT)
+PNR_G1100_NETLIST ?= $(PNR_ROOT)/build/g1100/synth/bwe.v
+PNR_G1100_SDC ?= $(PNR_ROOT)/constraints/bwe_1100_func.sdc
+PNR_G1100_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PNR_ROOT)/tools/pnr.mk \
+  PNR_INNER=1 NUM_CORES=8 FLOW_VARIANT=$(PNR_G1100_VARIANT) \
+  DESIGN_CONFIG=$(PNR_ROOT)/flow/config_1100.mk \
+  WORK_HOME=$(PNR_BUILD) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$(PNR_G1100_NETLIST) \
+  SDC_FILE=$(PNR_G1100_SDC) \
+  -o $(PNR_G1100_RESULTS)/1_2_yosys.v -o $(PNR_G1100_RESULTS)/1_2_yosys.sdc
+
+$(PNR_G1100_RESULTS)/1_2_yosys.v: $(PNR_G1100_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+	rm -f $(PNR_G1100_RESULTS)/1_synth.odb
+
+$(PNR_G1100_RESULTS)/1_2_yosys.sdc: $(PNR_G1100_SDC)
+	mkdir -p $(dir $@)
+	cp $< $@
+	rm -f $(PNR_G1100_RESULTS)/1_synth.odb
+
+.PHONY: pnr-1100-netlist pnr-1100-floorplan pnr-1100-place pnr-1100-cts pnr-1100-grt pnr-1100-route \
+  pnr-1100-finish pnr-1100-place-def pnr-1100-picture pnr-1100-route-picture
+pnr-1100-netlist: $(PNR_G1100_RESULTS)/1_2_yosys.v $(PNR_G1100_RESULTS)/1_2_yosys.sdc
+
+pnr-1100-floorplan pnr-1100-place pnr-1100-cts pnr-1100-grt pnr-1100-route: pnr-1100-netlist
+	$(PNR_G1100_MAKE) $(patsubst pnr-1100-%,%,$@)
+
+pnr-1100-finish: pnr-1100-netlist
+	$(PNR_G1100_MAKE) finish
+	rm -f $(PNR_G1100_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_G1100_RESULTS)/6_final.def
+
+pnr-1100-place-def: pnr-1100-place
+	$(MAKE) --no-print-directory $(PNR_G1100_RESULTS)/3_place.def
+
+pnr-1100-picture: $(PNR_BUILD)/bwe_1100_place.png
+pnr-1100-route-picture: $(PNR_BUILD)/bwe_1100_route.png
+
+$(PNR_BUILD)/bwe_1100_place.png: $(PNR_G1100_RESULTS)/3_place.def $(PNR_ROOT)/flow/picture.tcl
+$(PNR_BUILD)/bwe_1100_route.png: $(PNR_G1100_RESULTS)/6_final.def $(PNR_ROOT)/flow/picture.tcl
+$(PNR_BUILD)/bwe_1100_place.png $(PNR_BUILD)/bwe_1100_route.png:
+	PNR_DEF=$< PNR_IMAGE=$@ PNR_LEFS="$(PNR_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(PNR_OPEN_EXE) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
+	  > $@.log 2>&1
+
 $(PNR_BUMPS): $(PNR_RESULTS)/2_floorplan.def $(PNR_ROOT)/flow/bump_sources.py
 	$(PNR_PYTHON) $(PNR_ROOT)/flow/bump_sources.py --def $< --toml $@ --table $(PNR_BUILD)/bump_sites.txt
 
@@ -172,7 +222,8 @@ else
 
 # Inside the flow's make: stages also depend on the hooks that the flow does
 # not list, so that a changed hook reruns its stage and those after it.
-$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(BWE_PIN_ORDER) $(DESIGN_CONFIG)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(BWE_PIN_ORDER) $(DESIGN_CONFIG) \
+  $(BWE_BASE_CONFIG)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(LAYER_PARASITICS_FILE)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
   $(BWE_FLOW)/engine_cone.tcl $(BWE_FLOW)/port_registers.tcl $(BWE_FLOW)/scan_stitch.tcl

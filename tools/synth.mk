@@ -19,7 +19,8 @@ SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nl
 	$(ASAP7_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
 	$(ASAP7_NLDM)/fakeram_256x64.lib $(ASAP7_NLDM)/fakeregfile_128x64.lib
 
-SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl
+SYNTH_DONT_USE ?=
+SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" gatesyn tools/synth.tcl
 
 .PHONY: synth synth-units vt-share
 
