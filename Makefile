@@ -8,9 +8,24 @@ RESULTS = build/flow/results/asap7/bwe/base
 PLACED_NETLIST = build/synth/place/bwe_place.v
 
 # the level that sign-off and the own checks judge: bwe, the routed base with
-# its hold ECO, or bwe_eco1, revision 02 made by ECO 1 on that database
+# its hold ECO, bwe_eco1, revision 02 made by ECO 1 on that database, or
+# bwe_1100, revision 02 implemented again for a 1.1 GHz core clock
 LEVEL ?= bwe
-ifeq ($(LEVEL),bwe_eco1)
+FUNC_SDC = constraints/bwe_func.sdc
+CORE_PERIOD_PS = 1000
+SCAN_CHAINS = build/flow/scan_chains.txt
+LEVEL_OWN_CHECKS =
+ifeq ($(LEVEL),bwe_1100)
+FINAL = build/flow/results/asap7/bwe/g1100
+LEVEL_DIR = build/bwe_1100
+BLOCK_ID = 42574502
+SCAN_FAULT_SEED = 4
+SCAN_COVERAGE_FAULTS = 12000
+FUNC_SDC = constraints/bwe_1100_func.sdc
+CORE_PERIOD_PS = 909
+SCAN_CHAINS = build/flow/scan_chains_1100.txt
+LEVEL_OWN_CHECKS = floorplan-1100
+else ifeq ($(LEVEL),bwe_eco1)
 FINAL = build/flow/results/asap7/bwe/eco1
 LEVEL_DIR = build/bwe_eco1
 BLOCK_ID = 42574502
@@ -24,7 +39,7 @@ BLOCK_ID = 42574501
 SCAN_FAULT_SEED = 1
 SCAN_COVERAGE_FAULTS = 2500
 else
-$(error LEVEL is bwe or bwe_eco1)
+$(error LEVEL is bwe, bwe_eco1 or bwe_1100)
 endif
 FINAL_NETLIST = $(FINAL)/6_final.v
 CHECKS = $(LEVEL_DIR)/checks
@@ -43,7 +58,7 @@ include tools/scan_capture.mk
   own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
   scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean \
   signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco-ci eco1-cells-picture \
-  scan-coverage-cells
+  scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare ci-1100
 
 all: ci
 
@@ -87,15 +102,17 @@ cases:
 ECO_SRC = build/eco1/src
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 
+# Each call patches a copy of its own, since the levels of revision 02 may
+# call this side by side.
 eco-sources:
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	cp -r rtl tb model $(ECO_SRC).new/
+	set -e; copy=$$(mktemp -d $(ECO_SRC).new.XXXXXX); \
+	cp -r rtl tb model $$copy/; \
 	for file in $(ECO_PATCHES); do \
-	  [ -f $$file ] || { echo "eco: missing $$file"; exit 1; }; \
-	  patch -d $(ECO_SRC).new -p1 --fuzz=0 --no-backup-if-mismatch < $$file || exit 1; done
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
+	  [ -f $$file ] || { echo "eco: missing $$file"; rm -rf $$copy; exit 1; }; \
+	  patch -d $$copy -p1 --fuzz=0 --no-backup-if-mismatch < $$file || { rm -rf $$copy; exit 1; }; done; \
+	mkdir -p $(ECO_SRC); \
+	rsync -rc --delete $$copy/ $(ECO_SRC)/; \
+	rm -rf $$copy
 
 eco-model: eco-sources
 	python3 $(ECO_SRC)/model/test_bwe_model.py
@@ -146,7 +163,6 @@ checks-self-test: $(RESULTS)/3_place.def
 # scan capture, the reset in scan mode and stuck-at coverage, from patterns
 # whose expected values come from the netlist with its flops set directly
 
-SCAN_CHAINS = build/flow/scan_chains.txt
 SCAN_PATTERNS = $(LEVEL_DIR)/scan/patterns/bwe_scan.patterns
 SCAN_RANDOM = 1024
 SCAN_SEED = 1
@@ -235,16 +251,32 @@ scan-capture-short:
 # the landing's checks: model, bench, flow through placement, equivalence, early sign-off
 
 ci: preflight model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir equivalence-place scan \
-  scan-capture-short early checks-self-test eco-ci
+  scan-capture-short early checks-self-test eco-ci ci-1100
 
-# ECO 1 at landing: the patches apply, and the patched model, design and bench pass
+# ECO 1 at landing: the patches apply, the patched model, design and bench
+# pass, and the constraints hold on the synthesized netlist of revision 02
 eco-ci: eco-model $(SRAM_VIEWS)
 	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1_ci
+	$(MAKE) --no-print-directory synth-eco1
+	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --early build/eco1/synth/bwe.v --out build/signoff/eco1_early
+
+# The 1.1 GHz grade at landing: its bench is revision 02's, which eco-ci runs,
+# so only lock and design here; then the flow through placement, the
+# floorplan check and the constraints on the placed design.
+ci-1100: eco-sources $(SRAM_VIEWS)
+	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/g1100_ci
+	$(MAKE) --no-print-directory synth-1100
+	$(MAKE) --no-print-directory pnr-1100-place-def
+	$(MAKE) --no-print-directory floorplan-1100
+	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --early build/flow/results/asap7/bwe/g1100/3_place.def \
+	  --out build/signoff/g1100_early
 
 # every check on the routed design at both levels, from a clean build
 
 signoff: signoff-base
-	$(MAKE) --no-print-directory -j 2 own-checks-base signoff-eco1-run
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory -j 3 own-checks-base signoff-eco1-run signoff-1100-run
+	$(MAKE) --no-print-directory lef-compare
 
 # the base's own checks and the whole of ECO 1 run side by side once the base
 # is signed off
@@ -271,11 +303,49 @@ signoff-eco1-run:
 	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_eco1
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_eco1
 
-# both levels with the release bars, then every hand-off view of revision 02
-# from the ECO's database
+# The 1.1 GHz grade: revision 02 synthesized for its clock, with the full
+# adder cell barred, and laid out again in the same outline
+G1100_SYNTH = build/g1100/synth
+synth-1100: eco-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G1100_SYNTH) SYNTH_DESIGN=design_1100.json \
+	  SYNTH_SDC=constraints/bwe_1100_func.sdc SYNTH_DONT_USE='FAx1_ASAP7*'
+
+signoff-1100-run:
+	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory synth-1100
+	$(MAKE) --no-print-directory pnr-1100-finish
+	$(MAKE) --no-print-directory pnr-1100-route-picture
+	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_1100
+	$(MAKE) --no-print-directory own-checks LEVEL=bwe_1100
+
+# the grade's placed design against the floorplan and scan targets of its settings
+G1100_PLACED = build/flow/results/asap7/bwe/g1100/3_place.def
+floorplan-1100:
+	$(MAKE) --no-print-directory pnr-1100-place-def
+	python3 signoff/checks/check_floorplan.py --def $(G1100_PLACED) --config flow/config_1100.mk --pins flow/pin_order.txt
+	python3 signoff/checks/check_floorplan.py --def $(G1100_PLACED) --config flow/config_1100.mk --pins flow/pin_order.txt \
+	  --self-test
+
+# The grade's abstract must equal release 1.3's in size, pins, layers and
+# rectangles; the reference is written from the ECO's database and must have
+# the released checksum.
+RELEASE_LEF = build/bwe_eco1/handoff/bwe.lef
+RELEASE_LEF_SHA256 = 1330dfa14b5987f19094272bb3230020ac0ff54a2288b938ac0ff53ad076d275
+G1100_LEF = build/bwe_1100/handoff/bwe.lef
+lef-compare:
+	$(MAKE) --no-print-directory $(abspath $(RELEASE_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/eco1) \
+	  HANDOFF_DIR=$(abspath $(dir $(RELEASE_LEF)))
+	$(MAKE) --no-print-directory $(abspath $(G1100_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/g1100) \
+	  HANDOFF_DIR=$(abspath $(dir $(G1100_LEF)))
+	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(G1100_LEF)
+	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --lef $(G1100_LEF) --self-test
+
+# every level with the release bars, then the hand-off views of both grades
+# of revision 02
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory release-views LEVEL=bwe_eco1
+	$(MAKE) --no-print-directory release-views LEVEL=bwe_1100
 
 # the added cells among their neighbours
 ECO1_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
@@ -287,22 +357,23 @@ eco1-cells-picture:
 release-views:
 	$(MAKE) --no-print-directory handoff handoff-self-test HANDOFF_FINAL=$(abspath $(FINAL)) HANDOFF_SIGNOFF=$(abspath $(SIGNOFF_OUT)) \
 	  HANDOFF_TOML=$(abspath signoff/$(LEVEL).toml) HANDOFF_DIR=$(abspath $(LEVEL_DIR)/handoff) \
+	  HANDOFF_FUNC_SDC=$(abspath $(FUNC_SDC)) HANDOFF_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	  HANDOFF_IR_MAPS="$(LEVEL_DIR)/ir_pictures/ir_vdd.png $(LEVEL_DIR)/ir_pictures/ir_vss.png" \
 	  HANDOFF_PATTERNS=$(SCAN_PATTERNS) HANDOFF_PATTERNS_PASSED=$(CHECKS)/scan_capture/passed.txt
 
 own-checks:
 	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)
 	python3 signoff/checks/port_distance.py --def $(FINAL)/6_final.def
-	python3 signoff/checks/scan_shift.py --netlist $(FINAL_NETLIST) --report build/flow/scan_chains.txt \
+	python3 signoff/checks/scan_shift.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
 	  --top bwe --work $(CHECKS)/scan_final
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1 \
 	  FOURSTATE_WORK=$(CHECKS)/fourstate FOURSTATE_PLUSARGS=+block_id=$(BLOCK_ID)
-	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SDC=$(abspath $(FUNC_SDC)) \
 	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
 	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
 	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
-	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells)
+	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells) $(LEVEL_OWN_CHECKS)
 
 # hold from every data input, with an ideal driver and with the specification's,
 # at each corner in each mode, one session each
@@ -310,7 +381,7 @@ own-checks:
 PORT_HOLD_DIR = $(CHECKS)/port_hold
 PORT_HOLD_SPEF = $(SIGNOFF_OUT)/parasitics
 PORT_HOLD_CASES = $(foreach corner,SS TT FF,$(foreach mode,func shift,$(foreach drive,ideal driver,$(corner)-$(mode)-$(drive))))
-port_hold_run = HOLD_DEF=$(abspath $(FINAL)/6_final.def) \
+port_hold_run = HOLD_DEF=$(abspath $(FINAL)/6_final.def) HOLD_FUNC_SDC=$(abspath $(FUNC_SDC)) \
   HOLD_SPEF=$(abspath $(PORT_HOLD_SPEF))/$(1).spef HOLD_CORNER=$(1) HOLD_MODE=$(2) HOLD_DRIVE=$(3) \
   openroad -no_splash -threads 4 -exit $(abspath signoff/checks/port_hold.tcl)
 

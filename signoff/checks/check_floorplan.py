@@ -45,9 +45,15 @@ class Failures:
 def read_config(path):
     settings = {}
     for line in open(path):
-        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if found:
-            settings[found.group(1)] = found.group(2)
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        if re.match(r"\s*-?include\s", line):
+            raise SystemExit(f"check_floorplan: FAIL, {path}: unread include '{line.strip()}'")
+        found = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+        if found and not (found.group(2) and found.group(1) in settings):
+            settings[found.group(1)] = found.group(3)
     return settings
 
 

@@ -329,10 +329,10 @@ def check_constraints(args, report):
     periods = {name: float(period) for name, period in
                re.findall(r"^create_clock -name (\w+) -period ([\d.]+)", written, re.M)}
     held = sorted(re.findall(r"^set_case_analysis 0 \[get_ports \{(scan_en|scan_mode)\}\]", written, re.M))
-    report.result("sdc/functional", periods == {"core_clk": 1000.0, "fh_clk": 2560.0}
-                  and held == ["scan_en", "scan_mode"],
+    expected = {"core_clk": args.core_period, "fh_clk": 2560.0}
+    report.result("sdc/functional", periods == expected and held == ["scan_en", "scan_mode"],
                   "periods %s, held low %s" % (periods, held or "none"))
-    return periods or {"core_clk": 1000.0, "fh_clk": 2560.0}
+    return periods or expected
 
 
 def check_netlist(args, signals, report):
@@ -844,7 +844,8 @@ def self_test(args):
             command = [sys.executable, os.path.abspath(__file__), "--dir", copy, "--work", os.path.join(folder, "work"),
                        "--tech-lef", args.tech_lef, "--openroad", args.openroad, "--readback", args.readback,
                        "--views-sdc", views_sdc, "--logs", logs, "--root", args.root, "--toml", args.toml,
-                       "--signoff", signoff, "--tolerance", str(args.tolerance)] + (["--ir-maps"] if view == "@ir" else [])
+                       "--signoff", signoff, "--tolerance", str(args.tolerance),
+                       "--core-period", str(args.core_period)] + (["--ir-maps"] if view == "@ir" else [])
             if args.patterns_passed:
                 command += ["--patterns-passed", os.path.abspath(args.patterns_passed)]
             result = subprocess.run(command, capture_output=True, text=True)
@@ -911,6 +912,7 @@ def main():
                         "NAME being the configuration's name, or its file's stem if it has none)")
     parser.add_argument("--tolerance", type=float, default=SLACK_TOLERANCE_PS,
                         help="ps by which a corner's worst slack may differ from sign-off's")
+    parser.add_argument("--core-period", type=float, default=1000.0, help="the grade's core clock period in ps")
     parser.add_argument("--ir-maps", action="store_true", help="the set holds the IR maps")
     parser.add_argument("--patterns-passed", help="the capture simulation's record; the set holds the patterns")
     parser.add_argument("--self-test", action="store_true",

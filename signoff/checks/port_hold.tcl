@@ -1,6 +1,7 @@
 # hold from every data input to its first register, one corner and one mode a session
 # openroad -no_splash -exit signoff/checks/port_hold.tcl, with HOLD_DEF, HOLD_SPEF, HOLD_CORNER (SS, TT or FF),
-# HOLD_MODE (func or shift) and HOLD_DRIVE (ideal or driver) set; optional: HOLD_UNCERTAINTY (ps, a self-test's bad input)
+# HOLD_MODE (func or shift) and HOLD_DRIVE (ideal or driver) set; optional: HOLD_UNCERTAINTY (ps, a self-test's bad input),
+# HOLD_FUNC_SDC (a grade's functional constraints)
 
 proc fail {text} {
     puts "port_hold: FAIL, $text"
@@ -30,6 +31,9 @@ set corner [setting HOLD_CORNER]
 set mode [setting HOLD_MODE]
 set drive [setting HOLD_DRIVE]
 set sdc_file [file join $root constraints bwe_$mode.sdc]
+if {$mode eq "func"} {
+    set sdc_file [setting HOLD_FUNC_SDC $sdc_file]
+}
 if {$corner ni {SS TT FF}} {
     fail "corner '$corner' is none of SS, TT and FF"
 }
