@@ -212,6 +212,16 @@ pnr-ir: $(PNR_RESULTS)/3_place.def $(PNR_BUMPS)
 	  $(PNR_OPEN_EXE) -no_splash -threads 8 -exit $(PNR_ROOT)/flow/ir_grid_only.tcl > ir.log 2>&1
 	grep '^ir:\|^power:' $(PNR_BUILD)/ir/ir.log
 
+# the grade's grid against its first estimate of power, 90 mW at 1.0 GHz
+# scaled to 99 mW, with its macro figures
+.PHONY: pnr-1100-ir
+pnr-1100-ir: $(PNR_G1100_RESULTS)/3_place.def $(PNR_BUMPS)
+	mkdir -p $(PNR_BUILD)/ir_1100
+	cd $(PNR_BUILD)/ir_1100 && BWE_DEF=$< BWE_BUMPS=$(PNR_BUMPS) BWE_LEFS="$(PNR_LEFS)" \
+	  BWE_IR_MW=99 BWE_IR_MACRO_MW="2.75 3.3" \
+	  $(PNR_OPEN_EXE) -no_splash -threads 8 -exit $(PNR_ROOT)/flow/ir_grid_only.tcl > ir.log 2>&1
+	grep '^ir:\|^power:' $(PNR_BUILD)/ir_1100/ir.log
+
 pnr-check: $(PNR_RESULTS)/3_place.def
 	$(PNR_PYTHON) $(PNR_ROOT)/signoff/checks/check_floorplan.py --def $< \
 	  --config $(PNR_ROOT)/flow/config.mk --pins $(PNR_ROOT)/flow/pin_order.txt
