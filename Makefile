@@ -13,6 +13,7 @@ PLACED_NETLIST = build/synth/place/bwe_place.v
 LEVEL ?= bwe
 FUNC_SDC = constraints/bwe_func.sdc
 CORE_PERIOD_PS = 1000
+CORE_PERIOD_NS = 1
 SCAN_CHAINS = build/flow/scan_chains.txt
 LEVEL_OWN_CHECKS =
 ifeq ($(LEVEL),bwe_1100)
@@ -23,13 +24,15 @@ SCAN_FAULT_SEED = 4
 SCAN_COVERAGE_FAULTS = 12000
 FUNC_SDC = constraints/bwe_1100_func.sdc
 CORE_PERIOD_PS = 909
+CORE_PERIOD_NS = 0.909
 SCAN_CHAINS = build/flow/scan_chains_1100.txt
-LEVEL_OWN_CHECKS = floorplan-1100
+LEVEL_OWN_CHECKS = floorplan-1100 clear-probe clear-probe-self-test
 else ifeq ($(LEVEL),bwe_eco1)
 FINAL = build/flow/results/asap7/bwe/eco1
 LEVEL_DIR = build/bwe_eco1
 BLOCK_ID = 42574502
 SCAN_ATPG_CELLS = eco1_
+LEVEL_OWN_CHECKS = clear-probe clear-probe-self-test
 SCAN_FAULT_SEED = 3
 SCAN_COVERAGE_FAULTS = 12000
 else ifeq ($(LEVEL),bwe)
@@ -52,6 +55,7 @@ include tools/pnr.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
 include tools/scan_capture.mk
+include tools/clear_probe.mk
 -include tools/handoff.mk
 
 .PHONY: all preflight preflight-self-test model cases views bench eco-sources eco-model eco-bench early ports scan checks-self-test ci signoff \
@@ -105,7 +109,7 @@ ECO_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
 # Each call patches a copy of its own, since the levels of revision 02 may
 # call this side by side.
 eco-sources:
-	set -e; copy=$$(mktemp -d $(ECO_SRC).new.XXXXXX); \
+	set -e; mkdir -p $(dir $(ECO_SRC)); copy=$$(mktemp -d $(ECO_SRC).new.XXXXXX); \
 	cp -r rtl tb model $$copy/; \
 	for file in $(ECO_PATCHES); do \
 	  [ -f $$file ] || { echo "eco: missing $$file"; rm -rf $$copy; exit 1; }; \
@@ -257,6 +261,7 @@ ci: preflight model bench synth vt-share pnr-place pnr-place-def pnr-check ports
 # pass, and the constraints hold on the synthesized netlist of revision 02
 eco-ci: eco-model $(SRAM_VIEWS)
 	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1_ci
+	$(MAKE) --no-print-directory clear-probe clear-probe-self-test
 	$(MAKE) --no-print-directory synth-eco1
 	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --early build/eco1/synth/bwe.v --out build/signoff/eco1_early
 
@@ -267,7 +272,7 @@ ci-1100: eco-sources $(SRAM_VIEWS)
 	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/g1100_ci
 	$(MAKE) --no-print-directory synth-1100
 	$(MAKE) --no-print-directory pnr-1100-place-def
-	$(MAKE) --no-print-directory floorplan-1100
+	$(MAKE) --no-print-directory floorplan-1100 pnr-1100-ir
 	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --early build/flow/results/asap7/bwe/g1100/3_place.def \
 	  --out build/signoff/g1100_early
 
@@ -373,7 +378,8 @@ own-checks:
 	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
 	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
-	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells) $(LEVEL_OWN_CHECKS)
+	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells) $(LEVEL_OWN_CHECKS) \
+	  CLEAR_PROBE_WORK=$(CHECKS)/clear_probe CLEAR_PROBE_PERIOD=$(CORE_PERIOD_NS)
 
 # hold from every data input, with an ideal driver and with the specification's,
 # at each corner in each mode, one session each

@@ -71,7 +71,7 @@
       "+test=both_resets +verilator+rand+reset+2",
       "+test=vectors"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/100fs"
   },
   "spec": "doc/plan.rst",
   "model": "build/eco1/src/model/bwe_model.py",

@@ -1,6 +1,10 @@
 --- a/tb/bwe_tb.sv
 +++ b/tb/bwe_tb.sv
-@@ -3,7 +3,7 @@
+@@ -1,9 +1,10 @@
+-`timescale 1ns/1ps
++// 100 fs, so that the 1.1 GHz grade's period of 0.909 ns has exact half periods
++`timescale 1ns/100fs
+ 
  module bwe_tb;
  
    localparam int ENGINE_WIDTH = 4;
@@ -9,7 +13,7 @@
    localparam int SHOWN_ERRORS = 25;
  
    // request classes at the beamformer port
-@@ -75,6 +75,9 @@
+@@ -75,6 +76,9 @@
      real last_time = 0.0;
      bit has_given = 0;
      logic [127:0] given[];
@@ -19,7 +23,7 @@
      IdRec rec = null;
    endclass
  
-@@ -91,6 +94,9 @@
+@@ -91,6 +95,9 @@
      bit resolve = 0;
      bit seen = 0;
      logic [31:0] seen_data = '0;
@@ -29,7 +33,20 @@
    endclass
  
    typedef struct {
-@@ -474,6 +480,12 @@
+@@ -162,6 +169,12 @@
+     .scan_out(scan_out)
+   );
+ 
++  // Error events that meet a clear of their own counter. The probe that counts
++  // them (eco/clear_probe.sv) is bound into the register block in a build of
++  // its own, since the sign-off bench may not reach inside the design.
++  int clear_meetings[4] = '{0, 0, 0, 0};
++  bit clear_probe = 0;
++
+   // decoder, beamformer and status sink state
+   Packet tx_q[$];
+   Packet dec_packet = null;
+@@ -474,6 +487,12 @@
      if (model_errors[which] < 255) model_errors[which]++;
    endfunction
  
@@ -42,7 +59,7 @@
    function automatic logic [31:0] errors_word();
      return {model_errors[3][7:0], model_errors[2][7:0], model_errors[1][7:0], model_errors[0][7:0]};
    endfunction
-@@ -534,6 +546,7 @@
+@@ -534,6 +553,7 @@
        TYPE_WRITE: begin
          if (header[7:0] == REG_GAIN) model_gain = header[18:16];
          if (header[7:0] == REG_ENABLE) model_enable = header[31:16];
@@ -50,7 +67,7 @@
        end
        TYPE_READ: begin
          wanted = new();
-@@ -546,6 +559,13 @@
+@@ -546,6 +566,13 @@
          wanted.acc = model_accepted;
          wanted.w_lo = conf_count;
          wanted.resolve = packet.resolve;
@@ -64,7 +81,7 @@
          for (int w = conf_count; w <= model_accepted; w++)
            wanted.slot_at.push_back(w == 0 ? 0 : acc_list[w - 1].slot);
          exp_q.push_back(wanted);
-@@ -627,6 +647,9 @@
+@@ -627,6 +654,9 @@
        resolve_tail(wanted, data);
        return;
      end
@@ -74,7 +91,7 @@
      low = wanted.w_lo;
      if (wanted.epoch == epoch && conf_count > low) low = conf_count;
      if (wanted.addr == REG_WRITTEN) begin
-@@ -1788,6 +1811,218 @@
+@@ -1788,6 +1818,238 @@
      require_final_lines();
    endtask
  
@@ -170,6 +187,10 @@
 +    int neighbours[8] = '{8'h04, 8'h06, 8'h07, 8'h0d, 8'h15, 8'h25, 8'h45, 8'h85};
 +    int other;
 +    int first;
++    string counters[4] = '{"count_errors", "disabled_slots", "short_packets", "type_errors"};
++    int met_before[4];
++    int met[4];
++    foreach (met_before[k]) met_before[k] = clear_meetings[k];
 +    bf_mode = BF_IDLE;
 +    send(checked_read(REG_ID, 32'h4257_4502, 32'hffff_ffff));
 +    write_register(REG_ENABLE, 32'h0000_ffff & ~(32'h1 << CLEAR_DISABLED_SLOT));
@@ -288,12 +309,28 @@
 +    settle();
 +    sweep_all();
 +    require_verified(first, ids.size() - 1);
++
++    // with +clear_probe, every counter must have seen its event and its clear in one cycle
++    if (!$test$plusargs("clear_probe")) begin
++      $display("bench: clear meetings are counted only in the probe build (+clear_probe)");
++      return;
++    end
++    if (!clear_probe) begin
++      fail("+clear_probe without the probe in the register block");
++      return;
++    end
++    foreach (met[k]) met[k] = clear_meetings[k] - met_before[k];
++    $display("bench: a clear met an event of its counter in %0d, %0d, %0d and %0d cycles (%s, %s, %s, %s)", met[0], met[1],
++             met[2], met[3], counters[0], counters[1], counters[2], counters[3]);
++    foreach (met[k]) begin
++      if (met[k] == 0) fail($sformatf("no clear of %s met an event of that counter", counters[k]));
++    end
 +  endtask
 +
    task automatic test_collisions();
      Packet packet;
      bf_mode = BF_SWEEP;
-@@ -2113,7 +2348,15 @@
+@@ -2113,7 +2375,15 @@
        "random": test_random();
        "vectors": test_vectors();
        "registers": test_registers();

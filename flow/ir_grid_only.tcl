@@ -28,8 +28,15 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
 # power: each macro its own figure, the rest of the estimate by cell area
+# The 1.0 GHz grade's figures unless a grade gives its own (BWE_IR_MW, then
+# the 256x64 and 128x64 macros' BWE_IR_MACRO_MW).
 set total_mw 90.0
 set macro_mw [dict create fakeram_256x64 2.5 fakeregfile_128x64 3.0]
+if {[info exists ::env(BWE_IR_MW)]} {
+  set total_mw $::env(BWE_IR_MW)
+  lassign $::env(BWE_IR_MACRO_MW) ram_mw regfile_mw
+  set macro_mw [dict create fakeram_256x64 $ram_mw fakeregfile_128x64 $regfile_mw]
+}
 set macros_mw 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
