@@ -62,7 +62,7 @@ include tools/clear_probe.mk
   own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
   scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean \
   signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco-ci eco1-cells-picture \
-  scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare ci-1100
+  scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare ci-1100 clock-report
 
 all: ci
 
@@ -373,13 +373,23 @@ own-checks:
 	  --top bwe --work $(CHECKS)/scan_final
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1 \
 	  FOURSTATE_WORK=$(CHECKS)/fourstate FOURSTATE_PLUSARGS=+block_id=$(BLOCK_ID)
-	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SDC=$(abspath $(FUNC_SDC)) \
-	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl
+	$(MAKE) --no-print-directory clock-report
 	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
 	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
 	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells) $(LEVEL_OWN_CHECKS) \
 	  CLEAR_PROBE_WORK=$(CHECKS)/clear_probe CLEAR_PROBE_PERIOD=$(CORE_PERIOD_NS)
+
+# clock insertion, skew and slew at each corner in each mode
+clock-report:
+	mkdir -p $(CHECKS)/clock
+	for corner in SS TT FF; do for mode in func shift; do \
+	  sdc=$(abspath $(FUNC_SDC)); [ $$mode = shift ] && sdc=$(abspath constraints/bwe_shift.sdc); \
+	  CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_SDC=$$sdc \
+	  CLOCK_CORNER=$$corner CLOCK_TABLE=$(CHECKS)/clock/$$corner-$$mode.txt \
+	  openroad -no_splash -threads 8 -exit signoff/checks/clock_report.tcl > $(CHECKS)/clock_$$corner-$$mode.log 2>&1 \
+	  || { tail -5 $(CHECKS)/clock_$$corner-$$mode.log; exit 1; }; \
+	  grep -h "^clock_report:\|^core_clk\|^fh_clk" $(CHECKS)/clock_$$corner-$$mode.log; done; done
 
 # hold from every data input, with an ideal driver and with the specification's,
 # at each corner in each mode, one session each

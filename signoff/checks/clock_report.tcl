@@ -1,6 +1,7 @@
-# clock insertion delay and skew at the registers and the macros' clock pins, slow corner
+# clock insertion delay, skew and slew at the registers and the macros' clock pins, one corner
 # openroad -no_splash -exit signoff/checks/clock_report.tcl, with CLOCK_DEF set;
-# optional: CLOCK_SDC, CLOCK_SPEF, CLOCK_TABLE (a copy of the table), CLOCK_SELF_TEST=1
+# optional: CLOCK_SDC, CLOCK_SPEF, CLOCK_CORNER (SS, TT or FF; SS by default),
+# CLOCK_TABLE (a copy of the table), CLOCK_SELF_TEST=1
 
 proc fail {text} {
     puts "clock_report: FAIL, $text"
@@ -19,6 +20,10 @@ set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 set def_file [setting CLOCK_DEF ""]
 set sdc_file [setting CLOCK_SDC [file join $root constraints bwe_func.sdc]]
 set spef_file [setting CLOCK_SPEF ""]
+set corner [setting CLOCK_CORNER SS]
+if {$corner ni {SS TT FF}} {
+    fail "corner '$corner' is none of SS, TT and FF"
+}
 foreach file [list $def_file $sdc_file] {
     if {$file eq "" || ![file readable $file]} {
         fail "can't read '$file' (set CLOCK_DEF, and CLOCK_SDC if not the functional constraints)"
@@ -33,11 +38,11 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
@@ -122,11 +127,16 @@ proc sink_rows {sinks} {
             set key [list $name $kind]
             set pins [expr {[dict exists $sinks $key] ? [dict get $sinks $key] : {}}]
             if {[llength $pins] == 0} {
-                lappend rows [list $name $kind 0 - - - -]
+                lappend rows [list $name $kind 0 - - - - -]
                 continue
             }
             set arrivals {}
+            set slew 0.0
             foreach pin $pins {
+                set pin_slew [get_property $pin slew_max]
+                if {[string is double -strict $pin_slew] && $pin_slew > $slew} {
+                    set slew $pin_slew
+                }
                 set arrival [get_property $pin arrival_max_rise]
                 if {![string is double -strict $arrival] || $arrival > 1e6} {
                     lappend problems "$name: no arrival at [get_full_name $pin]"
@@ -145,7 +155,7 @@ proc sink_rows {sinks} {
                 set sum [expr {$sum + $arrival}]
             }
             set mean [expr {$sum / [llength $arrivals]}]
-            lappend rows [list $name $kind [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+            lappend rows [list $name $kind [llength $arrivals] $low $mean $high [expr {$high - $low}] $slew]
             incr total [llength $arrivals]
         }
         if {$total == 0} {
@@ -159,13 +169,13 @@ proc sink_rows {sinks} {
 }
 
 proc format_rows {rows} {
-    set lines [list [format "%-10s %-10s %6s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps skew_ps]]
+    set lines [list [format "%-10s %-10s %6s %9s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps skew_ps slew_ps]]
     foreach row $rows {
-        lassign $row clock kind count low mean high skew
+        lassign $row clock kind count low mean high skew slew
         if {$count == 0} {
-            lappend lines [format "%-10s %-10s %6d %9s %9s %9s %9s" $clock $kind 0 - - - -]
+            lappend lines [format "%-10s %-10s %6d %9s %9s %9s %9s %9s" $clock $kind 0 - - - - -]
         } else {
-            lappend lines [format "%-10s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind $count $low $mean $high $skew]
+            lappend lines [format "%-10s %-10s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $clock $kind $count $low $mean $high $skew $slew]
         }
     }
     return [join $lines "\n"]
@@ -178,7 +188,7 @@ if {[llength $unclocked] > 0} {
 }
 
 set table [format_rows $rows]
-puts "clock_report: $def_file, [file tail $sdc_file], slow corner (SS), rising edge, derates off, parasitics $parasitics"
+puts "clock_report: $def_file, [file tail $sdc_file], corner $corner, rising edge, derates off, parasitics $parasitics"
 puts $table
 set table_file [setting CLOCK_TABLE ""]
 if {$table_file ne ""} {
