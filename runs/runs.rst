@@ -226,3 +226,36 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,434
+   * - 27, 1.1 GHz grade: trial synthesis and placement
+     - placement, 7 endpoints short in the radix-4 sums
+     - -42.0
+     - -172.5
+     -
+     -
+     -
+     - 6,070
+   * - 28, 1.1 GHz grade: full adder cell barred, first complete layout
+     - routing, repair lost to scan enable paths
+     - -37.6
+     - -32,151
+     -
+     - not read
+     - 0
+     - 7,026
+   * - 29, 1.1 GHz grade: scan enable's setup left to the shift mode
+     - routing, final report met
+     - +16.1
+     - 0
+     -
+     - 16 tracks
+     - 0
+     - 6,983
+   * - 30, 1.1 GHz grade: sign-off and own checks
+     - sign-off of ``bwe_1100``, every check but the first record (bench
+       fixed on the way)
+     - +23.6
+     - 0
+     - +6.5
+     -
+     - 0
+     - 6,888
