@@ -10,9 +10,10 @@ the scan test of release 1.1 added the checks in the fourth.  ECO 1
 (revision 02) was reviewed in the same way before its patch was written, by
 working its meeting cases through the RTL cycle by cycle, with a simulation
 of the planned RTL beside a model of the planned gates and a proof of the
-gate decode.  Its table is the last.  Test names are runs of the top-level
-testbench (``+test=NAME``) or
-make targets.
+gate decode.  Its table follows the scan test's.  A review of release 1.3
+found the cases of the last table, which release 1.4 fixes beside its
+1.1 GHz speed grade.  Test names are runs of the top-level testbench
+(``+test=NAME``) or make targets.
 
 .. list-table:: First review
    :header-rows: 1
@@ -329,3 +330,35 @@ make targets.
      - the patterns, the coverage figures and the hand-off pattern view are
        regenerated for the ECO's netlist
      - ``make signoff-eco1``: capture simulation and coverage of revision 02
+
+.. list-table:: Review of release 1.3
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The bench cannot tell whether an error event and a clear of its
+       counter meet in one cycle; a change of the parser's timing would turn
+       those cases into ordinary ones unnoticed
+     - medium
+     - a probe bound into the register block counts the meetings of each
+       counter, and the clear run fails unless all four saw one.  The
+       sign-off bench may not reach inside the design, so the probe runs in a
+       build of its own
+     - ``make clear-probe`` (2, 2, 3 and 3 meetings); ``make
+       clear-probe-self-test`` (a clear one cycle late fails)
+   * - The landing checks ran sign-off's early check only at the base level
+     - low
+     - CI runs the early check of ``bwe`` on its placed DEF, of ``bwe_eco1`` on
+       the synthesized netlist of revision 02 and of ``bwe_1100`` on its
+       placed DEF, and the lock and design checks of ``bwe_1100``.  The
+       bench of revision 02 runs once, for both of its levels
+     - ``make ci``
+   * - At a 0.909 ns period the bench's 1 ps time step rounds each half
+       period, so the throughput run read 64.07 cycles per beam ID against
+       64 and failed
+     - low
+     - revision 02's bench runs at a 100 fs time step
+     - ``throughput`` at ``bwe_1100`` (Runs, run 30)

@@ -47,6 +47,47 @@ placement of every other cell, clock tree and power grid are those of release
 1.2, so the abstract and the pin order are unchanged, and the timing, power
 and drop figures below hold for both revisions.
 
+Speed grades
+------------
+
+Release 1.4 adds a 1.1 GHz speed grade of revision 02.  It has the same
+function, registers and ``ID`` as the 1.0 GHz grade and was implemented again
+from the same RTL for a ``core_clk`` period of 0.909 ns, inside the same
+outline and notch, with the same pin order and pin rectangles, the same
+macros and the same power straps under the same bump map.  Its abstract
+equals the 1.0 GHz grade's in size, pins, layers and rectangles (``make
+lef-compare``), so either grade drops into the same place in the chip.  Only
+its timing models, netlist, parasitics and GDS differ.  The 1.1 GHz grade's
+views are in ``build/bwe_1100/handoff``.
+
+.. list-table:: Differences between the grades
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``core_clk`` period
+     - 1.000 ns
+     - 0.909 ns
+   * - bound on each clock crossing and on the reset pins
+     - 1.0 ns
+     - 0.909 ns
+   * - core scan chain budgets (``scan_en``, ``scan_mode``,
+       ``scan_in[16:0]``, ``scan_out[16:0]``)
+     - 300 ps
+     - 272.7 ps
+   * - constraints
+     - ``constraints/bwe_func.sdc``
+     - ``constraints/bwe_1100_func.sdc``
+   * - SRAM power for the drop analysis
+     - 2.5 mW a 256x64, 3.0 mW a 128x64
+     - 2.75 mW a 256x64, 3.3 mW a 128x64
+
+The fronthaul clock, the other port budgets, the loads, the uncertainties
+and the shift mode are the same, because the neighbours are at the same
+distances.  The sections below give the 1.0 GHz grade's figures, and each
+gives the 1.1 GHz grade's beside them where they differ.
+
 Outline
 -------
 
@@ -170,14 +211,49 @@ ingress FIFO, whose Gray pointers pass through two-flop synchronizers, and
 configuration and register reads travel in it too.  The constraints declare
 no clock groups and no full false path between the clocks.  Every path from
 one clock to the other (pointers, FIFO words and reset flags) is held to
-1.0 ns by ``set_max_delay -ignore_clock_latency`` and has no hold check
-(``set_false_path -hold``).  A chip-level timing run that reads the block flat
+one core period, 1.0 ns or 0.909 ns by grade, by ``set_max_delay
+-ignore_clock_latency`` and has no hold check (``set_false_path -hold``).  A chip-level timing run that reads the block flat
 must keep these bounds and must not group the two clocks, which would remove
 them.
 
 In shift mode both clocks are created at 10 ns with the same waveform, so the
 shift constraints time paths between the domains as synchronous.  They assume
 that the tester drives both clocks from one source with aligned edges.
+
+.. list-table:: Mean clock arrival at the registers, routed block, func and shift alike
+   :header-rows: 1
+
+   * - clock
+     - grade
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 1.0 GHz, revision 02
+     - 386.2 ps
+     - 272.6 ps
+     - 208.2 ps
+   * - ``core_clk``
+     - 1.1 GHz
+     - 394.6 ps
+     - 275.1 ps
+     - 207.9 ps
+   * - ``fh_clk``
+     - 1.0 GHz, revision 02
+     - 402.6 ps
+     - 279.2 ps
+     - 209.5 ps
+   * - ``fh_clk``
+     - 1.1 GHz
+     - 414.7 ps
+     - 284.4 ps
+     - 210.5 ps
+
+The skew among the core registers at SS is 42.1 ps in the 1.0 GHz grade and
+44.2 ps in the 1.1 GHz grade, and the worst clock slew at a sink 47.6 and
+47.9 ps (a macro's clock pin).  The figures are those of ``make
+clock-report`` on the routed databases of runs 24 and 30, with sign-off's
+parasitics.
 
 Resets
 ------
@@ -323,6 +399,10 @@ ideal input.
    * - FF
      - +13.7 ps (``fh_tdata[27]``)
      - +27.2 ps
+
+In the 1.1 GHz grade the same check gives +27.1 ps at SS (``scan_in[18]``),
++20.5 ps at TT (``fh_tdata[1]``) and +14.3 ps at FF (``fh_tlast``) with an
+ideal input, and +44.1, +33.4 and +23.0 ps with the driver (Runs, run 30).
 
 Timing exceptions
 -----------------
@@ -611,20 +691,40 @@ twice.
    * - left for the chip's grid and package
      - 6.7 mV on VSS, 7.3 mV on VDD, of 16.8 mV
 
-These are estimates, because the SRAM views are typical only and the macro
-power is the stated figure.  The maps ``ir_vdd.png`` and ``ir_vss.png`` show
-where the drop lies.
+.. list-table:: Peak power and static drop of the 1.1 GHz grade (Runs, run 30)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - peak workload power
+     - 51.8 mW, of which 35.4 mW in the SRAMs and 3.0 mW in the clock tree
+   * - VDD drop
+     - 11.0 mV (1.57%), worst at (12.3, 113.1) um in the north-west corner
+   * - VSS drop
+     - 13.5 mV (1.93%), worst at (101.3, 101.0) um beside the pins of the
+       east grid macro, next to the notch
+   * - left for the chip's grid and package
+     - 3.3 mV on VSS, 5.8 mV on VDD, of 16.8 mV
+
+The 1.1 GHz grade draws 4.6 mW more than the 1.0 GHz grade, and its drop
+leaves the chip's grid less of the budget, most of all on VSS.  These are
+estimates, because the SRAM views are typical only and the macro power is
+the stated figure.  The maps ``ir_vdd.png`` and ``ir_vss.png`` of each
+grade's views show where the drop lies.
 
 Hand-off views
 --------------
 
 ``make release`` builds the block from a clean checkout, runs the whole
-sign-off of both levels with its release bars and the block's own checks,
-and then writes the views of revision 02 into ``build/bwe_eco1/handoff``
-(``make release-views LEVEL=bwe_eco1`` alone writes them from an existing
-build).  Every view comes from the database of ECO 1 that sign-off judged
-(``build/flow/results/asap7/bwe/eco1``), and ``MANIFEST.txt`` lists each file
-with its SHA-256 checksum.
+sign-off of the three levels with its release bars and the block's own
+checks, and then writes the views of revision 02 at 1.0 GHz into
+``build/bwe_eco1/handoff`` and at 1.1 GHz into ``build/bwe_1100/handoff``
+(``make release-views LEVEL=bwe_eco1`` or ``LEVEL=bwe_1100`` alone writes
+them from an existing build).  Every view comes from the database that
+sign-off judged (``build/flow/results/asap7/bwe/eco1`` and ``.../g1100``),
+and ``MANIFEST.txt`` lists each file with its SHA-256 checksum.  The two
+folders hold the same files, and the abstract, pin order, pin table and
+shift constraints are identical between them.
 
 .. list-table:: Views
    :header-rows: 1
@@ -686,13 +786,17 @@ because the models carry the block's clock tree.  The models' SPEF comes
 from the router's own extraction, which gives about 9.5% more wire
 capacitance than sign-off's, so the SS model reads setup about 5 ps worse
 than sign-off does (+23.4 ps against +28.3 ps in run 13).  Hold in the models
-needs no driver: their worst hold is +21.4 ps at SS and +5.4 ps at FF.
+needs no driver: their worst hold is +21.4 ps at SS and +5.4 ps at FF.  The
+1.1 GHz grade's SS model reads setup 7.6 ps worse than its sign-off (+16.1 ps
+against +23.6 ps), and its worst hold is +10.1 ps at SS and +6.8 ps at FF
+(views written in the dev run of Runs, run 30).
 
 Known limitations
 -----------------
 
 The ingress FIFO's reset margin holds for the stated clocks only.  The core
-side of the FIFO stops within four core cycles (4 ns) of a reset pin falling,
+side of the FIFO stops within four core cycles (4 ns, or 3.64 ns in the
+1.1 GHz grade) of a reset pin falling,
 and the fronthaul side moves its write pointer no sooner than two fronthaul
 cycles (5.12 ns) after it.  The margin needs four core periods to stay shorter
 than two fronthaul periods, which with ``fh_clk`` at 2.560 ns means a

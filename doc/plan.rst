@@ -11,7 +11,9 @@ banks 128 bits at a time through a fixed-latency port.  The radio unit carries
 two expanders, one per polarization.
 
 The block is implemented flat in ASAP7 at 1.0 GHz, with twelve SRAM macros, on
-an L-shaped outline fed from package bumps.  The ports and registers, with
+an L-shaped outline fed from package bumps.  A second speed grade runs the
+core clock at 1.1 GHz on the same outline, pins, macros and bumps (section
+Speed grades).  The ports and registers, with
 every case that verification needs, are given in the interface description
 (BWE interface).  This document gives the function, the arithmetic,
 the memory maps, clocking, resets, test, floorplan and power.
@@ -224,6 +226,8 @@ releases 1.0 to 1.2) has ``ERRORS`` as a read-only register whose counters
 only a core reset clears, and ignores writes to it.  Revision 02 (``ID``
 0x4257_4502, release 1.3) adds the clear.  Nothing else differs between the
 two: ports, addresses, reset values, latencies and budgets are the same.
+Release 1.4 adds the 1.1 GHz speed grade of revision 02, with the same
+function and ``ID``.
 
 Dequantization
 --------------
@@ -383,7 +387,7 @@ Clocks
      - period
      - domain
    * - ``core_clk``
-     - 1.000 ns
+     - 1.000 ns, 0.909 ns in the 1.1 GHz grade
      - everything but the ingress
    * - ``fh_clk``
      - 2.560 ns, asynchronous
@@ -395,6 +399,49 @@ and its read pointer into the fronthaul domain, in Gray code, through two-flop
 synchronizers (``bwe_sync``).  The FIFO words are fronthaul flops read by the
 core through a multiplexer, qualified by the synchronized write pointer.
 Configuration and register reads travel in the same FIFO.
+
+Speed grades
+------------
+
+The 1.0 GHz grade (sign-off levels ``bwe`` and ``bwe_eco1``) and the 1.1 GHz
+grade (``bwe_1100``) are built from the same RTL of revision 02 and differ
+only in the core clock's period and in their layouts.  Each is implemented
+on its own, from synthesis to the routed database, inside the same outline
+and notch, with the same pin order and pin rectangles, the same macros and
+the same bump map.  The grades are interchangeable in the chip.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``core_clk`` period
+     - 1.000 ns
+     - 0.909 ns
+   * - beam IDs, beamformer idle
+     - one every 64.0 ns (64 cycles)
+     - one every 58.2 ns (64 cycles)
+   * - beam IDs, beamformer reading every cycle
+     - one every 72.0 ns at most
+     - one every 65.5 ns at most
+   * - beamformer read latency
+     - 3 cycles, 3.0 ns
+     - 3 cycles, 2.73 ns
+   * - crossing and reset bounds
+     - 1.0 ns
+     - 0.909 ns
+   * - scan budgets of the core chains
+     - 300 ps
+     - 272.7 ps
+
+The fronthaul clock, the port budgets in picoseconds, the uncertainties and
+the shift mode are the same in both grades, because the neighbours are at
+the same distances.  The ingress still needs at most 43.5 ns for a beam ID,
+less than the 58.2 ns in which the faster grade handles one, so the core
+stays the bottleneck.  The ingress FIFO's reset margin needs four core
+periods to stay shorter than two fronthaul periods: 3.64 ns against 5.12 ns
+in the faster grade.
 
 Resets
 ------
@@ -611,6 +658,39 @@ the count.
      - 47.2 mW, of which 32.2 mW SRAM
      - sign-off power check on the peak workload (Runs, run 13)
 
+The 1.1 GHz grade is synthesized from the same RTL for its clock, with the
+kit's full adder cell barred, because that cell's single drive strength left
+the radix-4 sums short once placed.  The table gives the grade's size beside
+revision 02's at 1.0 GHz.
+
+.. list-table:: Size of the two grades of revision 02
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+     - source
+   * - cells after synthesis
+     - 32,331
+     - 38,329 (32,830 with the full adder cell)
+     - synthesis (Runs, runs 24, 27 and 28)
+   * - cells after routing
+     - 40,846
+     - 45,857
+     - sign-off placement check (Runs, runs 24 and 30)
+   * - logic area after routing
+     - 6,434 um\ :sup:`2`
+     - 6,888 um\ :sup:`2`
+     - the same
+   * - utilization over the L at synthesis
+     - 54.1% (revision 01)
+     - 56.6%
+     - synthesis
+   * - peak power
+     - 47.2 mW, of which 32.2 mW SRAM
+     - 51.8 mW, of which 35.4 mW SRAM
+     - sign-off power check on the peak workload (Runs, runs 24 and 30)
+
 The outline below was sized from the synthesized area, not from the first
 estimate.  The power and drop budget in section Power is set by the
 requirement and stands beside the peak power and drop measured on the routed
@@ -737,3 +817,13 @@ only and the power was not taken from a simulation.
 
 The M5 to M7 straps take about 5% of M5, 14% of M6 and 18% of M7, which the
 grid-only run showed to be needed at the inner corner and in the north arm.
+
+The 1.1 GHz grade keeps this grid.  Its sizing was derived again from the
+same bump map for the grade's first estimate, 90 mW scaled with the clock to
+99 mW, of which 35.2 mW are the SRAMs (2.75 mW for each 256x64 and 3.3 mW
+for each 128x64 macro).  The grid-only run on the grade's placement (``make
+pnr-1100-ir``) gave 14.1 mV (2.01%) on VDD and 16.1 mV (2.31%) on VSS, under
+the 2.4% limit, so 1.25 times that power stays under 3%.  The worst node lies
+in the north arm, 3 um below the die's north edge, which is farthest from a
+VSS bump.  No strap was added, since the grade's measured power lies well
+below the estimate (section Size).

@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a 1.1 GHz speed grade of revision 02.  Its function,
+registers, ``ID`` (0x4257_4502) and throughput in cycles are revision 02's,
+so a beam ID takes 58.2 ns in place of 64 ns with the beamformer idle.  The
+grade was implemented again from the same RTL for a 0.909 ns core clock, in
+the 1.0 GHz grade's outline, with its pin order, pin rectangles, macros and
+bump map, and its abstract is byte-identical to release 1.3's.  It is signed
+off as the level ``bwe_1100``.  The 1.0 GHz grade stays as released: the
+levels ``bwe`` and ``bwe_eco1`` rebuild their final netlists and DEFs byte
+for byte.
+
+What this release closes:
+
+- The 1.1 GHz grade: setup slack +23.6 ps at SS, hold +6.5 ps at FF, input
+  hold +14.3 ps at FF with an ideal driver, 51.8 mW at the peak workload and
+  13.5 mV (1.93%) of static drop, 4.63% SLVT (Runs, run 30).  Synthesis bars
+  the kit's full adder cell, whose single drive strength left the radix-4
+  sums 42 ps short after placement (Runs, runs 27 and 28).  The layout
+  flow leaves scan enable's setup to the shift mode, where repair had chased
+  paths that the functional mode holds off (Runs, run 29).
+- The grade's grid sizing was derived again for 99 mW, its first estimate
+  scaled with the clock: 2.31% of drop on VSS with the grid-only run, so
+  the 1.0 GHz grid stands.
+- Scan of the grade: 2,923 patterns pass the capture simulation; on a fresh
+  sample of 12,000 faults the test coverage is 98.29% (95% interval 98.04 to
+  98.51) and the fault coverage 95.12% (94.72 to 95.49).
+- A probe bound into the register block counts the cycles in which an error
+  event meets a clear of its counter, and the clear run fails unless each
+  counter saw one; a clear one cycle late fails it.  The sign-off bench may
+  not reach inside the design, so the probe runs in a build of its own
+  (``make clear-probe``).
+- Revision 02's bench runs at a 100 fs time step, so that 0.909 ns has exact
+  half periods; at 1 ps the throughput run read 64.07 cycles.
+- The landing checks run sign-off's early check at every level and the lock
+  and design checks of the grade, with revision 02's bench run once.
+- The clock report gives insertion, skew and slew at each corner in each
+  mode.
+
 Release 1.3
 -----------
 

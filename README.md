@@ -7,87 +7,116 @@ beams) is dequantized and scattered into a zero-filled 16 x 16 grid, a
 16-point inverse DFT is applied to every row and then to every column, and the
 results are written to eight weight banks from which the beamformer reads 128
 bits per request at a fixed latency of three cycles.  The block is a flat ASAP7
-design at 1.0 GHz with 12 SRAM macros, on an L-shaped outline whose north-east
-quarter belongs to the decoder, with a power grid fed from the package bumps.
+design with 12 SRAM macros, on an L-shaped outline whose north-east quarter
+belongs to the decoder, with a power grid fed from the package bumps.  It
+comes in two speed grades of the same function: 1.0 GHz and 1.1 GHz.
 
-![routed layout](runs/bwe_layout.png)
+![routed layout, 1.0 GHz grade](runs/bwe_layout.png)
 
-The picture shows revision 02.  The 50 cells that ECO 1 added are shown among
-their neighbours in `runs/bwe_eco1_cells.png`.
+The picture above shows revision 02 at 1.0 GHz.  The 50 cells that ECO 1
+added are shown among their neighbours in `runs/bwe_eco1_cells.png`.  The
+1.1 GHz grade, laid out again in the same outline with the same pins,
+macros and bumps, is below.
+
+![routed layout, 1.1 GHz grade](runs/bwe_1100_layout.png)
 
 The documents in `doc/` are the specification (Beamspace weight expander:
 specification), the ports and registers (BWE interface), the integration notes
 (Integration notes), the design review (Design review) and the release notes
 (Release notes).  The runs and their records are in `runs/` (Runs).
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3 of the block, revision 02, whose `ID` reads 0x4257_4502:
-a write to `ERRORS` clears the error counters that it selects.  It was made
-by ECO 1 on the signed-off database of release 1.2, which adds 50 gates and
-routes the 116 nets whose pins changed, with no start cell moved (Runs, run
-24).  The frozen RTL, testbench and scripts still rebuild release 1.2's
-database, and the RTL, model and testbench changes are patches in `eco/`.
-Sign-off judges two levels, `bwe` (signoff/bwe.toml, the base of release 1.2)
-and `bwe_eco1` (signoff/bwe_eco1.toml, revision 02), and the hand-off views
-come from the ECO's database.  Release 1.2 is commit 024ecef (tag
-`release-1.2`), release 1.1 commit 7cc4311 (tag `release-1.1`) and release
-1.0 commit 4d92e1e (tag `release-1.0`).  Release 1.3 is commit 3de6d9a (tag
-`release-1.3`): `make release` from a clean checkout of it gave SIGNOFF PASS
-with the release bars at both levels, passed every own check at both levels
-and wrote and checked the views of revision 02 in 95 min 52 s (Runs, run
-26).  The views, their checksums and how
-each is made are listed in the release notes (Release notes) and the
-integration notes (Integration notes, Hand-off views).
+Release 1.4 adds a 1.1 GHz speed grade of revision 02 (sign-off level
+`bwe_1100`, signoff/bwe_1100.toml).  Its RTL, bench, function and `ID`
+(0x4257_4502) are revision 02's, and it was implemented again from
+synthesis to GDS for a 0.909 ns core clock, inside the 1.0 GHz grade's
+outline, with its pin order, pin rectangles, macros and bump map.  Its
+abstract is byte-identical to release 1.3's, so it drops into the chip in
+place of the 1.0 GHz grade.  Synthesis bars the kit's full adder cell, whose
+single drive strength left the radix-4 sums 42 ps short after placement
+(Runs, runs 27 to 29).  The 1.0 GHz grade stays as released: `bwe` (the base
+of release 1.2) and `bwe_eco1` (revision 02 by ECO 1) rebuild their final
+netlists and DEFs byte for byte.
+
+The release also answers a review of release 1.3.  A probe bound into the
+register block counts the cycles in which an error event and a clear of its
+counter meet, and the clear run fails unless each counter saw one (`make
+clear-probe`).  Sign-off's design check fails a bench that reaches inside
+the design, so the probe runs in a build of its own rather than in the
+sign-off bench.  The landing checks run sign-off's early check at every
+level.
+
+Release 1.3 is commit 3de6d9a (tag `release-1.3`), release 1.2 commit
+024ecef (tag `release-1.2`), release 1.1 commit 7cc4311 (tag `release-1.1`)
+and release 1.0 commit 4d92e1e (tag `release-1.0`).  The views of both
+grades, their checksums and how each is made are listed in the release notes
+(Release notes) and the integration notes (Integration notes, Hand-off
+views).
 
 ## Targets and results
 
-Figures are those of revision 02, from the sign-off of ECO 1's database
+The 1.0 GHz column gives revision 02 from the sign-off of ECO 1's database
 (run 24, SIGNOFF PASS, recorded in `runs/signoff.csv` under `bwe_eco1`) and
-its scan test (run 25), made with the scripts of commit ce9989d and repeated
-with the same figures and byte-identical netlist, layout and patterns from a
-clean checkout of the release commit 3de6d9a (run 26).  Every timing, power,
-drop and layout figure equals release 1.2's (run 13) to the shown digits,
-except the shift-mode setup slack (+6.03 ns before) and the placed cells,
-which grow by the ECO's 50.  The RTL of revision 01 is frozen at 565b7bc, and
-revision 02 is that RTL with `eco/rtl.patch`.  Power and drop rest on typical-only SRAM views and the
-stated macro power, so they are estimates.
+its scan test (run 25), repeated with the same figures and byte-identical
+netlist, layout and patterns from a clean checkout of release 1.3's commit
+3de6d9a (run 26).  The 1.1 GHz column gives the grade's sign-off (run 30,
+commit 0d9d157 with the bench of commit 75db195, SIGNOFF PASS but for the
+record check, which needs the first recording of its figures) and its own
+checks and scan test (run 30).  The RTL of revision 01 is frozen at 565b7bc,
+and revision 02 is that RTL with `eco/rtl.patch`.  Power and drop rest on
+typical-only SRAM views and the stated macro power, so they are estimates.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty, 1.000 ns | slack >= 0 | +28.3 ps func, +6.02 ns shift | met |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +5.2 ps worst (FF, both modes) | met |
-| input hold with an ideal driver, min input delay 0 | slack >= 0 | +13.7 ps worst (FF, `fh_tdata[27]`) | met |
-| fronthaul clock 2.560 ns, 75 ps uncertainty | slack >= 0 | within the figures above | met |
-| port budgets: ingress 900 ps, beamformer 450 ps, status 550 ps | as constrained | sdc and slack checks pass | met |
-| throughput, beamformer idle | <= 64 cycles per beam ID | 64.00 | met |
-| throughput, beamformer reading every cycle | <= 72 cycles per beam ID | 64.00 | met |
-| beamformer read latency | fixed, <= 4 cycles | 3 cycles | met |
-| die area (outline goal) | <= 30,816 um2 | 30,815.4 um2 (222.912 x 138.240 um) | met |
-| SLVT share | <= 28% of cells | 6.15% (final netlist) | met |
-| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.36%, VSS 1.44% (10.1 mV) | met, estimate |
-| starting utilization over the L | 54% | 54.1% at the frozen synthesis | met |
-| outline | L, about 5:3 | aspect 1.61, notch from (111.456, 69.120) | frozen |
-| scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | met |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes | met |
-| DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | met |
-| scan capture and reset in scan mode | every pattern passes on the final netlist | 3,109 patterns (507 sequential), 25.1 M bits compared, no mismatch (run 25) | met |
-| logic around the macros | every macro written and read back in capture | 21 to 129 sequential patterns per macro (run 25) | met |
-| stuck-at test coverage, usual convention | >= 98% | 98.29% (95% interval 98.04 to 98.51), sample of 12,000, seed 3 (run 25) | met |
-| stuck-at fault coverage | reported | 94.59% (94.17 to 94.98) (run 25) | reported |
-| size, corrected plan | 32,501 cells after synthesis (first estimate 45,000 to 50,000) | 32,501 synthesized, 40,846 placed (40,796 in revision 01) | met |
-| ECO 1 (revision 02) | goals set from the gate list: 50 cells added, 0 removed, resized or moved, 116 nets rerouted | 50, 0, 0, 0, 116 (run 24) | met |
-| faults on the ECO's cells | every testable fault detected | 329 of 329, 3 untestable (run 25) | met |
+| target | specification | 1.0 GHz grade (`bwe_eco1`) | 1.1 GHz grade (`bwe_1100`) | status |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.000 ns or 0.909 ns | +28.3 ps func, +6.02 ns shift | +23.6 ps func, +5.51 ns shift | met |
+| setup at TT and FF, func | slack >= 0 | +219.3 ps, +274.5 ps | +140.9 ps, +187.1 ps | met |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +20.8, +10.5, +5.2 ps (both modes) | +10.2, +9.7, +6.5 ps (both modes) | met |
+| input hold with an ideal driver, min input delay 0 | slack >= 0 | +13.7 ps worst (FF, `fh_tdata[27]`) | +14.3 ps worst (FF, `fh_tlast`) | met |
+| fronthaul clock 2.560 ns, 75 ps uncertainty | slack >= 0 | within the figures above | within the figures above | met |
+| port budgets: ingress 900 ps, beamformer 450 ps, status 550 ps | as constrained | sdc and slack checks pass | sdc and slack checks pass | met |
+| throughput, beamformer idle | <= 64 cycles per beam ID | 64.00 | 63.98 | met |
+| throughput, beamformer reading every cycle | <= 72 cycles per beam ID | 64.00 | 64.07 | met |
+| beamformer read latency | fixed, <= 4 cycles | 3 cycles | 3 cycles | met |
+| die area (outline goal) | <= 30,816 um2 | 30,815.4 um2 (222.912 x 138.240 um) | the same outline | met |
+| abstract | the 1.0 GHz grade's size, pins, layers and rectangles | release 1.3's | byte-identical to release 1.3's (`make lef-compare`) | met |
+| SLVT share | <= 28% of cells | 6.15% | 4.63% | met |
+| peak power at the workload | reported; the grid was sized for 90 mW at 1.0 GHz, 99 mW at 1.1 GHz | 47.2 mW | 51.8 mW | estimate |
+| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.36%, VSS 1.44% (10.1 mV) | VDD 1.57%, VSS 1.93% (13.5 mV) | met, estimate |
+| utilization over the L | 54% at the frozen synthesis | 54.1% | 56.6% at the grade's synthesis, same outline | met |
+| outline | L, about 5:3 | aspect 1.61, notch from (111.456, 69.120) | the same | frozen |
+| scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | 20 chains, longest 410, all shifted | met |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes | routing check passes | met |
+| DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | 0 judged markers, LVS pass | met |
+| scan capture and reset in scan mode | every pattern passes on the final netlist | 3,109 patterns (507 sequential), 25.1 M bits, no mismatch (run 25) | 2,923 patterns (498 sequential), 23.6 M bits, no mismatch | met |
+| logic around the macros | every macro written and read back in capture | 21 to 129 sequential patterns per macro (run 25) | 15 to 121 sequential patterns per macro | met |
+| stuck-at test coverage, usual convention | >= 98% | 98.29% (95% interval 98.04 to 98.51), sample of 12,000, seed 3 (run 25) | 98.29% (98.04 to 98.51), sample of 12,000, seed 4 | met |
+| stuck-at fault coverage | reported | 94.59% (94.17 to 94.98) (run 25) | 95.12% (94.72 to 95.49) | reported |
+| cells | 32,501 after synthesis at 1.0 GHz (first estimate 45,000 to 50,000) | 32,331 synthesized, 40,846 placed | 38,329 synthesized, 45,857 placed | reported |
+| standard-cell area, wire length | reported | 6,433.9 um2, 348,961 um | 6,887.5 um2, 329,018 um | reported |
+| ECO 1 (revision 02) | goals set from the gate list: 50 cells added, 0 removed, resized or moved, 116 nets rerouted | 50, 0, 0, 0, 116 (run 24) | not an ECO | met |
+| faults on the ECO's cells | every testable fault detected | 329 of 329, 3 untestable (run 25) | not an ECO | met |
 
 The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
 the largest width that the specification accepts, synthesis gives 32,501
 cells against the first estimate of 45,000 to 50,000, with nothing added or
-removed (specification, section Size).  Peak power is 47.2 mW against the
-90 mW that sized the grid.
+removed (specification, section Size).  The 1.1 GHz grade's synthesis has
+5,998 more cells than revision 02's at 1.0 GHz: 499 for the faster clock
+and 5,499 because the sums are built without the full adder cell.  Peak power is 47.2 and 51.8 mW against the 90
+and 99 mW that sized the grid.
 
-IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png`.
+IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png` for the
+1.0 GHz grade and in `runs/ir_1100_vdd.png` and `runs/ir_1100_vss.png` for the
+1.1 GHz grade.
 
 ## Status
+
+Closed in release 1.4: the 1.1 GHz speed grade of revision 02, signed off
+in its own layout with the 1.0 GHz grade's abstract; a probe that proves an
+error event and a clear of its counter meet in the clear run, with a
+self-test on a clear one cycle late; sign-off's early check at every level
+in the landing checks; clock insertion, skew and slew at each corner in
+each mode.
 
 Closed in release 1.3: revision 02, with the clear of the error counters,
 made by ECO 1 on release 1.2's database and signed off at both levels; the
@@ -121,18 +150,31 @@ Open, none of which fails a check:
   address, enable, mask and data paths and 46 on read data paths stay ATPG
   untestable, and 72 reach a compared bit only as an unknown value.  A fourth capture pulse or
   a scan-mode bypass would be needed for most of them.
-- Test coverage meets 98% by 0.29 points.  The first pattern set of revision
-  02 read 98.22% with an interval down to 97.97% on another sample (Runs,
-  run 25).
+- Test coverage meets 98% by 0.29 points in both grades, whose 95%
+  intervals reach down to 98.04%.  The first pattern set of revision 02 read
+  98.22% with an interval down to 97.97% on another sample (Runs, run 25).
+  In the 1.1 GHz grade 51 sampled faults on macro inputs and 35 on macro
+  outputs stay ATPG untestable, and 82 reach a compared bit only as X.
 - No pattern launches with one clock and captures with the other, so delay
   faults across the domains are not tested; stuck-at faults on those paths
   are (258 sampled, none missed).
 - DRC ran the kit's deck on a sample of 65 of 322 windows, and LVS traces
   metal and vias only, because the kit has no LVS deck.
-- The worst hold inside the block is +5.2 ps at FF; flat chip-level timing
-  may read it a few picoseconds worse (Integration notes, Known limitations).
-- The FIFO's reset margin holds only at the stated clock ratio, and power and
-  drop are estimates on typical-only SRAM views.
+- The worst hold inside the block is +5.2 ps at FF in the 1.0 GHz grade and
+  +6.5 ps in the 1.1 GHz grade; flat chip-level timing may read it a few
+  picoseconds worse (Integration notes, Known limitations).  Both are shift
+  paths between neighbouring flops of a chain, which hold repair leaves at
+  its 5 ps margin.
+- The 1.1 GHz grade's setup slack is +23.6 ps, 2.6% of its period, and its
+  VSS drop of 13.5 mV leaves 3.3 mV of the 16.8 mV budget to the chip's grid
+  and package (Integration notes, Power).
+- The clear probe runs in a build of its own, because the sign-off bench
+  may not bind into the design.  The sign-off bench's clear run prints that
+  it does not count the meetings, and a late clear fails only the probe's
+  run (`make clear-probe-self-test`), not sign-off's bench.
+- The FIFO's reset margin holds only at the stated clock ratios (four core
+  periods under two fronthaul periods: 4.0 or 3.64 ns against 5.12 ns), and
+  power and drop are estimates on typical-only SRAM views.
 
 ## Building and testing
 
@@ -147,20 +189,25 @@ SLVT share check, the layout flow through placement with the floorplan and
 scan check, equivalence of the placed netlist with the RTL, a short scan
 capture test of the placed netlist (a few patterns a domain and one
 sequential pattern a macro), the
-sign-off command's early check on the placed design, and, for revision 02,
-the patched model's checks and the ECO configuration's lock, design and
-bench checks on the patched copy (`make eco-ci`).  `make signoff` rebuilds
-the design from a clean checkout to GDS, runs ECO 1 on it, and runs every
-sign-off check and the project's own checks at both levels.  `make release`
-does this with the sign-off's release bars and then writes and checks the
-hand-off views of revision 02.  From a clean checkout on this machine the
-landing checks took 23 to 28 minutes beside other runs, over the 20 minutes
-aimed at, and `make release` took 96 minutes (Runs, run 26).
+sign-off command's early check on the placed design.  For revision 02 it
+runs the patched model's checks, the ECO configuration's lock, design and
+bench checks on the patched copy, the clear probe and its self-test, and the
+early check on the synthesized netlist of revision 02 (`make eco-ci`).  For
+the 1.1 GHz grade it runs the lock and design checks, synthesis and the
+layout flow through placement, the floorplan check, the grid-only drop and
+the early check on the placed design (`make ci-1100`).  Both levels of
+revision 02 share one RTL and bench, so the bench runs once.  `make
+signoff` rebuilds the design from a clean checkout to GDS, runs ECO 1 on it,
+implements the 1.1 GHz grade, and runs every sign-off check and the
+project's own checks at the three levels, then compares the grade's abstract
+with release 1.3's.  `make release` does this with the sign-off's release
+bars and then writes and checks the hand-off views of both grades.
 
 The project's own checks, run by `make own-checks` after sign-off, cover what
 the sign-off command does not measure: the SLVT share, port register
 distances, scan shift through every chain, a four-state reset run of the
-final netlist, clock insertion, the IR maps, hold from every data input
+final netlist, clock insertion, skew and slew at each corner in each mode,
+the IR maps, hold from every data input
 with an ideal driver (`make port-hold`), and the scan test: the patterns
 (`make scan-patterns`), their capture simulation on the final netlist with
 the reset and sequential patterns (`make scan-capture`) and stuck-at coverage
