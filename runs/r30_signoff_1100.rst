@@ -37,7 +37,13 @@ the whole sign-off of ``bwe_1100`` (69 min, beside that run):
 
 Every check passed but the record, which needs the grade's first figures in
 ``runs/signoff.csv``.  A run with ``--record`` of the checks that give them
-wrote the rows.
+(lock, design, bench, goals, size, placement, the constraint checks,
+parasitics, corners, slack, power and routing; 15 min) passed each of them
+and wrote the 18 rows:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
 
 .. list-table:: Sign-off figures of revision 02, 1.0 GHz (run 24) and 1.1 GHz (run 30)
    :header-rows: 1

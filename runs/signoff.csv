@@ -17,6 +17,24 @@ bwe,setup_slack_ns,0.028295
 bwe,synth_cells,32501
 bwe,timed_endpoints,43039
 bwe,wire_length_um,347598
+bwe_1100,bench_engine_width,4
+bwe_1100,bench_id_cycles,63.98
+bwe_1100,bench_id_cycles_bf,64.07
+bwe_1100,cell_area_um2,6887.55
+bwe_1100,core_area_um2,29273.8
+bwe_1100,cycles_per_id,63.98
+bwe_1100,cycles_per_id_bf,64.07
+bwe_1100,die_area_um2,30815.4
+bwe_1100,excepted_endpoints,162
+bwe_1100,exceptions,9
+bwe_1100,hold_slack_ns,0.006544
+bwe_1100,max_delays_ns,0.909
+bwe_1100,period_ns,0.909
+bwe_1100,power_mw,51.7743
+bwe_1100,setup_slack_ns,0.023637
+bwe_1100,synth_cells,38317
+bwe_1100,timed_endpoints,43039
+bwe_1100,wire_length_um,329018
 bwe_eco1,bench_engine_width,4
 bwe_eco1,bench_id_cycles,64
 bwe_eco1,bench_id_cycles_bf,64

@@ -60,10 +60,11 @@ The 1.0 GHz column gives revision 02 from the sign-off of ECO 1's database
 (run 24, SIGNOFF PASS, recorded in `runs/signoff.csv` under `bwe_eco1`) and
 its scan test (run 25), repeated with the same figures and byte-identical
 netlist, layout and patterns from a clean checkout of release 1.3's commit
-3de6d9a (run 26).  The 1.1 GHz column gives the grade's sign-off (run 30,
-commit 0d9d157 with the bench of commit 75db195, SIGNOFF PASS but for the
-record check, which needs the first recording of its figures) and its own
-checks and scan test (run 30).  The RTL of revision 01 is frozen at 565b7bc,
+3de6d9a (run 26).  The 1.1 GHz column gives the grade's sign-off, own
+checks and scan test (run 30, scripts of commit 0d9d157): every sign-off
+check passed but the record, which a level fails until its figures are
+first written, and a run with `--record` then wrote them into
+`runs/signoff.csv` under `bwe_1100`.  The RTL of revision 01 is frozen at 565b7bc,
 and revision 02 is that RTL with `eco/rtl.patch`.  Power and drop rest on
 typical-only SRAM views and the stated macro power, so they are estimates.
 
