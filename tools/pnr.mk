@@ -20,7 +20,10 @@ PNR_LEFS = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 # The netlist is copied in by hand, and -o keeps the flow from synthesizing it
 # again. A new netlist or SDC removes 1_synth.odb, so every stage runs again.
-PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PNR_ROOT)/tools/pnr.mk \
+# The flow's stages run one at a time (-j1) even when make signoff runs levels
+# side by side: under a parallel make the floorplan's constraints were
+# wanted before the step that writes them had run.
+PNR_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -f $(PNR_ROOT)/tools/pnr.mk \
   PNR_INNER=1 NUM_CORES=8 \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config.mk \
   WORK_HOME=$(PNR_BUILD) \
@@ -134,7 +137,7 @@ PNR_G1100_VARIANT ?= g1100
 PNR_G1100_RESULTS = $(PNR_BUILD)/results/asap7/bwe/$(PNR_G1100_VARIANT)
 PNR_G1100_NETLIST ?= $(PNR_ROOT)/build/g1100/synth/bwe.v
 PNR_G1100_SDC ?= $(PNR_ROOT)/constraints/bwe_1100_func.sdc
-PNR_G1100_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PNR_ROOT)/tools/pnr.mk \
+PNR_G1100_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile -f $(PNR_ROOT)/tools/pnr.mk \
   PNR_INNER=1 NUM_CORES=8 FLOW_VARIANT=$(PNR_G1100_VARIANT) \
   DESIGN_CONFIG=$(PNR_ROOT)/flow/config_1100.mk \
   WORK_HOME=$(PNR_BUILD) \
