@@ -21,7 +21,7 @@ Ports
      - 1
      - in
      -
-     - core clock, 1.000 ns
+     - core clock, 1.000 ns (0.909 ns in the 1.1 GHz grade)
    * - ``core_rst_n``
      - 1
      - in
@@ -256,4 +256,6 @@ This page describes revision 02, which ``ID`` reads as 0x4257_4502
 (release 1.3).  Revision 01 (``ID`` 0x4257_4501, releases 1.0 to 1.2)
 ignores writes to ``ERRORS``, so its error counters are cleared only by a core
 reset.  The ports, the other registers and every other case above are the
-same in both revisions.
+same in both revisions.  The 1.1 GHz grade of release 1.4 is revision 02 with
+the same ports, registers, ``ID`` and cycle counts; only the core clock's
+period differs.

@@ -671,7 +671,8 @@ revision 02's at 1.0 GHz.
      - 1.1 GHz grade
      - source
    * - cells after synthesis
-     - 32,331
+     - 32,501 of revision 01 and the 50 of ECO 1 (32,331 when revision 02
+       is synthesized at 1.0 GHz)
      - 38,329 (32,830 with the full adder cell)
      - synthesis (Runs, runs 24, 27 and 28)
    * - cells after routing

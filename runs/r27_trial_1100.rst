@@ -12,8 +12,9 @@ were committed (7c6155c, abdcad0), and before run 28 barred a cell.
    Note: [FLOW-040] 32830 cells, 8068 of them registers, area 11794.7; the clock of 909 ps is
    missed by 17 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
 
-Revision 02 at 1.0 GHz gave 32,331 cells, so the faster clock cost 499 cells
-at synthesis.  The estimate's worst path is ``st_tvalid``, a register behind
+Revision 02 synthesized at 1.0 GHz gives 32,331 cells (the 1.0 GHz grade
+itself is revision 01's synthesis with ECO 1's gates), so the faster clock
+cost 499 cells at synthesis.  The estimate's worst path is ``st_tvalid``, a register behind
 one inverter, which the estimate reads 90 ps worse than the routed block does
 (run 13 had +114.5 ps on the status outputs).  Its worst inner path, into
 the column engine's second radix-4 stage (``u_column_engine.u_idft.r5_*``),

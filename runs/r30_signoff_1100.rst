@@ -73,7 +73,7 @@ and wrote the 18 rows:
      - 6.15%
      - 4.63%
    * - cells after synthesis / placed
-     - 32,331 / 40,846
+     - 32,501 and 50 by ECO 1 / 40,846
      - 38,329 / 45,857
    * - standard-cell area
      - 6,433.9 um2

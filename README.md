@@ -93,7 +93,7 @@ typical-only SRAM views and the stated macro power, so they are estimates.
 | logic around the macros | every macro written and read back in capture | 21 to 129 sequential patterns per macro (run 25) | 15 to 121 sequential patterns per macro | met |
 | stuck-at test coverage, usual convention | >= 98% | 98.29% (95% interval 98.04 to 98.51), sample of 12,000, seed 3 (run 25) | 98.29% (98.04 to 98.51), sample of 12,000, seed 4 | met |
 | stuck-at fault coverage | reported | 94.59% (94.17 to 94.98) (run 25) | 95.12% (94.72 to 95.49) | reported |
-| cells | 32,501 after synthesis at 1.0 GHz (first estimate 45,000 to 50,000) | 32,331 synthesized, 40,846 placed | 38,329 synthesized, 45,857 placed | reported |
+| cells | 32,501 after synthesis at 1.0 GHz (first estimate 45,000 to 50,000) | 32,501 synthesized (revision 01) and 50 added by ECO 1, 40,846 placed | 38,329 synthesized, 45,857 placed | reported |
 | standard-cell area, wire length | reported | 6,433.9 um2, 348,961 um | 6,887.5 um2, 329,018 um | reported |
 | ECO 1 (revision 02) | goals set from the gate list: 50 cells added, 0 removed, resized or moved, 116 nets rerouted | 50, 0, 0, 0, 116 (run 24) | not an ECO | met |
 | faults on the ECO's cells | every testable fault detected | 329 of 329, 3 untestable (run 25) | not an ECO | met |
@@ -102,8 +102,9 @@ The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
 the largest width that the specification accepts, synthesis gives 32,501
 cells against the first estimate of 45,000 to 50,000, with nothing added or
 removed (specification, section Size).  The 1.1 GHz grade's synthesis has
-5,998 more cells than revision 02's at 1.0 GHz: 499 for the faster clock
-and 5,499 because the sums are built without the full adder cell.  Peak power is 47.2 and 51.8 mW against the 90
+5,998 more cells than revision 02 synthesized at 1.0 GHz (32,331): 499 for
+the faster clock and 5,499 because the sums are built without the full
+adder cell.  Peak power is 47.2 and 51.8 mW against the 90
 and 99 mW that sized the grid.
 
 IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png` for the
