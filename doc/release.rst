@@ -41,6 +41,65 @@ What this release closes:
 - The clock report gives insertion, skew and slew at each corner in each
   mode.
 
+The release commit is 0ed9747 (tag ``release-1.4``).  ``make release`` from
+a clean checkout of it signed off the three levels with the release bars,
+passed every own check at each level, found the grade's abstract equal to
+release 1.3's and wrote and checked the views of both grades in 132 min 50 s
+(Runs, run 31).  The views of the 1.1 GHz grade are written into
+``build/bwe_1100/handoff`` from its signed-off database, and those of the
+1.0 GHz grade into ``build/bwe_eco1/handoff`` as in release 1.3.  The 1.0 GHz
+grade's views are byte-identical to release 1.3's but for the GDS, whose
+header carries the time it was written.
+
+.. list-table:: Views of the 1.1 GHz grade, release 1.4 (Runs, run 31)
+   :header-rows: 1
+
+   * - file
+     - view
+     - SHA-256
+   * - ``bwe.gds``
+     - layout of the 1.1 GHz grade
+     - ``37be499742e2a68fc50debc7ae702cc9e4332bc6befabc786b8b0613f2819bb4``
+   * - ``bwe.lef``
+     - abstract, byte-identical to release 1.3's
+     - ``1330dfa14b5987f19094272bb3230020ac0ff54a2288b938ac0ff53ad076d275``
+   * - ``bwe_ss.lib``
+     - timing model, SS
+     - ``8a80c2188b765855ed585c8418986467a5ce0908fa19b6f2fa1dffc482161779``
+   * - ``bwe_ff.lib``
+     - timing model, FF
+     - ``c1214fb604e7e37bbdb925bcbf29f07d85e6eecf57b4dc8fceda9e189f52be8d``
+   * - ``bwe_ss.spef``
+     - parasitics, SS session
+     - ``4d3330650d2bf561c6dc30f9cea3ebe9b703673cb7d89580c6e94259315696cb``
+   * - ``bwe_ff.spef``
+     - parasitics, FF session
+     - ``d3c80e385d5f6c21f15fe0945a106eb442f2af952224b06b1e815220f3ff52a4``
+   * - ``bwe.v``
+     - signed-off netlist with scan chains
+     - ``3a9fe24452dcd1ec5e46af8c5caa4f3b0cff5860b583f00ddba19f2228f2e83d``
+   * - ``bwe.sdc``
+     - functional constraints, 0.909 ns
+     - ``6dceb592c57d8ea5f69944d4fe30edde64a3fde01e1e63abbb2d4f658b0b6601``
+   * - ``bwe_shift.sdc``
+     - shift constraints, as release 1.3
+     - ``32a7c93b3f8f3444a6d23021c2d02c9d9ef1a82cbb1a4591b66cac9c5d5c5269``
+   * - ``pin_order.txt``
+     - pin order, as release 1.3
+     - ``47f2f983d85a0e3fc658c968bd539c48ff08e45c187fce70b7d35194c33d7c6f``
+   * - ``bwe_pins.txt``
+     - pin table, as release 1.3
+     - ``50b40c14d9182b44a642b0c491e4c1f6a0a7ffcef988b0ea562ab6c9ad4c0aaf``
+   * - ``ir_vdd.png``
+     - VDD drop map
+     - ``e4a25165c79ec33546818acd63d3f8ee2f247c9d280a631b6859268cf4ae8a46``
+   * - ``ir_vss.png``
+     - VSS drop map
+     - ``e32731fbdf4da0566b1f5d2439b40e22fc276a52151de529008354b31b80ae32``
+   * - ``bwe_scan.patterns``
+     - scan patterns of the grade
+     - ``b9c0b24d6bf1e71f25c2e99c310b72192767165a8f23d0c56a3f38df5cb15110``
+
 Release 1.3
 -----------
 

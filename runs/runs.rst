@@ -259,3 +259,12 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,888
+   * - 31, release 1.4 from a clean checkout
+     - three levels signed off with release bars, own checks, views of both
+       grades, PASS (one earlier attempt failed)
+     - +23.6
+     - 0
+     - +6.5
+     -
+     - 0
+     - 6,888

@@ -47,7 +47,12 @@ the design, so the probe runs in a build of its own rather than in the
 sign-off bench.  The landing checks run sign-off's early check at every
 level.
 
-Release 1.3 is commit 3de6d9a (tag `release-1.3`), release 1.2 commit
+Release 1.4 is commit 0ed9747 (tag `release-1.4`): `make release` from a
+clean checkout of it gave SIGNOFF PASS with the release bars at `bwe`,
+`bwe_eco1` and `bwe_1100`, passed every own check at each level, found the
+grade's abstract equal to release 1.3's and wrote and checked the views of
+both grades in 132 min 50 s (Runs, run 31).  Release 1.3 is commit 3de6d9a
+(tag `release-1.3`), release 1.2 commit
 024ecef (tag `release-1.2`), release 1.1 commit 7cc4311 (tag `release-1.1`)
 and release 1.0 commit 4d92e1e (tag `release-1.0`).  The views of both
 grades, their checksums and how each is made are listed in the release notes
@@ -60,12 +65,15 @@ The 1.0 GHz column gives revision 02 from the sign-off of ECO 1's database
 (run 24, SIGNOFF PASS, recorded in `runs/signoff.csv` under `bwe_eco1`) and
 its scan test (run 25), repeated with the same figures and byte-identical
 netlist, layout and patterns from a clean checkout of release 1.3's commit
-3de6d9a (run 26).  The 1.1 GHz column gives the grade's sign-off, own
-checks and scan test (run 30, scripts of commit 0d9d157): every sign-off
-check passed but the record, which a level fails until its figures are
-first written, and a run with `--record` then wrote them into
-`runs/signoff.csv` under `bwe_1100`.  The RTL of revision 01 is frozen at 565b7bc,
-and revision 02 is that RTL with `eco/rtl.patch`.  Power and drop rest on
+3de6d9a (run 26); the release run of 1.4 repeated them (run 31).  The
+1.1 GHz column gives the grade's sign-off, own checks and scan test (run 30,
+scripts of commit 0d9d157), in which every sign-off check passed but the
+record, which a level fails until its figures are first written.  A run with
+`--record` then wrote them into `runs/signoff.csv` under `bwe_1100`, and a
+clean checkout of the release commit 0ed9747 repeated the figures with a
+byte-identical netlist and layout and SIGNOFF PASS with the release bars
+(run 31).  The RTL of revision 01 is frozen at 565b7bc, and revision 02 is
+that RTL with `eco/rtl.patch`.  Power and drop rest on
 typical-only SRAM views and the stated macro power, so they are estimates.
 
 | target | specification | 1.0 GHz grade (`bwe_eco1`) | 1.1 GHz grade (`bwe_1100`) | status |
@@ -170,6 +178,11 @@ Open, none of which fails a check:
 - The 1.1 GHz grade's setup slack is +23.6 ps, 2.6% of its period, and its
   VSS drop of 13.5 mV leaves 3.3 mV of the 16.8 mV budget to the chip's grid
   and package (Integration notes, Power).
+- The 1.1 GHz grade's own checks and the check of its abstract were
+  committed after its trial layouts (Runs, runs 27 to 29) and before the
+  layout that sign-off judged, which was made again from empty result
+  folders once they were in (run 30).  The grade's configuration names no
+  goal beyond the specification's.
 - The clear probe runs in a build of its own, because the sign-off bench
   may not bind into the design.  The sign-off bench's clear run prints that
   it does not count the meetings, and a late clear fails only the probe's
