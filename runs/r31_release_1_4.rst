@@ -57,3 +57,10 @@ and the 1.0 GHz grade's views equal release 1.3's but for the GDS's time
 stamp.  Their checksums are in the release notes (Release notes, Release
 1.4).  The clone's tree was clean afterwards.
 
+The landing checks (``.ci/run``, empty home folder) then ran on a clean
+clone of the release commit, alone on the machine, and passed in 1,792 s.
+The largest steps were revision 02's lock, design and bench checks (670 s,
+nearly all in building the patched bench), the base's lock, design, bench,
+coverage and mutant checks (351 s), the base's flow through placement
+(138 s) and the three early checks (104, 49 and 95 s).  That is over the 20
+minutes aimed at.

@@ -178,6 +178,8 @@ Open, none of which fails a check:
 - The 1.1 GHz grade's setup slack is +23.6 ps, 2.6% of its period, and its
   VSS drop of 13.5 mV leaves 3.3 mV of the 16.8 mV budget to the chip's grid
   and package (Integration notes, Power).
+- The landing checks take about 30 minutes on an idle machine, over the
+  20 minutes aimed at; revision 02's bench build alone takes 11 of them.
 - The 1.1 GHz grade's own checks and the check of its abstract were
   committed after its trial layouts (Runs, runs 27 to 29) and before the
   layout that sign-off judged, which was made again from empty result
@@ -217,6 +219,17 @@ implements the 1.1 GHz grade, and runs every sign-off check and the
 project's own checks at the three levels, then compares the grade's abstract
 with release 1.3's.  `make release` does this with the sign-off's release
 bars and then writes and checks the hand-off views of both grades.
+
+On a clean clone of the release commit 0ed9747, alone on the machine and
+with an empty home folder, the landing checks (`.ci/run`) passed in 1,792 s,
+about 30 minutes, over the 20 minutes aimed at (Runs, run 31).  Most of it is
+sign-off's bench: revision 02's lock, design and bench checks took 670 s,
+nearly all in building the patched bench, and the base's lock, design,
+bench, coverage and mutant checks 351 s.  The base's layout flow through
+placement took 138 s, the early checks 104 s (`bwe`), 49 s (`bwe_eco1`) and
+95 s (`bwe_1100`), the grade's synthesis, placement, floorplan check and
+grid-only drop 171 s, and the checks' self-tests 67 s.  `make release` took
+132 min 50 s (Runs, run 31).
 
 The project's own checks, run by `make own-checks` after sign-off, cover what
 the sign-off command does not measure: the SLVT share, port register
