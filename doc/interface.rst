@@ -192,6 +192,23 @@ Requests that meet
        between the two counted
    * - a write to ``ERRORS`` of a counter at 255
      - the counter reads 0 and counts again from the next error
+   * - revision 03: a bad write (to an address other than ``GAIN``,
+       ``SLOT_ENABLE`` and ``ERRORS``) right behind an undefined packet
+     - two type errors in consecutive cycles, both counted: the counter
+       moves by 2 (by less only where it reaches 255)
+   * - revision 03: a bad write just ahead of a write to ``ERRORS`` with
+       data bit 3 set
+     - the bad write is counted before the clear: the type-error counter
+       reads 0 afterwards
+   * - revision 03: a bad write just behind a write to ``ERRORS`` with data
+       bit 3 set
+     - the bad write is counted after the clear: the counter reads 1
+   * - revision 03: a bad write while the type-error counter is at 255
+     - the counter stays at 255
+   * - revision 03: a bad write just ahead of a write to ``ERRORS`` whose
+       data bit 3 is 0
+     - the type-error counter counts the bad write and keeps it; the
+       counters selected by bits 2:0 read 0 afterwards
 
 Resets
 ------
@@ -253,7 +270,13 @@ Revisions
 ---------
 
 This page describes revision 02, which ``ID`` reads as 0x4257_4502
-(release 1.3).  Revision 01 (``ID`` 0x4257_4501, releases 1.0 to 1.2)
+(release 1.3), and revision 03 (0x4257_4503, release 1.5), which differs
+from it in one rule: a write packet to an address other than ``GAIN``,
+``SLOT_ENABLE`` and ``ERRORS`` still changes no register, and is counted as a
+type error (``ERRORS`` bits 31:24) in the cycle and stream order in which an
+undefined packet in its place would be.  The rows marked revision 03 above
+hold for it alone; in revisions 01 and 02 such a write is ignored.  Revision
+01 (``ID`` 0x4257_4501, releases 1.0 to 1.2)
 ignores writes to ``ERRORS``, so its error counters are cleared only by a core
 reset.  The ports, the other registers and every other case above are the
 same in both revisions.  The 1.1 GHz grade of release 1.4 is revision 02 with

@@ -129,7 +129,8 @@ returns one beat on the status port, ``st_tdata`` with the register's value at
 the time the parser executes it and ``st_tlast`` set.  The parser waits while a
 status beat is pending (``st_tvalid`` high and ``st_tready`` low), so no read
 is lost and reads are answered in order.  Writes to read-only or unused
-addresses are ignored, and reads of unused addresses return 0.
+addresses are ignored (revision 03 counts them as type errors, section
+Revision 03), and reads of unused addresses return 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -228,6 +229,84 @@ only a core reset clears, and ignores writes to it.  Revision 02 (``ID``
 two: ports, addresses, reset values, latencies and budgets are the same.
 Release 1.4 adds the 1.1 GHz speed grade of revision 02, with the same
 function and ``ID``.
+Release 1.5 adds spare cells to the 1.0 GHz grade of revision 02 (sign-off
+level ``bwe_spare``, same function and ``ID``, section Spare cells) and makes
+revision 03 on that layout with metal and via layers only (level
+``bwe_eco2``, section Revision 03).
+
+Revision 03
+~~~~~~~~~~~
+
+Revision 03 (``ID`` 0x4257_4503) counts bad writes.  A write packet to an
+address other than ``GAIN`` (0x01), ``SLOT_ENABLE`` (0x02) and ``ERRORS``
+(0x05) still changes no register, and is now a type-error event: it
+increments the type-error counter (``ERRORS`` bits 31:24) at the time and in
+the stream order in which an undefined packet in its place would.  Both
+events are registered by the parser in the cycle after it reads the header,
+so the counter moves one cycle after the header is read, as for every other
+counter event.  The rules of the clear stand unchanged: the counter stops at
+255, select bit 3 of a write to ``ERRORS`` clears it, and the event of the
+packet just ahead of that write is counted before the clear (both meet in one
+cycle and the counter is 0 after it).  A bad write is ignored for every
+other purpose, including the clear: data bit 3 of a write to 0x07 clears
+nothing.  Ports, addresses, reset values, latencies and throughput are those
+of revision 02.
+
+Cases that follow from the rule:
+
+- An undefined packet and a bad write in consecutive packets give two events
+  in consecutive cycles, both counted (the counter moves by 2).
+- A bad write just ahead of a write to ``ERRORS`` with bit 3 set is counted
+  and then cleared: the counter reads 0 after the clear.
+- A bad write just behind a clear is counted after it: the counter reads 1.
+- At 255 a bad write leaves the counter at 255.
+- Writes to ``ID``, ``IDS_ACCEPTED``, ``IDS_WRITTEN``, ``STATUS`` (0x00, 0x03
+  to 0x04, 0x06) and to unused addresses (0x07 to 0xFF) are bad writes.  A
+  read of any address and a beam ID are never counted as type errors.
+- A write header with ``fh_tlast`` low is counted once; its trailing beats
+  are skipped as before.
+
+Revision 03 is made on the routed database of level ``bwe_spare`` by
+rewiring spare cells (section Spare cells).  In gates, with the nets that
+revision 02's layout already has:
+
+.. list-table:: Gates of revision 03 on spare cells
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - NOR2x1
+     - ``a`` = not (write to ``GAIN`` or write to ``SLOT_ENABLE``)
+     - the two decodes that enable the configuration clock gate
+       (``u_regs.u_config_gate``)
+   * - INVx2
+     - ``w_n`` = not write header
+     - the write-header term shared by those two decodes
+   * - NOR2x1
+     - ``t`` = write header and not write to ``ERRORS``
+     - ``w_n`` and the ``ERRORS`` write decode of revision 02
+       (``eco1_clear_write``)
+   * - AOI21x1
+     - ``n`` = not ((``a`` and ``t``) or old type-error event)
+     - ``a``, ``t`` and the net that fed ``u_parser.type_error``'s D pin
+   * - INVx2
+     - new type-error event = not ``n``
+     - ``n``; drives ``u_parser.type_error``'s D pin
+
+The five gates come from one spare cluster, chosen next to the parser's
+type-error register.  ``ID`` bit 0 needs no gate: revision 01 read 1 there
+and revision 02's ECO gated it to 0 with one AND gate in front of
+``u_regs.st_tdata[0]``; revision 03 connects that register's D pin back to
+the AND gate's first input, so the AND gate drives nothing (its output is
+left open) and bit 1 keeps revision 02's OR gate.
+
+Nets whose pins change: the five new gate outputs; the four decodes and the
+old event net, which gain a load (the old event net loses the register);
+the cluster's tie net, which loses the nine inputs of the five gates; the
+old D net of ``st_tdata[0]``, which gains the register, and the AND gate's
+output, which loses it.  That is 13 nets, and no cell is added, removed,
+resized or moved.
 
 Dequantization
 --------------
@@ -755,6 +834,84 @@ and the longest straps.
 The pin order is in ``flow/pin_order.txt``.  The beamformer request and
 response registers and the status registers are placed within 30 um of their
 pins.  Signals are routed on M2 to M7, and M8 and M9 carry power only.
+
+Spare cells
+-----------
+
+The 1.0 GHz grade of revision 02 carries spare cells (level ``bwe_spare``),
+so that a fix after tapeout can be made in metal and via layers only.  They
+are added to the routed database of level ``bwe_eco1`` by an all-layer ECO
+(``flow/spare.tcl``), which moves, resizes and removes no cell of that
+database: the spares go into the sites that fill and decap cells held, and
+fill comes back around them.  Every spare input is tied low through the
+cluster's tie cell, every output is left open, and each spare is
+dont_touch, so that no repair uses it.
+
+Mix.  A fix of the control logic (parser, register block, write queue, bank
+arbiter) most often adds a term to a decode, gates or inverts an enable,
+selects between two values or adds a register.  Revision 03 needs two NOR2,
+two inverters and an AOI21 (section Revision 03).  A cluster holds:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - 2 NAND2x1, 2 NOR2x1
+     - decodes and enables, either polarity
+   * - 2 INVx2
+     - polarity, and the select of a multiplexer
+   * - AOI21x1, OAI21x1
+     - a term added to or removed from an existing signal in one gate
+   * - XNOR2x1
+     - compares and parity
+   * - AO22x1
+     - a two-input multiplexer with one inverter (the kit has no MUX2 cell)
+   * - BUFx4
+     - a long wire or a heavy load
+   * - DFFHQNx1
+     - a register (clock and D tied low)
+   * - TIELOx1
+     - ties the cluster's inputs low (not counted as a spare)
+
+Reach.  At the slow corner an x1 spare gate drives 25 um of signal wire
+(0.173 fF/um and 32 ohm/um, the flow's wire estimate, with 2 fF of pins) in
+61 to 75 ps with a slew of about 100 ps, and 50 um in 94 to 111 ps with
+about 160 ps (from the kit's SS Liberty tables, RVT, 40 ps input slew).  A
+typical fix puts two spares in series, so 25 um a stage keeps the fix within
+about 150 ps of a 1,000 ps period, which the control paths have to spare.
+With clusters on a square grid of pitch P, no point is farther than P/2 +
+P/2 = P from a cluster (Manhattan), so P = 25 um.  Around the parser, the
+register block, the write queue and the bank arbiter, where fixes are most
+likely, clusters stand at half that pitch, 12.5 um, within 25 um of the
+centre of each unit's registers.  No cluster stands over a macro, in a
+macro's halo or in the notch.
+
+Count.  The grid and the dense areas give the cluster count and hence the
+spare count, which must be at least 1% of the placed cells of level
+``bwe_eco1`` (40,846, so at least 409 spares).  ``flow/spare_plan.py`` places
+the clusters by these rules on the routed layout of level ``bwe_eco1`` and
+writes ``flow/spare_clusters.txt``: 57 clusters, 27 on the grid and 30 in the
+dense areas (15 around the parser, 2 around the register block, 10 around the
+write queue and 3 in the gap that holds the bank arbiter, each taken by the
+first area that reaches it).  That is 684 spares (1.67%) and 57 tie cells.
+Points closer than 6 um to a chosen one are dropped, and so is every point
+within 2 um of a macro or without rows around it.  The spare list (instance,
+type, place) is a hand-off view.
+
+Using a spare.  A metal fix disconnects a spare's inputs from the tie net
+and connects them and its output by routing alone.  A spare flop used so
+adds a sink to the clock tree, not balanced by it; its clock arrival must be
+checked, and it is not on a scan chain.  The spare cells' faults are
+untestable while they are tied (their outputs drive nothing), and are
+counted so in the scan coverage.
+
+Layers of a metal change.  The cells, their layers (active, gate, local
+interconnect, V0 and M1) and the fill and decap cells stay as they are.  A
+metal change may use the signal routing layers M2 to M7 and the vias V1 to
+V7; M8 and M9 carry power only and are not touched.  The layers that a
+change really uses are those in which the GDS of the change differs from
+the spare base's, which a hand-off view lists (section Revision 03).
 
 Power
 -----
