@@ -11,8 +11,15 @@ the scan test of release 1.1 added the checks in the fourth.  ECO 1
 working its meeting cases through the RTL cycle by cycle, with a simulation
 of the planned RTL beside a model of the planned gates and a proof of the
 gate decode.  Its table follows the scan test's.  A review of release 1.3
-found the cases of the last table, which release 1.4 fixes beside its
-1.1 GHz speed grade.  Test names are runs of the top-level testbench
+found the cases of the table after it, which release 1.4 fixes beside its
+1.1 GHz speed grade.  The plan of release 1.5 (spare cells and revision 03)
+was reviewed before any patch or layout of it, by a reader who had no part
+in the plan and was given only the specification, the interface and the
+plan.  The reader worked the cases through them with a cycle model of the
+parser's events, the counters, the clear and the five planned gates (817,344
+packet sequences of three packets with start counts 0, 5, 254 and 255, no
+mismatch; 6,480 cases with a stalled FIFO head for each of three ways of
+qualifying the tapped nets).  Its findings are the last table.  Test names are runs of the top-level testbench
 (``+test=NAME``) or make targets.
 
 .. list-table:: First review
@@ -362,3 +369,102 @@ found the cases of the last table, which release 1.4 fixes beside its
      - low
      - revision 02's bench runs at a 100 fs time step
      - ``throughput`` at ``bwe_1100`` (Runs, run 30)
+
+.. list-table:: Review of the plan of release 1.5
+   :header-rows: 1
+   :widths: 30 8 40 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The five gates give the rule only if each tapped decode is the
+       write-header term and its address, and that term is 1 once per
+       executed header and 0 in reset; a decode held over several cycles
+       would count a stalled good write as bad
+     - high
+     - the specification states the Boolean of each tapped net and that a
+       write header never waits; the ECO finds the nets by structure from
+       named cells and fails if they are not unique
+     - ``equiv`` and ``rtl`` at ``bwe_eco2`` against revision 03's RTL;
+       bench cases with writes behind a held status beat
+   * - Nothing ties the hand-wired gates of ECO 2 to revision 03's RTL
+     - high
+     - ``bwe_eco2``'s configuration compares its final netlist with revision
+       03's RTL, synthesized (``equiv``), and with the RTL (``rtl``), and
+       runs the bench on the final netlist (``gatesim``)
+     - SIGNOFF PASS at ``bwe_eco2``
+   * - The pitch derivation covers only the wire that a spare drives, and
+       the spare count was not given
+     - medium
+     - the specification adds the input wire and the slower slew inside a
+       chain, and gives the count (57 clusters, 684 spares, 1.67%)
+     - ``flow/spare_clusters.txt``; ECO 2's timing report on extracted
+       wires (Runs)
+   * - ECO 2's source nets may run far from the cluster, and two of them
+       also feed the configuration clock gate and the clear
+     - medium
+     - the cluster is chosen by least distance to the register and the four
+       drivers, and ECO 2's run reports slack through every used spare and
+       at every endpoint after extraction; a spare buffer near the sources
+       is the fallback
+     - ``slack`` at ``bwe_eco2``; ECO 2's run record
+   * - The consecutive-cycle cases happen only behind a FIFO backlog, which
+       a bench may never build
+     - medium
+     - the bench holds a status beat (``st_tready`` low) so that the
+       following headers queue and reach the parser in consecutive cycles
+     - revision 03's bench cases
+   * - Fill and decap cells that make room for spares could be counted as
+       removed or moved start cells
+     - medium
+     - the specification treats fill and decap as non-logic cells, removed
+       and placed again; the goals count logic cells; the run record gives
+       the decap removed
+     - ``frozen`` and ``goals`` at ``bwe_spare``
+   * - ECO 2's net count may miss neighbours that the router rips up, and
+       the changed layers are not known before routing
+     - medium
+     - ECO 2 routes on M2 to M4, so its configuration allows V1 to M4; the
+       changed-mask view lists the layers that really differ; any other
+       rerouted net would fail the goal of 13
+     - ``frozen`` and ``goals`` at ``bwe_eco2``; the changed-mask view
+   * - A synchronous reset folded into the old event net would leave the bad
+       write ungated at a reset
+     - medium
+     - the write-header term already holds ``~reset``, which the
+       specification states
+     - ``equiv`` at ``bwe_eco2``; reset runs of the bench
+   * - The note on spare flops left out the shared clock leaf, the X in
+       capture, the missing reset and the frozen clock tree
+     - medium
+     - the integration notes give each of these
+     - integration notes, Spare cells
+   * - The bench plan missed good writes that must not count, a write of
+       0xF to 0x07 at a nonzero count, two bad writes back to back, the
+       reverse order, 254 and 255 with two events, and the meeting with a
+       clear that leaves bit 3 clear
+     - medium
+     - revision 03's bench covers each, and two more scratch designs (one
+       counts good writes, one lets 0x07 clear) must fail it
+     - revision 03's bench and its fault runs
+   * - The register map showed only 0x4257_4502, and revision 03's text said
+       reset values were unchanged
+     - low
+     - the map gives ``ID`` for each revision and grade
+     - four-state run with 0x4257_4503 at ``bwe_eco2``
+   * - The ECO 1 AND gate in front of ``st_tdata[0]`` drives nothing after
+       ECO 2, so its faults become untestable
+     - low
+     - counted as untestable by the usual convention and listed in the
+       coverage report of revision 03
+     - scan coverage at ``bwe_eco2``
+   * - A metal change needs every spare pin reachable from V1 and M2
+     - low
+     - the spares' tie nets are routed by the router from M2 up, and ECO 2's
+       changed-mask view must show M1 unchanged
+     - the changed-mask view; ``antenna`` at ``bwe_eco2``
+   * - The grades were described as interchangeable
+     - low
+     - the specification says that the 1.1 GHz grade stays revision 02
+     - specification, Revisions

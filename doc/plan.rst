@@ -143,7 +143,8 @@ Revision 03), and reads of unused addresses return 0.
    * - 0x00
      - ``ID``
      - read
-     - 0x4257_4502
+     - 0x4257_4503 (revision 03, 1.0 GHz grade), 0x4257_4502 (revision 02,
+       1.1 GHz grade)
      - block identifier and revision
    * - 0x01
      - ``GAIN``
@@ -228,7 +229,9 @@ only a core reset clears, and ignores writes to it.  Revision 02 (``ID``
 0x4257_4502, release 1.3) adds the clear.  Nothing else differs between the
 two: ports, addresses, reset values, latencies and budgets are the same.
 Release 1.4 adds the 1.1 GHz speed grade of revision 02, with the same
-function and ``ID``.
+function and ``ID``.  The 1.1 GHz grade stays revision 02 in release 1.5,
+so the two grades no longer have the same function: the 1.0 GHz grade of
+revision 03 counts bad writes and the 1.1 GHz grade ignores them.
 Release 1.5 adds spare cells to the 1.0 GHz grade of revision 02 (sign-off
 level ``bwe_spare``, same function and ``ID``, section Spare cells) and makes
 revision 03 on that layout with metal and via layers only (level
@@ -249,8 +252,9 @@ counter event.  The rules of the clear stand unchanged: the counter stops at
 packet just ahead of that write is counted before the clear (both meet in one
 cycle and the counter is 0 after it).  A bad write is ignored for every
 other purpose, including the clear: data bit 3 of a write to 0x07 clears
-nothing.  Ports, addresses, reset values, latencies and throughput are those
-of revision 02.
+nothing.  Ports, addresses, latencies, throughput and every reset value but
+``ID``'s are those of revision 02.  The parser's type-error event feeds only
+the type-error counter.
 
 Cases that follow from the rule:
 
@@ -265,6 +269,11 @@ Cases that follow from the rule:
   read of any address and a beam ID are never counted as type errors.
 - A write header with ``fh_tlast`` low is counted once; its trailing beats
   are skipped as before.
+- A write header never waits in the parser (only beam IDs and reads do), so
+  every write header is executed, and counted if bad, in the cycle in which
+  the parser reads it.  Two headers meet in consecutive cycles only when the
+  FIFO holds a backlog, since the ingress delivers at most one beat every
+  2.56 core cycles.
 
 Revision 03 is made on the routed database of level ``bwe_spare`` by
 rewiring spare cells (section Spare cells).  In gates, with the nets that
@@ -294,8 +303,21 @@ revision 02's layout already has:
      - new type-error event = not ``n``
      - ``n``; drives ``u_parser.type_error``'s D pin
 
-The five gates come from one spare cluster, chosen next to the parser's
-type-error register.  ``ID`` bit 0 needs no gate: revision 01 read 1 there
+The tapped nets are taken as they are in revision 02's layout.  Each of the
+three write decodes is the write-header term and its address: the
+write-header term is 1 exactly in a cycle in which the parser takes a header
+of type 2 in state ``HEADER``, with no core or fronthaul reset acting, and
+the decodes add address 0x01, 0x02 and 0x05 to it.  The old event net is 1
+exactly when the parser takes an undefined header outside reset.  Under
+those conditions the gates give the rule above, including at a reset, since
+the write-header term is 0 while the reset acts.  The sign-off equivalence
+check of level ``bwe_eco2`` proves the rewired netlist equal to revision
+03's RTL, synthesized, so a tapped net that differs from this description
+fails it.
+
+The five gates come from one spare cluster, the one nearest to the
+type-error register and the drivers of the four tapped decodes (least sum
+of distances).  ``ID`` bit 0 needs no gate: revision 01 read 1 there
 and revision 02's ECO gated it to 0 with one AND gate in front of
 ``u_regs.st_tdata[0]``; revision 03 connects that register's D pin back to
 the AND gate's first input, so the AND gate drives nothing (its output is
@@ -843,7 +865,10 @@ so that a fix after tapeout can be made in metal and via layers only.  They
 are added to the routed database of level ``bwe_eco1`` by an all-layer ECO
 (``flow/spare.tcl``), which moves, resizes and removes no cell of that
 database: the spares go into the sites that fill and decap cells held, and
-fill comes back around them.  Every spare input is tied low through the
+fill comes back around them.  Fill and decap cells are not logic: every one
+is removed ahead of the spares' placement and placed again after it, so
+they are not start cells that the ECO keeps, and the removed decap is
+counted in the spare insertion's run record.  Every spare input is tied low through the
 cluster's tie cell, every output is left open, and each spare is
 dont_touch, so that no repair uses it.
 
@@ -879,7 +904,12 @@ Reach.  At the slow corner an x1 spare gate drives 25 um of signal wire
 61 to 75 ps with a slew of about 100 ps, and 50 um in 94 to 111 ps with
 about 160 ps (from the kit's SS Liberty tables, RVT, 40 ps input slew).  A
 typical fix puts two spares in series, so 25 um a stage keeps the fix within
-about 150 ps of a 1,000 ps period, which the control paths have to spare.
+about 150 ps of a 1,000 ps period.  These figures hold for the wire that a
+spare drives.  The wire from an existing net to the cluster is driven by the
+existing cell, often an xp33 or xp5 gate of about a third of the drive, and
+a spare deeper in a chain sees a slower input slew than 40 ps, so a fix
+whose sources lie far from the cluster is timed on its own and may need a
+spare buffer next to the sources.
 With clusters on a square grid of pitch P, no point is farther than P/2 +
 P/2 = P from a cluster (Manhattan), so P = 25 um.  Around the parser, the
 register block, the write queue and the bank arbiter, where fixes are most
