@@ -131,6 +131,69 @@ $(PNR_ECO1_RESULTS)/6_final.gds: $(PNR_ECO1_RESULTS)/6_1_fill.odb
 	$(PNR_ECO1_MAKE) do-6_report
 	$(PNR_ECO1_MAKE) do-gds
 
+# Spare cells (level bwe_spare): a variant that starts from the final
+# database of ECO 1
+PNR_SPARE_RESULTS = $(PNR_BUILD)/results/asap7/bwe/spare
+PNR_SPARE_MAKE = $(PNR_MAKE) FLOW_VARIANT=spare
+
+# It reads ECO 1's final database and DEF as they stand; pnr-eco1 must have
+# run first.
+.PHONY: pnr-spare
+pnr-spare:
+	test -f $(PNR_ECO1_RESULTS)/6_final.odb
+	test -f $(PNR_ECO1_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_SPARE_RESULTS)/6_final.gds
+	rm -f $(PNR_SPARE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_SPARE_RESULTS)/6_final.def
+
+$(PNR_SPARE_RESULTS)/6_0_start.spef: $(PNR_ECO1_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	echo 'read_liberty $$::env(PNR_UNITS_LIB); foreach lef $$::env(PNR_LEFS) { read_lef $$lef }; read_def $$::env(PNR_DEF); source $$::env(PNR_PLATFORM)/setRC.tcl; define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $$::env(PNR_PLATFORM)/rcx_patterns.rules; write_spef $$::env(PNR_SPEF)' > $@.tcl
+	PNR_UNITS_LIB=$(firstword $(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_*.lib*)) \
+	  PNR_LEFS="$(PNR_LEFS)" PNR_DEF=$(PNR_ECO1_RESULTS)/6_final.def PNR_PLATFORM=$(PNR_PLATFORM) PNR_SPEF=$@ \
+	  $(PNR_OPEN_EXE) -no_splash -threads 8 -exit $@.tcl > $@.log 2>&1
+	rm -f $@.tcl
+
+$(PNR_SPARE_RESULTS)/6_1_fill.odb: $(PNR_ECO1_RESULTS)/6_final.odb $(PNR_SPARE_RESULTS)/6_0_start.spef \
+  $(PNR_ROOT)/flow/spare.tcl
+	$(PNR_SPARE_MAKE) RUN_SCRIPT=$(PNR_ROOT)/flow/spare.tcl RUN_LOG_NAME_STEM=6_0_spare \
+	  BWE_ECO_START=$(PNR_ECO1_RESULTS)/6_final.odb BWE_ECO_SPEF=$(PNR_SPARE_RESULTS)/6_0_start.spef run
+	cp $(PNR_ECO1_RESULTS)/6_1_fill.sdc $(PNR_SPARE_RESULTS)/6_1_fill.sdc
+
+$(PNR_SPARE_RESULTS)/6_final.gds: $(PNR_SPARE_RESULTS)/6_1_fill.odb
+	$(PNR_SPARE_MAKE) do-6_report
+	$(PNR_SPARE_MAKE) do-gds
+
+# ECO 2 (revision 03): a variant that starts from the spare base's final
+# database and rewires spare cells only, in metal and via layers
+PNR_ECO2_RESULTS = $(PNR_BUILD)/results/asap7/bwe/eco2
+PNR_ECO2_MAKE = $(PNR_MAKE) FLOW_VARIANT=eco2
+
+.PHONY: pnr-eco2
+pnr-eco2:
+	test -f $(PNR_SPARE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory $(PNR_ECO2_RESULTS)/6_final.gds
+	rm -f $(PNR_ECO2_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_ECO2_RESULTS)/6_final.def
+
+$(PNR_ECO2_RESULTS)/6_0_start.spef: $(PNR_SPARE_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	echo 'read_liberty $$::env(PNR_UNITS_LIB); foreach lef $$::env(PNR_LEFS) { read_lef $$lef }; read_def $$::env(PNR_DEF); source $$::env(PNR_PLATFORM)/setRC.tcl; define_process_corner -ext_model_index 0 X; extract_parasitics -ext_model_file $$::env(PNR_PLATFORM)/rcx_patterns.rules; write_spef $$::env(PNR_SPEF)' > $@.tcl
+	PNR_UNITS_LIB=$(firstword $(wildcard $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_*.lib*)) \
+	  PNR_LEFS="$(PNR_LEFS)" PNR_DEF=$(PNR_SPARE_RESULTS)/6_final.def PNR_PLATFORM=$(PNR_PLATFORM) PNR_SPEF=$@ \
+	  $(PNR_OPEN_EXE) -no_splash -threads 8 -exit $@.tcl > $@.log 2>&1
+	rm -f $@.tcl
+
+$(PNR_ECO2_RESULTS)/6_1_fill.odb: $(PNR_SPARE_RESULTS)/6_final.odb $(PNR_ECO2_RESULTS)/6_0_start.spef \
+  $(PNR_ROOT)/flow/eco2.tcl
+	$(PNR_ECO2_MAKE) RUN_SCRIPT=$(PNR_ROOT)/flow/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco2 \
+	  BWE_ECO_START=$(PNR_SPARE_RESULTS)/6_final.odb BWE_ECO_SPEF=$(PNR_ECO2_RESULTS)/6_0_start.spef run
+	cp $(PNR_SPARE_RESULTS)/6_1_fill.sdc $(PNR_ECO2_RESULTS)/6_1_fill.sdc
+
+$(PNR_ECO2_RESULTS)/6_final.gds: $(PNR_ECO2_RESULTS)/6_1_fill.odb
+	$(PNR_ECO2_MAKE) do-6_report
+	$(PNR_ECO2_MAKE) do-gds
+
 # The 1.1 GHz grade: its own netlist, constraints and settings, in a
 # variant of the flow with results of its own
 PNR_G1100_VARIANT ?= g1100
@@ -203,6 +266,24 @@ $(PNR_BUILD)/bwe_place.png $(PNR_BUILD)/bwe_route.png:
 pnr-eco1-picture: $(PNR_BUILD)/bwe_eco1.png
 
 $(PNR_BUILD)/bwe_eco1.png: $(PNR_ECO1_RESULTS)/6_final.def $(PNR_ROOT)/flow/picture.tcl
+	PNR_DEF=$< PNR_IMAGE=$@ PNR_LEFS="$(PNR_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(PNR_OPEN_EXE) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
+	  > $@.log 2>&1
+
+# spare cells: the whole block
+.PHONY: pnr-spare-picture
+pnr-spare-picture: $(PNR_BUILD)/bwe_spare.png
+
+$(PNR_BUILD)/bwe_spare.png: $(PNR_SPARE_RESULTS)/6_final.def $(PNR_ROOT)/flow/picture.tcl
+	PNR_DEF=$< PNR_IMAGE=$@ PNR_LEFS="$(PNR_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(PNR_OPEN_EXE) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
+	  > $@.log 2>&1
+
+# ECO 2: the whole block
+.PHONY: pnr-eco2-picture
+pnr-eco2-picture: $(PNR_BUILD)/bwe_eco2.png
+
+$(PNR_BUILD)/bwe_eco2.png: $(PNR_ECO2_RESULTS)/6_final.def $(PNR_ROOT)/flow/picture.tcl
 	PNR_DEF=$< PNR_IMAGE=$@ PNR_LEFS="$(PNR_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(PNR_OPEN_EXE) -no_splash -exit $(PNR_ROOT)/flow/picture.tcl \
 	  > $@.log 2>&1
