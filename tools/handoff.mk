@@ -18,6 +18,7 @@ HANDOFF_CORE_PERIOD ?= 1000
 HANDOFF_IR_MAPS ?=
 HANDOFF_PATTERNS ?=
 HANDOFF_PATTERNS_PASSED ?=
+HANDOFF_EXTRA ?=
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_RULES = $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -37,7 +38,7 @@ HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_
 
 HANDOFF_VIEWS = bwe.gds bwe.lef bwe_ss.lib bwe_ff.lib bwe_ss.spef bwe_ff.spef bwe.v \
   bwe.sdc bwe_shift.sdc pin_order.txt bwe_pins.txt $(if $(HANDOFF_IR_MAPS),ir_vdd.png ir_vss.png) \
-  $(if $(HANDOFF_PATTERNS),bwe_scan.patterns)
+  $(if $(HANDOFF_PATTERNS),bwe_scan.patterns) $(notdir $(HANDOFF_EXTRA))
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 ifneq ($(HANDOFF_PATTERNS),)
@@ -68,7 +69,7 @@ $(HANDOFF_WORK):
 $(HANDOFF_WORK)/source.txt: handoff-always | $(HANDOFF_WORK)
 	echo '$(abspath $(HANDOFF_FINAL))' | cmp -s - $@ || echo '$(abspath $(HANDOFF_FINAL))' > $@
 
-HANDOFF_SET = $(HANDOFF_VIEWS) $(abspath $(HANDOFF_IR_MAPS) $(HANDOFF_PATTERNS))
+HANDOFF_SET = $(HANDOFF_VIEWS) $(abspath $(HANDOFF_IR_MAPS) $(HANDOFF_PATTERNS) $(HANDOFF_EXTRA))
 $(HANDOFF_WORK)/views.txt: handoff-always | $(HANDOFF_WORK)
 	echo '$(HANDOFF_SET)' | cmp -s - $@ || echo '$(HANDOFF_SET)' > $@
 
@@ -85,6 +86,9 @@ $(HANDOFF_DIR)/ir_vss.png: $(word 2,$(HANDOFF_IR_MAPS)) $(HANDOFF_WORK)/views.tx
 
 $(HANDOFF_DIR)/bwe_scan.patterns: $(HANDOFF_PATTERNS) $(HANDOFF_WORK)/views.txt
 	cp $< $@
+
+# views of one level, such as the spare list, copied as they are
+$(foreach extra,$(HANDOFF_EXTRA),$(eval $(HANDOFF_DIR)/$(notdir $(extra)): $(extra) $(HANDOFF_WORK)/views.txt ; cp $$< $$@))
 
 $(HANDOFF_DIR)/bwe_shift.sdc: $(HANDOFF_ROOT)/constraints/bwe_shift.sdc | $(HANDOFF_WORK)
 	cp $< $@
@@ -133,7 +137,8 @@ HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/signoff/checks/handoff_views.p
   --work $(HANDOFF_WORK)/check --tech-lef $(HANDOFF_TECH_LEF) --openroad $(HANDOFF_OPEN_EXE) \
   --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc \
   --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --toml $(HANDOFF_TOML) --signoff $(HANDOFF_SIGNOFF) --core-period $(HANDOFF_CORE_PERIOD) $(if $(HANDOFF_IR_MAPS),--ir-maps) \
-  $(if $(HANDOFF_PATTERNS),--patterns-passed $(abspath $(HANDOFF_PATTERNS_PASSED)))
+  $(if $(HANDOFF_PATTERNS),--patterns-passed $(abspath $(HANDOFF_PATTERNS_PASSED))) \
+  $(addprefix --extra ,$(notdir $(HANDOFF_EXTRA)))
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	$(HANDOFF_CHECK)

@@ -137,13 +137,13 @@ PNR_SPARE_RESULTS = $(PNR_BUILD)/results/asap7/bwe/spare
 PNR_SPARE_MAKE = $(PNR_MAKE) FLOW_VARIANT=spare
 
 # It reads ECO 1's final database and DEF as they stand; pnr-eco1 must have
-# run first.
+# run first. Its DEF is rewritten only when the database is newer, since
+# ECO 2's sign-off reads it as the start while this level's sign-off runs.
 .PHONY: pnr-spare
 pnr-spare:
 	test -f $(PNR_ECO1_RESULTS)/6_final.odb
 	test -f $(PNR_ECO1_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(PNR_SPARE_RESULTS)/6_final.gds
-	rm -f $(PNR_SPARE_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(PNR_SPARE_RESULTS)/6_final.def
 
 $(PNR_SPARE_RESULTS)/6_0_start.spef: $(PNR_ECO1_RESULTS)/6_final.odb
@@ -173,7 +173,6 @@ PNR_ECO2_MAKE = $(PNR_MAKE) FLOW_VARIANT=eco2
 pnr-eco2:
 	test -f $(PNR_SPARE_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory $(PNR_ECO2_RESULTS)/6_final.gds
-	rm -f $(PNR_ECO2_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(PNR_ECO2_RESULTS)/6_final.def
 
 $(PNR_ECO2_RESULTS)/6_0_start.spef: $(PNR_SPARE_RESULTS)/6_final.odb
