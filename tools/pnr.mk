@@ -137,8 +137,9 @@ PNR_SPARE_RESULTS = $(PNR_BUILD)/results/asap7/bwe/spare
 PNR_SPARE_MAKE = $(PNR_MAKE) FLOW_VARIANT=spare
 
 # It reads ECO 1's final database and DEF as they stand; pnr-eco1 must have
-# run first. Its DEF is rewritten only when the database is newer, since
-# ECO 2's sign-off reads it as the start while this level's sign-off runs.
+# run first. The DEF with the routing obstructions replaces the flow's own
+# once the GDS is merged, and only then, since ECO 2's sign-off reads it as
+# the start while this level's sign-off runs.
 .PHONY: pnr-spare
 pnr-spare:
 	test -f $(PNR_ECO1_RESULTS)/6_final.odb
@@ -163,6 +164,8 @@ $(PNR_SPARE_RESULTS)/6_1_fill.odb: $(PNR_ECO1_RESULTS)/6_final.odb $(PNR_SPARE_R
 $(PNR_SPARE_RESULTS)/6_final.gds: $(PNR_SPARE_RESULTS)/6_1_fill.odb
 	$(PNR_SPARE_MAKE) do-6_report
 	$(PNR_SPARE_MAKE) do-gds
+	rm -f $(PNR_SPARE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_SPARE_RESULTS)/6_final.def
 
 # ECO 2 (revision 03): a variant that starts from the spare base's final
 # database and rewires spare cells only, in metal and via layers
@@ -192,6 +195,8 @@ $(PNR_ECO2_RESULTS)/6_1_fill.odb: $(PNR_SPARE_RESULTS)/6_final.odb $(PNR_ECO2_RE
 $(PNR_ECO2_RESULTS)/6_final.gds: $(PNR_ECO2_RESULTS)/6_1_fill.odb
 	$(PNR_ECO2_MAKE) do-6_report
 	$(PNR_ECO2_MAKE) do-gds
+	rm -f $(PNR_ECO2_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(PNR_ECO2_RESULTS)/6_final.def
 
 # The 1.1 GHz grade: its own netlist, constraints and settings, in a
 # variant of the flow with results of its own
