@@ -164,10 +164,8 @@ if {$best eq {}} {
 }
 puts "eco2: cluster $best, [expr {$best_cost / 1000.0}] um to the five anchors"
 
-# The router follows every change from here on. The new wires' guides stay
-# below M5, so that only V1 to M4 change; the detailed router keeps the
-# flow's layer range, since a lower top layer would reroute every net above it.
-set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 1.0
+# The router follows every change from here on. The detailed router keeps
+# the flow's layer range, since a lower top layer reroutes every net above it.
 global_route -start_incremental
 
 set ::touched {}
