@@ -64,7 +64,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +sram_scramble_idle",
       "+test=registers +verilator+rand+reset+2",
-      "+test=errors +clear",
+      "+test=errors +clear +bad_writes",
       "+test=collisions",
       "+test=core_reset +verilator+rand+reset+2",
       "+test=fh_reset +verilator+rand+reset+2",

@@ -10,8 +10,8 @@ gds = "build/flow/results/asap7/bwe/eco2/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/bwe/spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4"]
-reason = "ECO 2 makes revision 03 by rewiring five spare cells of the spare base and the D pins of two registers in metal and vias; its router runs from M2 to M4, and V1 joins the cells' M1 pins, so only V1 to M4 may change"
+layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO 2 makes revision 03 by rewiring five spare cells of the spare base and the D pins of two registers in metal and vias. The router rewrites the whole wire of each of the 13 nets: the new wires and the wires removed from the spare base (the output of the AND gate of ID bit 0, which loses its only load, reached M6) lie in V1 to V5 and M2 to M6, which the change needs. Every other metal and via layer is held here: M1, which holds the cells' pins, and V6 to M9"
 
 # kit macros with own simulation models, and power views without internal power tables
 [[macro]]
@@ -71,6 +71,30 @@ fails = "bench"
 [[fault]]
 name = "clear_ignores_short_packets"
 build = "make eco2-sources && patch -d build/eco2/src -p1 < tests/faults/eco1_clear_select.patch"
+fails = "bench"
+
+# a write to ERRORS counts as a type error
+[[fault]]
+name = "counts_errors_write"
+build = "make eco2-sources && patch -d build/eco2/src -p1 < tests/faults/eco2_counts_errors_write.patch"
+fails = "bench"
+
+# of two type errors in consecutive cycles only the first counts
+[[fault]]
+name = "loses_back_to_back"
+build = "make eco2-sources && patch -d build/eco2/src -p1 < tests/faults/eco2_loses_back_to_back.patch"
+fails = "bench"
+
+# a write to GAIN counts as a type error
+[[fault]]
+name = "counts_good_writes"
+build = "make eco2-sources && patch -d build/eco2/src -p1 < tests/faults/eco2_counts_good_writes.patch"
+fails = "bench"
+
+# a write to 0x07 clears the counters that its data selects
+[[fault]]
+name = "unused_clears"
+build = "make eco2-sources && patch -d build/eco2/src -p1 < tests/faults/eco2_unused_clears.patch"
 fails = "bench"
 
 [[mode]]
