@@ -4,6 +4,7 @@ export FLOW_HOME
 
 SIGNOFF_JOBS ?= 8
 PLOT_PYTHON ?= /usr/bin/python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 RESULTS = build/flow/results/asap7/bwe/base
 PLACED_NETLIST = build/synth/place/bwe_place.v
 
@@ -35,6 +36,26 @@ SCAN_ATPG_CELLS = eco1_
 LEVEL_OWN_CHECKS = clear-probe clear-probe-self-test
 SCAN_FAULT_SEED = 3
 SCAN_COVERAGE_FAULTS = 12000
+else ifeq ($(LEVEL),bwe_spare)
+FINAL = build/flow/results/asap7/bwe/spare
+LEVEL_DIR = build/bwe_spare
+BLOCK_ID = 42574502
+SCAN_ATPG_CELLS = eco1_
+SCAN_MADE_FOR = build/flow/results/asap7/bwe/eco1/6_final.v
+LEVEL_OWN_CHECKS = clear-probe clear-probe-self-test spare-list spare-patterns
+LEVEL_VIEWS = $(abspath $(SPARE_LIST))
+SCAN_FAULT_SEED = 5
+SCAN_COVERAGE_FAULTS = 12000
+else ifeq ($(LEVEL),bwe_eco2)
+FINAL = build/flow/results/asap7/bwe/eco2
+LEVEL_DIR = build/bwe_eco2
+BLOCK_ID = 42574503
+SCAN_ATPG_CELLS = $(ECO2_USED_SPARES)
+LEVEL_OWN_CHECKS = mask-diff mask-diff-self-test clear-probe clear-probe-self-test
+CLEAR_PROBE_SRC = build/eco2/src
+LEVEL_VIEWS = $(abspath $(MASK_DIFF))
+SCAN_FAULT_SEED = 6
+SCAN_COVERAGE_FAULTS = 12000
 else ifeq ($(LEVEL),bwe)
 FINAL = build/flow/results/asap7/bwe/eco
 LEVEL_DIR = build
@@ -42,8 +63,9 @@ BLOCK_ID = 42574501
 SCAN_FAULT_SEED = 1
 SCAN_COVERAGE_FAULTS = 2500
 else
-$(error LEVEL is bwe, bwe_eco1 or bwe_1100)
+$(error LEVEL is bwe, bwe_eco1, bwe_1100, bwe_spare or bwe_eco2)
 endif
+SCAN_MADE_FOR ?=
 FINAL_NETLIST = $(FINAL)/6_final.v
 CHECKS = $(LEVEL_DIR)/checks
 SIGNOFF_OUT = build/signoff/$(LEVEL)
@@ -58,11 +80,13 @@ include tools/scan_capture.mk
 include tools/clear_probe.mk
 -include tools/handoff.mk
 
-.PHONY: all preflight preflight-self-test model cases views bench eco-sources eco-model eco-bench early ports scan checks-self-test ci signoff \
+.PHONY: all preflight preflight-self-test model cases views bench eco-sources eco-model eco-bench early ports scan checks-self-test signoff \
   own-checks port-hold port-hold-self-test ir-pictures release scan-patterns scan-capture scan-capture-self-test \
   scan-coverage scan-coverage-self-test scan-capture-short scan-fault-check clean \
-  signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco-ci eco1-cells-picture \
-  scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare ci-1100 clock-report
+  signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco1-cells-picture \
+  scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare clock-report \
+  spare-patterns signoff-spare-run signoff-eco2-run spare-list mask-diff mask-diff-self-test \
+  eco2-cells-picture spare-cells-picture lef-compare-spare
 
 all: ci
 
@@ -125,6 +149,29 @@ eco-bench: eco-sources $(SRAM_VIEWS)
 	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/eco1_bench
 
+# ECO 2: revision 03's patches applied after revision 02's, in the same way
+ECO2_SRC = build/eco2/src
+ECO2_PATCHES = $(ECO_PATCHES) eco2/rtl.patch eco2/model.patch eco2/tb.patch
+
+.PHONY: eco2-sources eco2-model eco2-bench synth-eco2
+
+eco2-sources:
+	set -e; mkdir -p $(dir $(ECO2_SRC)); copy=$$(mktemp -d $(ECO2_SRC).new.XXXXXX); \
+	cp -r rtl tb model $$copy/; \
+	for file in $(ECO2_PATCHES); do \
+	  [ -f $$file ] || { echo "eco2: missing $$file"; rm -rf $$copy; exit 1; }; \
+	  patch -d $$copy -p1 --fuzz=0 --no-backup-if-mismatch < $$file || { rm -rf $$copy; exit 1; }; done; \
+	mkdir -p $(ECO2_SRC); \
+	rsync -rc --delete $$copy/ $(ECO2_SRC)/; \
+	rm -rf $$copy
+
+eco2-model: eco2-sources
+	python3 $(ECO2_SRC)/model/test_bwe_model.py
+
+eco2-bench: eco2-sources $(SRAM_VIEWS)
+	signoff run signoff/bwe_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/eco2_bench
+
 # SRAM power views without internal power, for sign-off's power and drop
 
 SRAM_VIEWS = build/views/fakeram_256x64.lib build/views/fakeregfile_128x64.lib
@@ -167,6 +214,10 @@ checks-self-test: $(RESULTS)/3_place.def
 # scan capture, the reset in scan mode and stuck-at coverage, from patterns
 # whose expected values come from the netlist with its flops set directly
 
+# The spare base is tested with revision 02's patterns: they are written from
+# bwe_eco1's netlist with its settings, so that the levels need not wait for
+# each other, and must equal bwe_eco1's file where that exists.
+SCAN_PATTERN_NETLIST = $(or $(SCAN_MADE_FOR),$(FINAL_NETLIST))
 SCAN_PATTERNS = $(LEVEL_DIR)/scan/patterns/bwe_scan.patterns
 SCAN_RANDOM = 1024
 SCAN_SEED = 1
@@ -190,14 +241,14 @@ scan-patterns: $(SCAN_PATTERNS)
 SCAN_INPUTS = $(LEVEL_DIR)/scan/patterns/inputs.txt
 $(SCAN_INPUTS): FORCE
 	mkdir -p $(dir $@)
-	{ sha256sum $(FINAL_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py \
+	{ sha256sum $(SCAN_PATTERN_NETLIST) $(SCAN_CHAINS) flow/scan_patterns.py flow/scan_model.py flow/scan_atpg.py \
 	  flow/scan_sequential.py; echo "$(SCAN_RANDOM) $(SCAN_SEED) $(SCAN_ATPG_SEED) $(SCAN_ATPG_SKIP) $(SCAN_ATPG_CELLS) \
 	  $(SCAN_ATPG_FAULTS) $(SCAN_ATPG_LIMIT) $(SCAN_SEQUENTIAL) $(SCAN_SEQUENTIAL_LIMIT)"; } > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
 $(SCAN_PATTERNS): $(SCAN_INPUTS)
-	set -o pipefail; $(SCAN_PYTHON) flow/scan_patterns.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) --out $@ \
+	set -o pipefail; $(SCAN_PYTHON) flow/scan_patterns.py --netlist $(SCAN_PATTERN_NETLIST) --report $(SCAN_CHAINS) --out $@ \
 	  --random $(SCAN_RANDOM) --seed $(SCAN_SEED) --fault-seed $(SCAN_ATPG_SEED) \
 	  --skip-faults $(SCAN_ATPG_SKIP) --atpg-faults $(SCAN_ATPG_FAULTS) --atpg-limit $(SCAN_ATPG_LIMIT) \
 	  $(if $(SCAN_ATPG_CELLS),--atpg-cells $(SCAN_ATPG_CELLS)) \
@@ -205,16 +256,16 @@ $(SCAN_PATTERNS): $(SCAN_INPUTS)
 	  --sequential-limit $(SCAN_SEQUENTIAL_LIMIT) --macro-tests $(SCAN_MACRO_TESTS) | tee $(dir $@)scan_patterns.log
 
 scan-capture: $(SCAN_PATTERNS)
-	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
+	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) $(if $(SCAN_MADE_FOR),--made-for $(SCAN_MADE_FOR)) --top bwe \
 	  --report $(SCAN_CHAINS) --work $(CHECKS)/scan_capture
 
 scan-capture-self-test: $(SCAN_PATTERNS)
-	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) --top bwe \
+	python3 signoff/checks/scan_capture.py --netlist $(FINAL_NETLIST) --patterns $(SCAN_PATTERNS) $(if $(SCAN_MADE_FOR),--made-for $(SCAN_MADE_FOR)) --top bwe \
 	  --report $(SCAN_CHAINS) --work $(CHECKS)/scan_capture_self --self-test --macro-tests $(SCAN_MACRO_TESTS)
 
 scan-coverage: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
-	  --patterns $(SCAN_PATTERNS) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
+	  --patterns $(SCAN_PATTERNS) $(if $(SCAN_MADE_FOR),--made-for $(SCAN_MADE_FOR)) --faults $(SCAN_COVERAGE_FAULTS) --seed $(SCAN_FAULT_SEED) \
 	  --target $(SCAN_COVERAGE_TARGET) --out $(CHECKS)/scan_coverage/coverage.txt
 
 # every fault on the cells that an ECO added, at the level that has them
@@ -226,7 +277,7 @@ scan-coverage-cells: $(SCAN_PATTERNS)
 
 scan-coverage-self-test: $(SCAN_PATTERNS)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
-	  --patterns $(SCAN_PATTERNS) --faults 500 --seed $(SCAN_FAULT_SEED) \
+	  --patterns $(SCAN_PATTERNS) $(if $(SCAN_MADE_FOR),--made-for $(SCAN_MADE_FOR)) --faults 500 --seed $(SCAN_FAULT_SEED) \
 	  --target $(SCAN_COVERAGE_TARGET) --out $(CHECKS)/scan_coverage_self/coverage.txt --self-test
 
 # faults of the coverage sample planted in netlist copies: detected ones must
@@ -252,36 +303,26 @@ scan-capture-short:
 	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short_self --self-test \
 	  --macro-tests $(SCAN_SHORT_MACRO_TESTS)
 
-# the landing's checks: model, bench, flow through placement, equivalence, early sign-off
-
-ci: preflight model bench synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir equivalence-place scan \
-  scan-capture-short early checks-self-test eco-ci ci-1100
-
-# ECO 1 at landing: the patches apply, the patched model, design and bench
-# pass, and the constraints hold on the synthesized netlist of revision 02
-eco-ci: eco-model $(SRAM_VIEWS)
-	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1_ci
-	$(MAKE) --no-print-directory clear-probe clear-probe-self-test
-	$(MAKE) --no-print-directory synth-eco1
-	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --early build/eco1/synth/bwe.v --out build/signoff/eco1_early
-
-# The 1.1 GHz grade at landing: its bench is revision 02's, which eco-ci runs,
-# so only lock and design here; then the flow through placement, the
-# floorplan check and the constraints on the placed design.
-ci-1100: eco-sources $(SRAM_VIEWS)
-	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/g1100_ci
-	$(MAKE) --no-print-directory synth-1100
-	$(MAKE) --no-print-directory pnr-1100-place-def
-	$(MAKE) --no-print-directory floorplan-1100 pnr-1100-ir
-	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --early build/flow/results/asap7/bwe/g1100/3_place.def \
-	  --out build/signoff/g1100_early
+include ci.mk
 
 # every check on the routed design at both levels, from a clean build
 
+# The ECO levels start from each other's final databases, so their layouts
+# and the patched RTL's syntheses are made first, one after the other; the
+# sign-offs and own checks then run side by side.
 signoff: signoff-base
 	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory -j 3 own-checks-base signoff-eco1-run signoff-1100-run
+	$(MAKE) --no-print-directory eco2-sources
+	$(MAKE) --no-print-directory synth-eco1
+	$(MAKE) --no-print-directory synth-eco2
+	$(MAKE) --no-print-directory pnr-eco1
+	$(MAKE) --no-print-directory pnr-spare
+	$(MAKE) --no-print-directory pnr-eco2
+	$(MAKE) --no-print-directory -j 5 own-checks-base signoff-eco1-run signoff-1100-run signoff-spare-run \
+	  signoff-eco2-run
 	$(MAKE) --no-print-directory lef-compare
+	$(MAKE) --no-print-directory lef-compare-spare
+	$(MAKE) --no-print-directory spare-patterns LEVEL=bwe_spare
 
 # the base's own checks and the whole of ECO 1 run side by side once the base
 # is signed off
@@ -295,6 +336,10 @@ own-checks-base:
 # script on the base's final database
 synth-eco1: eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=build/eco1/synth SYNTH_DESIGN=eco/design.json
+
+# revision 03 synthesized, the reference of ECO 2's equivalence check
+synth-eco2: eco2-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=build/eco2/synth SYNTH_DESIGN=eco2/design.json
 
 signoff-eco1: pnr-eco
 	$(MAKE) --no-print-directory signoff-eco1-run
@@ -323,6 +368,64 @@ signoff-1100-run:
 	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_1100
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_1100
 
+# The spare base: spare cells added to revision 02's routed database at
+# 1.0 GHz, with the function unchanged
+signoff-spare-run:
+	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory synth-eco1
+	$(MAKE) --no-print-directory pnr-spare
+	$(MAKE) --no-print-directory pnr-spare-picture spare-cells-picture
+	signoff run signoff/bwe_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_spare
+	$(MAKE) --no-print-directory own-checks LEVEL=bwe_spare
+
+# ECO 2: revision 03 in metal on the spare base; the patched RTL is
+# synthesized for the equivalence check
+signoff-eco2-run:
+	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory synth-eco2
+	$(MAKE) --no-print-directory pnr-eco2
+	$(MAKE) --no-print-directory pnr-eco2-picture eco2-cells-picture
+	signoff run signoff/bwe_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_eco2
+	$(MAKE) --no-print-directory own-checks LEVEL=bwe_eco2
+
+# the spare base's patterns against bwe_eco1's, where those were written
+spare-patterns:
+	if [ -f build/bwe_eco1/scan/patterns/bwe_scan.patterns ]; then \
+	  cmp build/bwe_eco1/scan/patterns/bwe_scan.patterns $(SCAN_PATTERNS) && \
+	  echo "spare-patterns: the spare base's patterns equal revision 02's"; \
+	else echo "spare-patterns: bwe_eco1 has no patterns yet, nothing compared"; fi
+
+# the spare list of the hand-off, checked against the cluster plan
+SPARE_LIST = build/flow/results/asap7/bwe/spare/spare_list.txt
+spare-list:
+	python3 signoff/checks/spare_list.py --list $(SPARE_LIST) --plan flow/spare_clusters.txt \
+	  --def build/flow/results/asap7/bwe/spare/6_final.def --start-def build/flow/results/asap7/bwe/eco1/6_final.def
+	python3 signoff/checks/spare_list.py --list $(SPARE_LIST) --plan flow/spare_clusters.txt \
+	  --def build/flow/results/asap7/bwe/spare/6_final.def --start-def build/flow/results/asap7/bwe/eco1/6_final.def \
+	  --self-test
+
+# the cluster whose spares ECO 2 used (flow/eco2.tcl prints it); every fault
+# on its cells is a target of revision 03's patterns
+ECO2_USED_SPARES = spare_49_
+
+# the masks that ECO 2 changed: a layer-by-layer XOR against the spare base
+MASK_DIFF = build/bwe_eco2/changed_masks.txt
+mask-diff:
+	mkdir -p $(dir $(MASK_DIFF))
+	$(KLAYOUT_PYTHON) signoff/checks/mask_diff.py --start build/flow/results/asap7/bwe/spare/6_final.gds \
+	  --changed build/flow/results/asap7/bwe/eco2/6_final.gds --out $(MASK_DIFF) --threads 4
+
+mask-diff-self-test:
+	$(KLAYOUT_PYTHON) signoff/checks/mask_diff.py --start build/flow/results/asap7/bwe/spare/6_final.gds \
+	  --self-test --threads 4
+
+# every spare of the block, and those that ECO 2 used
+eco2-cells-picture:
+	mkdir -p build/bwe_eco2
+	$(PLOT_PYTHON) flow/spare_picture.py --def build/flow/results/asap7/bwe/eco2/6_final.def \
+	  --start-def build/flow/results/asap7/bwe/spare/6_final.def $(addprefix --lef ,$(ECO1_LEFS) $(SRAM_LEFS)) \
+	  --out build/bwe_eco2/spare_cells.png
+
 # the grade's placed design against the floorplan and scan targets of its settings
 G1100_PLACED = build/flow/results/asap7/bwe/g1100/3_place.def
 floorplan-1100:
@@ -345,26 +448,53 @@ lef-compare:
 	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(G1100_LEF)
 	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --lef $(G1100_LEF) --self-test
 
-# every level with the release bars, then the hand-off views of both grades
-# of revision 02
+# the abstracts of the spare base and of revision 03 against release 1.3's
+SPARE_LEF = build/bwe_spare/handoff/bwe.lef
+ECO2_LEF = build/bwe_eco2/handoff/bwe.lef
+lef-compare-spare:
+	$(MAKE) --no-print-directory $(abspath $(RELEASE_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/eco1) \
+	  HANDOFF_DIR=$(abspath $(dir $(RELEASE_LEF)))
+	$(MAKE) --no-print-directory $(abspath $(SPARE_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/spare) \
+	  HANDOFF_DIR=$(abspath $(dir $(SPARE_LEF)))
+	$(MAKE) --no-print-directory $(abspath $(ECO2_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/eco2) \
+	  HANDOFF_DIR=$(abspath $(dir $(ECO2_LEF)))
+	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(SPARE_LEF)
+	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(ECO2_LEF)
+
+# every level with the release bars, then the hand-off views of every level
+# that the release delivers
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory release-views LEVEL=bwe_eco1
 	$(MAKE) --no-print-directory release-views LEVEL=bwe_1100
+	$(MAKE) --no-print-directory release-views LEVEL=bwe_spare
+	$(MAKE) --no-print-directory release-views LEVEL=bwe_eco2
 
 # the added cells among their neighbours
 ECO1_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 eco1-cells-picture:
 	mkdir -p build/bwe_eco1
 	$(PLOT_PYTHON) flow/eco_picture.py --def build/flow/results/asap7/bwe/eco1/6_final.def \
 	  $(addprefix --lef ,$(ECO1_LEFS)) --prefix eco1_ --out build/bwe_eco1/eco1_cells.png
+
+# the spares over the whole block, macros included, and the cluster at the
+# parser's centre among its neighbours
+SPARE_LEFS = $(ECO1_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef)
+spare-cells-picture:
+	mkdir -p build/bwe_spare
+	$(PLOT_PYTHON) flow/eco_picture.py --def build/flow/results/asap7/bwe/spare/6_final.def \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --prefix spare_ --out build/bwe_spare/spare_cells.png
+	$(PLOT_PYTHON) flow/eco_picture.py --def build/flow/results/asap7/bwe/spare/6_final.def \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --prefix spare_49_ --out build/bwe_spare/spare_cluster_49.png
 
 release-views:
 	$(MAKE) --no-print-directory handoff handoff-self-test HANDOFF_FINAL=$(abspath $(FINAL)) HANDOFF_SIGNOFF=$(abspath $(SIGNOFF_OUT)) \
 	  HANDOFF_TOML=$(abspath signoff/$(LEVEL).toml) HANDOFF_DIR=$(abspath $(LEVEL_DIR)/handoff) \
 	  HANDOFF_FUNC_SDC=$(abspath $(FUNC_SDC)) HANDOFF_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	  HANDOFF_IR_MAPS="$(LEVEL_DIR)/ir_pictures/ir_vdd.png $(LEVEL_DIR)/ir_pictures/ir_vss.png" \
-	  HANDOFF_PATTERNS=$(SCAN_PATTERNS) HANDOFF_PATTERNS_PASSED=$(CHECKS)/scan_capture/passed.txt
+	  HANDOFF_PATTERNS=$(SCAN_PATTERNS) HANDOFF_PATTERNS_PASSED=$(CHECKS)/scan_capture/passed.txt \
+	  HANDOFF_EXTRA="$(LEVEL_VIEWS)"
 
 own-checks:
 	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)

@@ -307,7 +307,8 @@ class Model:
             if SCAN_FLOP.match(base) or PLAIN_FLOP.match(base):
                 kind = "scan" if SCAN_FLOP.match(base) else "plain"
                 inputs, outputs = SEQUENTIAL_PINS[kind]
-                pins = self.pins_of(name, connections, inputs + outputs)
+                # a spare flop's output is left open
+                pins = self.pins_of(name, connections, inputs + outputs, allow_open=outputs if kind == "plain" else ())
                 flop = {"name": name, "kind": kind, "pins": pins, "cell": len(self.cells)}
                 self.claim(driver, pins["QN"], f"{name}/QN")
                 self.flops.append(flop)
@@ -896,6 +897,7 @@ class ScanTest:
             for net in gate["outputs"]:
                 self.kind[net] = ("gate", index)
         self.path = {number: self.trace_clock(flop["pins"]["CLK"], flop["name"])
+                     if self.domain[number] is not None else (None, [])
                      for number, flop in enumerate(model.flops)}
         self.flops_behind = {}
         for number, (root, gates) in self.path.items():
@@ -936,11 +938,16 @@ class ScanTest:
             sources[name] = 1 << model.clocks.index(name)
         sources["state"] = [(0, mask)] * len(model.flops)
         low, high = model.evaluate(sources, mask)
+        tied = {net for gate in model.gates if gate["base"].startswith("TIE") for net in gate["outputs"]}
         domain = {}
         for number, flop in enumerate(model.flops):
             net = flop["pins"]["CLK"]
             clocked = high[0][net] & low[1][net]
             names = [name for bit, name in enumerate(model.clocks) if clocked >> bit & 1]
+            # a spare flop, its clock tied low, is in no domain and never captures
+            if not names and flop["kind"] == "plain" and net in tied:
+                domain[number] = None
+                continue
             if len(names) != 1:
                 raise ModelError(f"{flop['name']} is clocked by {names or 'no clock'} in shift")
             domain[number] = names[0]

@@ -89,6 +89,20 @@ proc is_macro {pin} {
     return [[$instance getMaster] isBlock]
 }
 
+# a spare flop's clock pin is tied low by its cluster's tie cell
+proc is_tied {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc collect_sinks {} {
     set sinks [dict create]
     set unclocked {}
@@ -97,7 +111,7 @@ proc collect_sinks {} {
             continue
         }
         set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 0} {
+        if {[llength $clocks] == 0 && ![is_tied $pin]} {
             lappend unclocked [get_full_name $pin]
         }
         foreach clock $clocks {

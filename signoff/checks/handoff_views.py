@@ -201,7 +201,7 @@ def check_files(args, report):
         if len(words) != 2:
             raise ValueError("unparsed MANIFEST line: %s" % line.strip())
         listed[words[1]] = words[0]
-    expected = VIEWS + (IR_MAPS if args.ir_maps else []) + ([PATTERNS] if args.patterns_passed else [])
+    expected = VIEWS + (IR_MAPS if args.ir_maps else []) + ([PATTERNS] if args.patterns_passed else []) + args.extra
     missing = [view for view in expected if view not in listed or not os.path.isfile(os.path.join(args.dir, view))]
     wrong = [view for view in expected if view in listed and os.path.isfile(os.path.join(args.dir, view))
              and sha256(os.path.join(args.dir, view)) != listed[view]]
@@ -799,7 +799,7 @@ def self_test(args):
                              lambda found: "%s%.2f" % (found.group(1), float(found.group(2)) + 20), text)),
         ("no slack with the driver in the FF log", "slack_ff", "@log_ff", edit(r"^handoff: ff with driver: .*?\n", "")),
     ]
-    views = VIEWS + ([PATTERNS] if args.patterns_passed else [])
+    views = VIEWS + ([PATTERNS] if args.patterns_passed else []) + args.extra
     missed = []
     with tempfile.TemporaryDirectory() as folder:
         copy, logs, signoff = (os.path.join(folder, name) for name in ("views", "logs", "signoff"))
@@ -848,6 +848,8 @@ def self_test(args):
                        "--core-period", str(args.core_period)] + (["--ir-maps"] if view == "@ir" else [])
             if args.patterns_passed:
                 command += ["--patterns-passed", os.path.abspath(args.patterns_passed)]
+            for name in args.extra:
+                command += ["--extra", name]
             result = subprocess.run(command, capture_output=True, text=True)
             verdicts = {}
             for state, name in re.findall(r"^(PASS|FAIL) (\S+): ", result.stdout, re.M):
@@ -915,6 +917,8 @@ def main():
     parser.add_argument("--core-period", type=float, default=1000.0, help="the grade's core clock period in ps")
     parser.add_argument("--ir-maps", action="store_true", help="the set holds the IR maps")
     parser.add_argument("--patterns-passed", help="the capture simulation's record; the set holds the patterns")
+    parser.add_argument("--extra", action="append", default=[],
+                        help="a further view of the level, such as its spare list; listed in the manifest")
     parser.add_argument("--self-test", action="store_true",
                         help="check that an unbroken copy of the views passes and broken copies fail")
     args = parser.parse_args()

@@ -707,8 +707,13 @@ def expected_counts(patterns, width, shift):
     return chains, kinds
 
 
+# the netlist that the patterns were written for, where they are applied to another
+MADE_FOR = None
+
+
 def run(netlist, patterns_path, top, work, report=None, select=None, max_patterns=None, check_sha=True,
         parsed=None):
+    made_for = MADE_FOR
     work = os.path.abspath(work)
     if not os.path.isfile(netlist):
         raise CheckError(f"no netlist {netlist}")
@@ -716,10 +721,12 @@ def run(netlist, patterns_path, top, work, report=None, select=None, max_pattern
     if header["design"] != top:
         raise CheckError(f"the pattern file is for {header['design']}, not {top}")
     if check_sha:
-        digest = sha256(netlist)
+        digest = sha256(made_for or netlist)
         if digest != header["netlist"]:
             raise CheckError(f"the pattern file was made for netlist {header['netlist'][:12]}..., "
-                             f"{netlist} is {digest[:12]}...")
+                             f"{made_for or netlist} is {digest[:12]}...")
+        if made_for:
+            print(f"patterns of {made_for}, applied to {netlist}")
     else:
         print(f"netlist sha256 not checked: {netlist} is a modified copy")
 
@@ -1161,11 +1168,15 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build/scan/capture"))
     parser.add_argument("--report", help="chain report, whose order is compared with the netlist's chains")
     parser.add_argument("--max-patterns", type=int, help="apply only the first patterns of the file")
+    parser.add_argument("--made-for", help="the netlist that the patterns were written for, when they are "
+                        "applied to another one, such as a netlist with spare cells added")
     parser.add_argument("--self-test", action="store_true",
                         help="also run two flipped expected bits and three broken netlists, each of which must fail")
     parser.add_argument("--macro-tests", help="macro read bits and write data faults of the pattern generator, "
                         "needed by the self-test")
     arguments = parser.parse_args()
+    global MADE_FOR
+    MADE_FOR = arguments.made_for
 
     if shutil.which("make") is None:
         print("scan_capture: FAIL, make is not installed")

@@ -137,7 +137,7 @@ def domains(model, test):
     bit = {name: 1 << index for index, name in enumerate(model.clocks)}
     behind = [0] * len(model.net_names)
     for number, flop in enumerate(model.flops):
-        behind[flop["pins"]["QN"]] |= bit[test.domain[number]]
+        behind[flop["pins"]["QN"]] |= bit.get(test.domain[number], 0)
     for index in model.order:
         gate = model.gates[index]
         if index in model.clock_gate_set:
@@ -151,11 +151,11 @@ def domains(model, test):
     for number, flop in enumerate(model.flops):
         for pin in ("D", "SE", "SI"):
             if pin in flop["pins"]:
-                ahead[flop["pins"][pin]] |= bit[test.domain[number]]
+                ahead[flop["pins"][pin]] |= bit.get(test.domain[number], 0)
     for gate, flops in test.flops_behind.items():
         for net in model.gates[gate]["inputs"][1:]:
             for number in flops:
-                ahead[net] |= bit[test.domain[number]]
+                ahead[net] |= bit.get(test.domain[number], 0)
     for index in reversed(model.order):
         gate = model.gates[index]
         if index in model.clock_gate_set:
@@ -175,7 +175,7 @@ def crossing(model, test, fault, behind, ahead):
     name, base, inputs, outputs, kind, number = model.cells[cell]
     if kind == "flop":
         pins = model.flops[number]["pins"]
-        own = 1 << model.clocks.index(test.domain[number])
+        own = 1 << model.clocks.index(test.domain[number]) if test.domain[number] is not None else 0
         if pin == "QN":
             sources, sinks = own, ahead[pins["QN"]]
         elif pin == "CLK":
@@ -206,7 +206,7 @@ def run(arguments, patterns_path, label=""):
     chains = scan_model.read_chain_report(arguments.report)
     test = scan_model.ScanTest(model, chains)
     patterns = scan_model.Patterns.read(patterns_path)
-    if not arguments.any_netlist and patterns.netlist != scan_model.sha256(arguments.netlist):
+    if not arguments.any_netlist and patterns.netlist != scan_model.sha256(arguments.made_for or arguments.netlist):
         raise CheckError(f"{patterns_path} was written for another netlist")
     if patterns.shift_cycles != test.shift_cycles or patterns.inputs != test.forced \
             or patterns.outputs != test.measured:
@@ -330,6 +330,8 @@ def main():
     parser.add_argument("--list", type=int, default=20, help="missed faults listed")
     parser.add_argument("--out", help="report file")
     parser.add_argument("--any-netlist", action="store_true", help=argparse.SUPPRESS)
+    parser.add_argument("--made-for", help="the netlist that the patterns were written for, when they are "
+                        "applied to another one, such as a netlist with spare cells added")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
 

@@ -308,6 +308,12 @@ def run(netlist, report, top, work):
     instances = read_instances(text, top)
     plain = [name for name, (master, pins) in instances.items()
              if re.match(r"(DFF|DHL|DLL|SDFL)\w*_ASAP7", master) and "reset_sync" not in name]
+    # a spare flop has its clock tied low and is on no chain
+    tied = {pins.get("L") for master, pins in instances.values() if master.startswith("TIELO")}
+    spares = [name for name in plain if instances[name][1].get("CLK") in tied]
+    plain = [name for name in plain if name not in spares]
+    if spares:
+        print(f"scan_shift: {len(spares)} spare flops with the clock tied low, on no chain")
     if plain:
         raise CheckError(f"{len(plain)} flops outside the reset synchronizers are not scan flops: {plain[:5]}")
     for index, chain in chains.items():
