@@ -53,3 +53,21 @@ bwe_eco1,setup_slack_ns,0.028295
 bwe_eco1,synth_cells,32319
 bwe_eco1,timed_endpoints,43039
 bwe_eco1,wire_length_um,348961
+bwe_spare,bench_engine_width,4
+bwe_spare,bench_id_cycles,64
+bwe_spare,bench_id_cycles_bf,64
+bwe_spare,cell_area_um2,6516.17
+bwe_spare,core_area_um2,29273.8
+bwe_spare,cycles_per_id,64
+bwe_spare,cycles_per_id_bf,64
+bwe_spare,die_area_um2,30815.4
+bwe_spare,excepted_endpoints,162
+bwe_spare,exceptions,9
+bwe_spare,hold_slack_ns,0.005201
+bwe_spare,max_delays_ns,1
+bwe_spare,period_ns,1
+bwe_spare,power_mw,47.2272
+bwe_spare,setup_slack_ns,0.028287
+bwe_spare,synth_cells,32319
+bwe_spare,timed_endpoints,43039
+bwe_spare,wire_length_um,349337
