@@ -53,6 +53,24 @@ bwe_eco1,setup_slack_ns,0.028295
 bwe_eco1,synth_cells,32319
 bwe_eco1,timed_endpoints,43039
 bwe_eco1,wire_length_um,348961
+bwe_eco2,bench_engine_width,4
+bwe_eco2,bench_id_cycles,64
+bwe_eco2,bench_id_cycles_bf,64
+bwe_eco2,cell_area_um2,6516.17
+bwe_eco2,core_area_um2,29273.8
+bwe_eco2,cycles_per_id,64
+bwe_eco2,cycles_per_id_bf,64
+bwe_eco2,die_area_um2,30815.4
+bwe_eco2,excepted_endpoints,162
+bwe_eco2,exceptions,9
+bwe_eco2,hold_slack_ns,0.005201
+bwe_eco2,max_delays_ns,1
+bwe_eco2,period_ns,1
+bwe_eco2,power_mw,47.2272
+bwe_eco2,setup_slack_ns,0.028287
+bwe_eco2,synth_cells,32494
+bwe_eco2,timed_endpoints,43039
+bwe_eco2,wire_length_um,349369
 bwe_spare,bench_engine_width,4
 bwe_spare,bench_id_cycles,64
 bwe_spare,bench_id_cycles_bf,64

@@ -10,8 +10,8 @@ gds = "build/flow/results/asap7/bwe/eco2/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/bwe/spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 2 makes revision 03 by rewiring five spare cells of the spare base and the D pins of two registers in metal and vias. The router rewrites the whole wire of each of the 13 nets: the new wires and the wires removed from the spare base (the output of the AND gate of ID bit 0, which loses its only load, reached M6) lie in V1 to V5 and M2 to M6, which the change needs. Every other metal and via layer is held here: M1, which holds the cells' pins, and V6 to M9"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO 2 makes revision 03 by rewiring five spare cells of the spare base and the D pins of two registers in metal and vias. The router rewrites the whole wire of each of the 13 nets: the new wires and the wires removed from the spare base (the output of the AND gate of ID bit 0, which loses its only load, reached M6) lie in V1 to V5 and M2 to M6, which the change needs. V6 to M9 are held here. M1 is held by the changed-mask check (make mask-diff), which finds no difference in it: the new V1 vias land inside the cells' M1 pins, and this check counts each of them as an M1 change"
 
 # kit macros with own simulation models, and power views without internal power tables
 [[macro]]
