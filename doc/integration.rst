@@ -34,11 +34,16 @@ Revisions
 ---------
 
 These notes describe revision 02 of the block (release 1.3), whose ``ID``
-register reads 0x4257_4502.  It differs from revision 01 (releases 1.0 to
-1.2, ``ID`` 0x4257_4501) in one register: a write to ``ERRORS`` clears the
-error counters that its data bits 3:0 select, where revision 01 ignores the
-write and only a core reset clears them.  Software that clears the counters
+register reads 0x4257_4502, and revision 03 (release 1.5, 0x4257_4503).
+Revision 02 differs from revision 01 (releases 1.0 to 1.2, ``ID``
+0x4257_4501) in one register: a write to ``ERRORS`` clears the error
+counters that its data bits 3:0 select, where revision 01 ignores the write
+and only a core reset clears them.  Software that clears the counters
 should read ``ID`` first, since on revision 01 the write has no effect.
+Revision 03 also counts a write to an address that takes no writes as a
+type error (section Revision 03 and its masks); software that writes such
+addresses on purpose sees the type-error counter move on revision 03 only.
+Revision 03 exists at 1.0 GHz only; the 1.1 GHz grade is revision 02.
 
 Revision 02 was made by ECO 1 on the signed-off database of release 1.2.  Its
 50 added gates sit in free sites next to the register block, and only the
@@ -46,6 +51,55 @@ Revision 02 was made by ECO 1 on the signed-off database of release 1.2.  Its
 placement of every other cell, clock tree and power grid are those of release
 1.2, so the abstract and the pin order are unchanged, and the timing, power
 and drop figures below hold for both revisions.
+
+Spare cells
+-----------
+
+The 1.0 GHz grade carries 684 spare cells in 57 clusters, added to the routed
+layout of revision 02 as level ``bwe_spare`` (release 1.5) and used by
+revision 03.  A cluster holds two NAND2x1, two NOR2x1, two INVx2, an AOI21x1,
+an OAI21x1, an XNOR2x1, an AO22x1, a BUFx4, a DFFHQNx1 and a TIELOx1 that ties
+every input of the other twelve low.  Outputs are open.  The clusters stand
+on a 25 um grid over the standard-cell area and at 12.5 um around the parser,
+the register block, the write queue and the bank arbiter, never over a macro
+or in the notch (specification, Spare cells).  The spare list in the hand-off
+views (``spare_list.txt``) gives each cell's instance, type, lower-left
+corner in um and cluster.
+
+A metal fix disconnects a spare's pins from its cluster's tie net
+(``spare_NN_tie_lo``) and routes its inputs and output, in the layers V1 to
+M7 only.  Fill, decap, taps and every other cell stay where they are.  The
+spares are marked dont_touch, so that no repair uses them; a fix clears the
+mark on the cells that it uses.
+
+A spare flop needs more care than a gate:
+
+- it adds a sink to the clock tree, which the tree was not balanced for.  The
+  new pin and wire also load the leaf that the neighbouring flops share, so
+  their arrival, skew and hold must be timed again, and sign-off's frozen
+  clock tree must list the flop as a change;
+- it is not on a scan chain, so it is unknown in every capture and hides the
+  faults around it;
+- it has no reset, and only an inverted output.
+
+The spare cells' faults are untestable while they are tied, because their
+outputs drive nothing, and the scan coverage counts them so.
+
+Revision 03 and its masks
+-------------------------
+
+Revision 03 (release 1.5, ``ID`` 0x4257_4503) counts a write packet to an
+address other than ``GAIN``, ``SLOT_ENABLE`` and ``ERRORS`` as a type error,
+in the cycle and stream order in which an undefined packet would be counted
+(interface, Revisions).  It was made on the spare base by ECO 2 in metal and
+vias only: five spares of cluster 49, next to the parser, were rewired, and the
+D pins of the type-error register and of ``st_tdata[0]`` moved to new nets.
+Thirteen nets were routed again, and no cell was added, removed, resized or
+moved.  The changed-mask list of the hand-off views
+(``changed_masks.txt``) gives each layer in which the GDS of revision 03
+differs from the spare base's, with the area of the difference; every
+front-end and cell layer, M1 included, is unchanged, so a chip built from
+revision 02's spare base needs only those masks again.
 
 Speed grades
 ------------
@@ -716,15 +770,18 @@ Hand-off views
 --------------
 
 ``make release`` builds the block from a clean checkout, runs the whole
-sign-off of the three levels with its release bars and the block's own
+sign-off of the five levels with its release bars and the block's own
 checks, and then writes the views of revision 02 at 1.0 GHz into
-``build/bwe_eco1/handoff`` and at 1.1 GHz into ``build/bwe_1100/handoff``
-(``make release-views LEVEL=bwe_eco1`` or ``LEVEL=bwe_1100`` alone writes
-them from an existing build).  Every view comes from the database that
-sign-off judged (``build/flow/results/asap7/bwe/eco1`` and ``.../g1100``),
-and ``MANIFEST.txt`` lists each file with its SHA-256 checksum.  The two
-folders hold the same files, and the abstract, pin order, pin table and
-shift constraints are identical between them.
+``build/bwe_eco1/handoff``, at 1.1 GHz into ``build/bwe_1100/handoff``, of
+the spare base into ``build/bwe_spare/handoff`` and of revision 03 into
+``build/bwe_eco2/handoff`` (``make release-views LEVEL=NAME`` alone writes
+one level's from an existing build).  Every view comes from the database
+that sign-off judged (``build/flow/results/asap7/bwe/eco1``, ``.../g1100``,
+``.../spare`` and ``.../eco2``), and ``MANIFEST.txt`` lists each file with
+its SHA-256 checksum.  The folders hold the same files, and the abstract,
+pin order, pin table and shift constraints are identical between them.  The
+spare base adds the spare list (``spare_list.txt``) and revision 03 the
+changed-mask list (``changed_masks.txt``).
 
 .. list-table:: Views
    :header-rows: 1
@@ -766,9 +823,20 @@ shift constraints are identical between them.
        that rail's bumps, the macros and the notch, in um
      - ``flow/ir_picture.py`` from the sign-off IR run
    * - ``bwe_scan.patterns``
-     - the scan patterns with their expected responses and masks (Scan test)
+     - the scan patterns with their expected responses and masks (Scan test).
+       The spare base's are revision 02's, written from ``bwe_eco1``'s
+       netlist; they pass the capture simulation on the spare netlist.
      - ``flow/scan_patterns.py``, from the signed-off netlist and the chain
        report
+   * - ``spare_list.txt`` (spare base)
+     - each spare and tie cell's instance, type, lower-left corner in um and
+       cluster
+     - ``flow/spare.tcl``, checked against the cluster plan by
+       ``signoff/checks/spare_list.py``
+   * - ``changed_masks.txt`` (revision 03)
+     - each GDS layer that differs from the spare base's, with the area and
+       shape count of the difference; base layers must show none
+     - ``signoff/checks/mask_diff.py``, a layer-by-layer XOR in KLayout
 
 The views' check (``make handoff-check``) reads each view back in a fresh
 session.  It also requires the GDS to equal, byte for byte, the one that

@@ -924,7 +924,9 @@ the clusters by these rules on the routed layout of level ``bwe_eco1`` and
 writes ``flow/spare_clusters.txt``: 57 clusters, 27 on the grid and 30 in the
 dense areas (15 around the parser, 2 around the register block, 10 around the
 write queue and 3 in the gap that holds the bank arbiter, each taken by the
-first area that reaches it).  That is 684 spares (1.67%) and 57 tie cells.
+first area that reaches it).  That is 684 spares and 57 tie cells: 1.67% of
+the 40,846 placed cells that sign-off counts, and 1.55% of the 44,099 that
+include the taps, which ``flow/spare.tcl`` checks against.
 Points closer than 6 um to a chosen one are dropped, and so is every point
 within 2 um of a macro or without rows around it.  The spare list (instance,
 type, place) is a hand-off view.

@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 puts spare cells into the 1.0 GHz grade and makes revision 03 of
+the block on them in metal and vias only, as a fix after tapeout would be
+made.  Revision 03 (``ID`` 0x4257_4503) counts a write packet to an address
+other than ``GAIN``, ``SLOT_ENABLE`` and ``ERRORS`` as a type error, in the
+cycle and stream order in which an undefined packet would be counted
+(Specification, Revision 03).  Two levels are new: ``bwe_spare``, revision
+02 with the spares, and ``bwe_eco2``, revision 03.  ``bwe``, ``bwe_eco1``
+and ``bwe_1100`` are as released in 1.4, and the 1.1 GHz grade stays
+revision 02.
+
+What this release closes:
+
+- Spare cells: 57 clusters of two NAND2, two NOR2, two inverters, an AOI21,
+  an OAI21, an XNOR2, an AO22, a buffer and a flop, each with a tie cell,
+  on a 25 um grid and at 12.5 um around the parser, the register block, the
+  write queue and the bank arbiter.  684 spares are 1.55% of the placed
+  cells (taps counted).  They went into sites that fill and decap held, with
+  every start cell locked; the router moved the wires of 43 neighbour nets.
+  Slack, power and drop equal revision 02's within 0.1% (Runs, run 32).
+- Revision 03 by ECO 2: five spares and the D pins of two registers
+  rewired, 13 nets rerouted, no cell added, removed, resized or moved.
+  Sign-off's frozen check holds the placement, the cells and fill, the
+  clock tree and the layers M1 and V6 to M9.  The changed masks are V1 to V5
+  and M2 to M6 (Runs, run 33).
+- Revision 03's patches, model and bench: bad addresses, good writes,
+  back-to-back events behind a held status beat, the stop at 255, meetings
+  with clears, and four planted faults that the bench catches.
+- Scan: revision 02's 3,109 patterns pass the capture simulation on the spare
+  netlist, with test coverage 98.10% (95% interval 97.83 to 98.34) on a fresh sample (seed 5).
+  Revision 03 has 3,040 patterns of its own, with every fault on the used
+  cluster a target: all 28 testable faults of the cluster are detected, and
+  the test coverage is 98.21% (95% interval 97.95 to 98.43, seed 6), whose
+  lower bound does not reach 98%.
+- The landing checks run as six steps side by side, each in its own build
+  folder.
+
+Both new levels were signed off in the working tree: ``bwe_spare`` with
+SIGNOFF PASS in its record run, and ``bwe_eco2`` with every check but the
+frozen check's M1 item, which counts each new V1 via as an M1 change (Runs,
+run 34).  ``make release`` from a clean checkout, with every level and the
+views of all four delivered levels in one command, was not run for this
+release.
+
 Release 1.4
 -----------
 

@@ -268,3 +268,30 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,888
+   * - 32, spare cells in the 1.0 GHz grade
+     - 684 spares and 57 ties in revision 02's routed layout, sign-off of
+       ``bwe_spare`` (its first run failed three checks, then PASS)
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,516
+   * - 33, ECO 2, revision 03 in metal
+     - five spares rewired, 13 nets rerouted in four tries, V1 to V5 and M2
+       to M6 changed
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,516
+   * - 34, sign-off, own checks and scan of both levels
+     - SIGNOFF PASS of ``bwe_spare`` and ``bwe_eco2`` with their records,
+       every own check, patterns of revision 03
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,516

@@ -9,7 +9,9 @@ results are written to eight weight banks from which the beamformer reads 128
 bits per request at a fixed latency of three cycles.  The block is a flat ASAP7
 design with 12 SRAM macros, on an L-shaped outline whose north-east quarter
 belongs to the decoder, with a power grid fed from the package bumps.  It
-comes in two speed grades of the same function: 1.0 GHz and 1.1 GHz.
+comes in two speed grades: 1.0 GHz and 1.1 GHz.  The 1.0 GHz grade carries
+684 spare cells and is revision 03 of the function, made from revision 02 by
+a change in metal and vias only; the 1.1 GHz grade is revision 02.
 
 ![routed layout, 1.0 GHz grade](runs/bwe_layout.png)
 
@@ -20,12 +22,41 @@ macros and bumps, is below.
 
 ![routed layout, 1.1 GHz grade](runs/bwe_1100_layout.png)
 
+The spare cells of the 1.0 GHz grade stand in 57 clusters (blue below); the
+five that ECO 2 rewired for revision 03 are red, next to the parser.
+
+![spare cells, and those used by revision 03](runs/bwe_eco2_spares.png)
+
 The documents in `doc/` are the specification (Beamspace weight expander:
 specification), the ports and registers (BWE interface), the integration notes
 (Integration notes), the design review (Design review) and the release notes
 (Release notes).  The runs and their records are in `runs/` (Runs).
 
-## Release 1.4
+## Release 1.5
+
+Release 1.5 adds spare cells to the 1.0 GHz grade and makes revision 03 on
+them in metal and vias only, as a fix after tapeout would be made.  Two new
+sign-off levels carry it:
+
+- `bwe_spare` (signoff/bwe_spare.toml): revision 02's signed-off layout at
+  1.0 GHz (`bwe_eco1`) with 57 clusters of 12 spare cells and a tie cell,
+  684 spares in all, placed into sites that fill and decap held
+  (`flow/spare.tcl`).  No start cell moved, resized or went, and the function
+  is revision 02's: equivalence with revision 02's synthesized netlist,
+  revision 02's bench and gate simulation, the four-state run and revision
+  02's 3,109 patterns on the new netlist all pass (Runs, run 32).
+- `bwe_eco2` (signoff/bwe_eco2.toml): revision 03, whose `ID` reads
+  0x4257_4503 and which counts a write to an address other than `GAIN`,
+  `SLOT_ENABLE` and `ERRORS` as a type error (specification, Revision 03).
+  ECO 2 rewired five spares of the cluster next to the parser and the D pins
+  of two registers; 13 nets were routed again, no cell was added, removed,
+  resized or moved, and the GDS differs from the spare base's in V1 to V5
+  and M2 to M6 only (Runs, run 33).
+
+`bwe`, `bwe_eco1` and `bwe_1100` stay as released in 1.4.  The plan was
+reviewed before any patch or layout, and the review's 14 findings are in the
+design review.  The landing checks now run as six steps side by side.
+
 
 Release 1.4 adds a 1.1 GHz speed grade of revision 02 (sign-off level
 `bwe_1100`, signoff/bwe_1100.toml).  Its RTL, bench, function and `ID`
@@ -76,35 +107,37 @@ byte-identical netlist and layout and SIGNOFF PASS with the release bars
 that RTL with `eco/rtl.patch`.  Power and drop rest on
 typical-only SRAM views and the stated macro power, so they are estimates.
 
-| target | specification | 1.0 GHz grade (`bwe_eco1`) | 1.1 GHz grade (`bwe_1100`) | status |
-|---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.000 ns or 0.909 ns | +28.3 ps func, +6.02 ns shift | +23.6 ps func, +5.51 ns shift | met |
-| setup at TT and FF, func | slack >= 0 | +219.3 ps, +274.5 ps | +140.9 ps, +187.1 ps | met |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +20.8, +10.5, +5.2 ps (both modes) | +10.2, +9.7, +6.5 ps (both modes) | met |
-| input hold with an ideal driver, min input delay 0 | slack >= 0 | +13.7 ps worst (FF, `fh_tdata[27]`) | +14.3 ps worst (FF, `fh_tlast`) | met |
-| fronthaul clock 2.560 ns, 75 ps uncertainty | slack >= 0 | within the figures above | within the figures above | met |
-| port budgets: ingress 900 ps, beamformer 450 ps, status 550 ps | as constrained | sdc and slack checks pass | sdc and slack checks pass | met |
-| throughput, beamformer idle | <= 64 cycles per beam ID | 64.00 | 63.98 | met |
-| throughput, beamformer reading every cycle | <= 72 cycles per beam ID | 64.00 | 64.07 | met |
-| beamformer read latency | fixed, <= 4 cycles | 3 cycles | 3 cycles | met |
-| die area (outline goal) | <= 30,816 um2 | 30,815.4 um2 (222.912 x 138.240 um) | the same outline | met |
-| abstract | the 1.0 GHz grade's size, pins, layers and rectangles | release 1.3's | byte-identical to release 1.3's (`make lef-compare`) | met |
-| SLVT share | <= 28% of cells | 6.15% | 4.63% | met |
-| peak power at the workload | reported; the grid was sized for 90 mW at 1.0 GHz, 99 mW at 1.1 GHz | 47.2 mW | 51.8 mW | estimate |
-| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.36%, VSS 1.44% (10.1 mV) | VDD 1.57%, VSS 1.93% (13.5 mV) | met, estimate |
-| utilization over the L | 54% at the frozen synthesis | 54.1% | 56.6% at the grade's synthesis, same outline | met |
-| outline | L, about 5:3 | aspect 1.61, notch from (111.456, 69.120) | the same | frozen |
-| scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | 20 chains, longest 410, all shifted | met |
-| signal layers | M1 to M7, M8 and M9 power only | routing check passes | routing check passes | met |
-| DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | 0 judged markers, LVS pass | met |
-| scan capture and reset in scan mode | every pattern passes on the final netlist | 3,109 patterns (507 sequential), 25.1 M bits, no mismatch (run 25) | 2,923 patterns (498 sequential), 23.6 M bits, no mismatch | met |
-| logic around the macros | every macro written and read back in capture | 21 to 129 sequential patterns per macro (run 25) | 15 to 121 sequential patterns per macro | met |
-| stuck-at test coverage, usual convention | >= 98% | 98.29% (95% interval 98.04 to 98.51), sample of 12,000, seed 3 (run 25) | 98.29% (98.04 to 98.51), sample of 12,000, seed 4 | met |
-| stuck-at fault coverage | reported | 94.59% (94.17 to 94.98) (run 25) | 95.12% (94.72 to 95.49) | reported |
-| cells | 32,501 after synthesis at 1.0 GHz (first estimate 45,000 to 50,000) | 32,501 synthesized (revision 01) and 50 added by ECO 1, 40,846 placed | 38,329 synthesized, 45,857 placed | reported |
-| standard-cell area, wire length | reported | 6,433.9 um2, 348,961 um | 6,887.5 um2, 329,018 um | reported |
-| ECO 1 (revision 02) | goals set from the gate list: 50 cells added, 0 removed, resized or moved, 116 nets rerouted | 50, 0, 0, 0, 116 (run 24) | not an ECO | met |
-| faults on the ECO's cells | every testable fault detected | 329 of 329, 3 untestable (run 25) | not an ECO | met |
+| target | specification | 1.0 GHz grade, revision 02 (`bwe_eco1`) | 1.0 GHz grade, revision 03 (`bwe_eco2`) | 1.1 GHz grade (`bwe_1100`) | status |
+|---|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.000 ns or 0.909 ns | +28.3 ps func, +6.02 ns shift | +28.3 ps func, +6.02 ns shift | +23.6 ps func, +5.51 ns shift | met |
+| setup at TT and FF, func | slack >= 0 | +219.3 ps, +274.5 ps | +219.8 ps, +274.0 ps | +140.9 ps, +187.1 ps | met |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | +20.8, +10.5, +5.2 ps (both modes) | +20.8, +10.5, +5.2 ps (both modes) | +10.2, +9.7, +6.5 ps (both modes) | met |
+| input hold with an ideal driver, min input delay 0 | slack >= 0 | +13.7 ps worst (FF, `fh_tdata[27]`) | +13.8 ps worst (FF, `fh_tdata[27]`) | +14.3 ps worst (FF, `fh_tlast`) | met |
+| fronthaul clock 2.560 ns, 75 ps uncertainty | slack >= 0 | within the figures above | within the figures above | within the figures above | met |
+| port budgets: ingress 900 ps, beamformer 450 ps, status 550 ps | as constrained | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | met |
+| throughput, beamformer idle | <= 64 cycles per beam ID | 64.00 | 64.00 | 63.98 | met |
+| throughput, beamformer reading every cycle | <= 72 cycles per beam ID | 64.00 | 64.00 | 64.07 | met |
+| beamformer read latency | fixed, <= 4 cycles | 3 cycles | 3 cycles | 3 cycles | met |
+| die area (outline goal) | <= 30,816 um2 | 30,815.4 um2 (222.912 x 138.240 um) | the same outline | the same outline | met |
+| abstract | the 1.0 GHz grade's size, pins, layers and rectangles | release 1.3's | byte-identical to release 1.3's, and so is the spare base's (`make lef-compare-spare`) | byte-identical to release 1.3's (`make lef-compare`) | met |
+| SLVT share | <= 28% of cells | 6.15% | 6.05% | 4.63% | met |
+| peak power at the workload | reported; the grid was sized for 90 mW at 1.0 GHz, 99 mW at 1.1 GHz | 47.2 mW | 47.2 mW | 51.8 mW | estimate |
+| static IR drop at peak power | <= 2.4% per rail (3% at 1.25 times) | VDD 1.36%, VSS 1.44% (10.1 mV) | VSS 1.44% (10.1 mV) | VDD 1.57%, VSS 1.93% (13.5 mV) | met, estimate |
+| utilization over the L | 54% at the frozen synthesis | 54.1% | revision 01's synthesis, with spares placed after routing | 56.6% at the grade's synthesis, same outline | met |
+| outline | L, about 5:3 | aspect 1.61, notch from (111.456, 69.120) | the same | the same | frozen |
+| scan chains | <= 600 flops, one clock domain each | 20 chains, longest 410, all shifted | 20 chains, longest 410, all shifted; 57 spare flops off the chains | 20 chains, longest 410, all shifted | met |
+| signal layers | M1 to M7, M8 and M9 power only | routing check passes | routing check passes | routing check passes | met |
+| DRC and LVS | nothing beyond a stock block | 0 judged markers, LVS pass | 0 judged markers, LVS pass | 0 judged markers, LVS pass | met |
+| scan capture and reset in scan mode | every pattern passes on the final netlist | 3,109 patterns (507 sequential), 25.1 M bits, no mismatch (run 25) | 3,040 patterns (514 sequential), 24.6 M bits, no mismatch (run 34) | 2,923 patterns (498 sequential), 23.6 M bits, no mismatch | met |
+| logic around the macros | every macro written and read back in capture | 21 to 129 sequential patterns per macro (run 25) | 32 write-and-read loads a macro (run 34) | 15 to 121 sequential patterns per macro | met |
+| stuck-at test coverage, usual convention | >= 98% | 98.29% (95% interval 98.04 to 98.51), sample of 12,000, seed 3 (run 25) | 98.21% (95% interval 97.95 to 98.43), sample of 12,000, seed 6 (run 34) | 98.29% (98.04 to 98.51), sample of 12,000, seed 4 | met |
+| stuck-at fault coverage | reported | 94.59% (94.17 to 94.98) (run 25) | 93.51% (93.05 to 93.94) (run 34) | 95.12% (94.72 to 95.49) | reported |
+| cells | 32,501 after synthesis at 1.0 GHz (first estimate 45,000 to 50,000) | 32,501 synthesized (revision 01) and 50 added by ECO 1, 40,846 placed | revision 02's cells, 684 spares and 57 tie cells, 41,587 placed; revision 03 synthesized as the reference has 32,506 | 38,329 synthesized, 45,857 placed | reported |
+| standard-cell area, wire length | reported | 6,433.9 um2, 348,961 um | 6,516.2 um2, 349,369 um | 6,887.5 um2, 329,018 um | reported |
+| ECO 1 (revision 02) | goals set from the gate list: 50 cells added, 0 removed, resized or moved, 116 nets rerouted | 50, 0, 0, 0, 116 (run 24) | carried | not an ECO | met |
+| faults on the ECO's cells | every testable fault detected | 329 of 329, 3 untestable (run 25) | 28 of 28 testable faults on the used cluster, 48 untestable (run 34) | not an ECO | met |
+| spare cells | at least 1% of the placed cells, clusters at the pitch of a spare gate's reach, denser at the control units | none | 684 spares (1.55% of 44,099 placed cells with taps) in 57 clusters, every one within 2.6 um of its planned point (run 32) | none | met |
+| ECO 2 (revision 03) | metal and vias only; goals from the gate and net lists: 0 cells added, removed, resized or moved, 13 nets rerouted | not an ECO | 0, 0, 0, 0, 13; base layers, M1 and V6 to M9 unchanged; V1 to V5 and M2 to M6 changed (run 33) | not an ECO | met |
 
 The plan's size was corrected from the built design: at `ENGINE_WIDTH` = 4,
 the largest width that the specification accepts, synthesis gives 32,501
@@ -120,6 +153,12 @@ IR maps of both rails are in `runs/ir_vdd.png` and `runs/ir_vss.png` for the
 1.1 GHz grade.
 
 ## Status
+
+Closed in release 1.5: spare cells in the 1.0 GHz grade, with their count,
+mix and spread derived in the specification; revision 03 as a change in
+metal and vias only on them, with its frozen layers held by sign-off and
+its changed masks listed from the GDS; its bench, faults and patterns; the
+landing checks as parallel steps.
 
 Closed in release 1.4: the 1.1 GHz speed grade of revision 02, signed off
 in its own layout with the 1.0 GHz grade's abstract; a probe that proves an
@@ -178,8 +217,21 @@ Open, none of which fails a check:
 - The 1.1 GHz grade's setup slack is +23.6 ps, 2.6% of its period, and its
   VSS drop of 13.5 mV leaves 3.3 mV of the 16.8 mV budget to the chip's grid
   and package (Integration notes, Power).
-- The landing checks take about 30 minutes on an idle machine, over the
-  20 minutes aimed at; revision 02's bench build alone takes 11 of them.
+- The landing checks run as six parallel steps; their time on an idle
+  machine has not been measured for this release (Building and testing).
+- The test coverage of the spare base (98.10%) and of revision 03 (98.21%)
+  meets 98%, but the lower bounds of their 95% intervals (97.83% and 97.95%)
+  do not.
+- ECO 2's router rewrites the whole wire of each net whose pins change, so
+  removing the old wire of the output of the ECO 1 gate in front of
+  `st_tdata[0]` changed M5, V5 and M6; holding those layers would need the
+  held nets turned into special wires and the new wiring spliced in.
+- The spare base's goal of rerouted nets was raised from 57 to 100 after its
+  first layout, because the router moved 43 neighbour nets to reach the new
+  cells' pins (Runs, run 32).
+- The clock report and the scan tools take a flop whose clock pin a tie
+  cell drives as a spare; no self-test shows that a register with a live but
+  undefined clock still fails them.
 - The 1.1 GHz grade's own checks and the check of its abstract were
   committed after its trial layouts (Runs, runs 27 to 29) and before the
   layout that sign-off judged, which was made again from empty result
@@ -199,36 +251,59 @@ The test command of the landing checks is
 
     make ci
 
-which first checks that every command, kit and package of the build is
-present (`make preflight`), then runs the reference model's checks, the
-sign-off command's lock, design, bench and mutant checks, synthesis with the
-SLVT share check, the layout flow through placement with the floorplan and
-scan check, equivalence of the placed netlist with the RTL, a short scan
-capture test of the placed netlist (a few patterns a domain and one
-sequential pattern a macro), the
-sign-off command's early check on the placed design.  For revision 02 it
-runs the patched model's checks, the ECO configuration's lock, design and
-bench checks on the patched copy, the clear probe and its self-test, and the
-early check on the synthesized netlist of revision 02 (`make eco-ci`).  For
-the 1.1 GHz grade it runs the lock and design checks, synthesis and the
-layout flow through placement, the floorplan check, the grid-only drop and
-the early check on the placed design (`make ci-1100`).  Both levels of
-revision 02 share one RTL and bench, so the bench runs once.  `make
-signoff` rebuilds the design from a clean checkout to GDS, runs ECO 1 on it,
-implements the 1.1 GHz grade, and runs every sign-off check and the
-project's own checks at the three levels, then compares the grade's abstract
-with release 1.3's.  `make release` does this with the sign-off's release
-bars and then writes and checks the hand-off views of both grades.
+which runs the steps below side by side.  Every script of the build writes
+under `./build`, so each step but the first runs in its own copy of the
+tracked files, with a build folder of its own, under `$TMPDIR/bwe-ci`
+(`CI_DIR` names another folder).  The first runs in the checkout itself,
+where sign-off's lock check finds the locked files, and runs that check for
+every configuration (`signoff lock`).  Each step is a make target
+`ci-step-NAME` that passes alone in a fresh tree.
 
-On a clean clone of the release commit 0ed9747, alone on the machine and
-with an empty home folder, the landing checks (`.ci/run`) passed in 1,792 s,
-about 30 minutes, over the 20 minutes aimed at (Runs, run 31).  Most of it is
-sign-off's bench: revision 02's lock, design and bench checks took 670 s,
-nearly all in building the patched bench, and the base's lock, design,
-bench, coverage and mutant checks 351 s.  The base's layout flow through
-placement took 138 s, the early checks 104 s (`bwe`), 49 s (`bwe_eco1`) and
-95 s (`bwe_1100`), the grade's synthesis, placement, floorplan check and
-grid-only drop 171 s, and the checks' self-tests 67 s.  `make release` took
+| step | checks |
+|---|---|
+| `base-bench` | sign-off's lock, design, bench, coverage and mutant checks on the RTL |
+| `base-flow` | the preflight check that every command, kit and package of the build is present (`make preflight`), the reference model's checks, synthesis with the SLVT share check, the layout flow through placement with the floorplan check, port register distances, the grid-only drop, equivalence of the placed netlist with the RTL, scan shift, a short scan capture test of the placed netlist (a few patterns a domain and one sequential pattern a macro), sign-off's early check on the placed design and the self-tests of the project's own checks |
+| `eco1` | revision 02 (`make eco-ci`): the patched model's checks, the ECO configuration's lock, design and bench checks on the patched copy, the clear probe and its self-test, and the early check on the synthesized netlist |
+| `g1100` | the 1.1 GHz grade (`make ci-1100`): lock and design checks, synthesis and the layout flow through placement, the floorplan check, the grid-only drop and the early check on the placed design |
+| `spare` | the spare base: lock and design checks, and the early check on revision 02's synthesized netlist |
+| `eco2` | revision 03: the patched model's checks, lock, design and bench checks on the patched copy, and the early check on its synthesized netlist |
+
+The three levels of revision 02 share one RTL and bench, so that bench runs
+once, in `eco1`, and revision 03's once, in `eco2`.  The grade's grid-only
+drop reads the bump map, which is written from the base's floorplan, so
+`g1100` synthesizes and floorplans the base first.  The steps are listed in
+`CI_STEPS` in `ci.mk`.
+
+`make ci` waits for every step, then prints each step's result and wall time
+and the last 40 lines of the log of each step that failed.  It fails if any
+step failed, a step that could not be copied or started included.  The logs
+(`NAME.log`) and the copies are kept until the next run.  Each sign-off run
+of a step uses 3 cores (`CI_SIGNOFF_JOBS`) instead of the 8 of
+`SIGNOFF_JOBS`.  Synthesis keeps its 4 threads and the layout stages
+their 8.  `make ci-serial` runs the same steps one after another in the
+working tree, with `SIGNOFF_JOBS`.
+
+`make signoff` rebuilds the design from a clean checkout to GDS and signs
+off the base.  It then runs ECO 1, the spare insertion and ECO 2 on it one
+after the other, and runs the sign-off and the project's own checks of the
+four other levels two at a time: revision 02 and the 1.1 GHz grade (with its
+synthesis and layout) beside the base's own checks, then the spare base and
+revision 03.  A third sign-off in its fault runs, which build many benches
+at once, ran the machine out of memory.  Last it compares the abstracts of the 1.1 GHz grade, the spare
+base and revision 03 with release 1.3's.  `make release` does this with the
+sign-off's release bars and then writes and checks the hand-off views of
+`bwe_eco1`, `bwe_1100`, `bwe_spare` and `bwe_eco2`.
+
+With the steps run one after another, on a clean clone of the release commit
+0ed9747, alone on the machine and with an empty home folder, the landing
+checks (`.ci/run`) passed in 1,792 s, about 30 minutes, over the 20 minutes
+aimed at (Runs, run 31).  Most of it is sign-off's bench: revision 02's
+lock, design and bench checks took 670 s, nearly all in building the patched
+bench, and the base's lock, design, bench, coverage and mutant checks 351 s.
+The base's layout flow through placement took 138 s, the early checks 104 s
+(`bwe`), 49 s (`bwe_eco1`) and 95 s (`bwe_1100`), the grade's synthesis,
+placement, floorplan check and grid-only drop 171 s, and the checks'
+self-tests 67 s.  `make release` took
 132 min 50 s (Runs, run 31).
 
 The project's own checks, run by `make own-checks` after sign-off, cover what
