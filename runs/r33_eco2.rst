@@ -61,28 +61,34 @@ Four tries decided the script:
 The layers follow from the router, which rewrites the whole wire of a net
 whose pins change.  The output of the AND gate of ``ID`` bit 0 lost its only
 load, and its old wire reached M6; three other nets had wire on M5.  The
-configuration's ``layers`` key names the layers that sign-off holds: M1 and
-V6 to M9.  The first sign-off listed V1 to M4 there, read as the allowed
-layers, and failed on every one of them.  The changed-mask view gives the
-layers that differ from the spare base's GDS:
+configuration's ``layers`` key names the layers that sign-off holds, V6 to
+M9.  The first sign-off listed V1 to M4 there, read as the allowed layers,
+and failed on every one of them.  M1 was held there next, and run 34 gives
+why the changed-mask check holds it instead.  The changed-mask view
+(``make mask-diff``, on the level's layout) gives the layers that differ
+from the spare base's GDS, with the area in um\ :sup:`2` and the count of
+differing shapes:
 
 .. code-block:: text
 
-   M2 20/0 metal 0.1914 141
+   M2 20/0 metal 0.2076 137
    V1 21/0 metal 0.0159 49
-   V2 25/0 metal 0.0204 63
-   M3 30/0 metal 0.4179 135
-   V3 35/0 metal 0.0104 24
-   M4 40/0 metal 1.4812 57
-   V4 45/0 metal 0.0081 14
-   M5 50/0 metal 0.4192 26
-   V5 55/0 metal 0.0015 2
-   M6 60/0 metal 0.4100 3
+   V2 25/0 metal 0.0198 61
+   M3 30/0 metal 0.4693 135
+   V3 35/0 metal 0.0112 26
+   M4 40/0 metal 1.0532 54
+   V4 45/0 metal 0.0069 12
+   M5 50/0 metal 0.3422 28
+   V5 55/0 metal 0.0031 4
+   M6 60/0 metal 0.5375 6
+   # 49 layers compared, 10 differ
    mask_diff: PASS, 10 metal and via layers differ, no base layer
 
-(try 3; the table of the level's layout is in the hand-off views.)
+Its self-test moves one cell of the spare base's GDS by one site, and the
+check then fails on every front-end layer and M1.
 
-Timing through the five spares, after extraction, at the slow corner: setup
-+270.0 ps on the crossing bound from the FIFO words and +304 ps from core
-registers, hold +133.6 ps at the fast corner.  The worst paths of the block
-did not move.
+Timing through the five spares, after the script's extraction: setup
++270.0 ps at the slow corner on the crossing bound from the FIFO words and
++305.7 ps from core registers, hold +133.6 ps at the slow corner and +61.4 ps
+at the fast one.  The worst paths of the block did not move (sign-off: setup
++28.3 ps, hold +5.2 ps, as the spare base).
