@@ -425,10 +425,12 @@ qualifying the tapped nets).  Its findings are the last table.  Test names are r
    * - ECO 2's net count may miss neighbours that the router rips up, and
        the changed layers are not known before routing
      - medium
-     - ECO 2 routes on M2 to M4, so its configuration allows V1 to M4; the
-       changed-mask view lists the layers that really differ; any other
-       rerouted net would fail the goal of 13
-     - ``frozen`` and ``goals`` at ``bwe_eco2``; the changed-mask view
+     - the goal of 13 nets fails on any other rerouted net; the changed-mask
+       view lists the layers that really differ (V1 to V5 and M2 to M6, since
+       the router rewrites each changed net's whole wire), sign-off holds V6
+       to M9 and the changed-mask check every base layer and M1
+     - ``frozen`` and ``goals`` at ``bwe_eco2`` (13 nets, Runs, run 33); the
+       changed-mask view
    * - A synchronous reset folded into the old event net would leave the bad
        write ungated at a reset
      - medium
