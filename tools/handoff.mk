@@ -19,6 +19,7 @@ HANDOFF_IR_MAPS ?=
 HANDOFF_PATTERNS ?=
 HANDOFF_PATTERNS_PASSED ?=
 HANDOFF_EXTRA ?=
+HANDOFF_PATTERNS_MADE_FOR ?=
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_RULES = $(HANDOFF_PLATFORM)/rcx_patterns.rules
 HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -138,7 +139,8 @@ HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/signoff/checks/handoff_views.p
   --readback $(HANDOFF_ROOT)/flow/handoff_readback.tcl --views-sdc $(HANDOFF_WORK)/bwe_views.sdc \
   --logs $(HANDOFF_WORK) --root $(HANDOFF_ROOT) --toml $(HANDOFF_TOML) --signoff $(HANDOFF_SIGNOFF) --core-period $(HANDOFF_CORE_PERIOD) $(if $(HANDOFF_IR_MAPS),--ir-maps) \
   $(if $(HANDOFF_PATTERNS),--patterns-passed $(abspath $(HANDOFF_PATTERNS_PASSED))) \
-  $(addprefix --extra ,$(notdir $(HANDOFF_EXTRA)))
+  $(addprefix --extra ,$(notdir $(HANDOFF_EXTRA))) \
+  $(if $(HANDOFF_PATTERNS_MADE_FOR),--patterns-made-for $(abspath $(HANDOFF_PATTERNS_MADE_FOR)))
 
 handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	$(HANDOFF_CHECK)
