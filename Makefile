@@ -272,7 +272,7 @@ scan-coverage: $(SCAN_PATTERNS)
 scan-coverage-cells: $(SCAN_PATTERNS)
 	$(if $(SCAN_ATPG_CELLS),,@echo "scan-coverage-cells: the level $(LEVEL) names no added cells"; exit 1)
 	$(SCAN_PYTHON) signoff/checks/scan_coverage.py --netlist $(FINAL_NETLIST) --report $(SCAN_CHAINS) \
-	  --patterns $(SCAN_PATTERNS) --cells $(SCAN_ATPG_CELLS) --list 50 \
+	  --patterns $(SCAN_PATTERNS) $(if $(SCAN_MADE_FOR),--made-for $(SCAN_MADE_FOR)) --cells $(SCAN_ATPG_CELLS) --list 50 \
 	  --target $(SCAN_COVERAGE_TARGET) --out $(CHECKS)/scan_coverage_cells/coverage.txt
 
 scan-coverage-self-test: $(SCAN_PATTERNS)
@@ -308,8 +308,10 @@ include ci.mk
 # every check on the routed design at both levels, from a clean build
 
 # The ECO levels start from each other's final databases, so their layouts
-# and the patched RTL's syntheses are made first, one after the other; the
-# sign-offs and own checks then run side by side.
+# and the patched RTL's syntheses are made first, one after the other. Two
+# sign-offs then run side by side at a time: a third in its fault runs, which
+# build many benches at once, ran the machine's 47 GB out of memory. The
+# spare levels' pair has 4 jobs each, since their fault runs overlap.
 signoff: signoff-base
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory eco2-sources
@@ -318,8 +320,8 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory pnr-eco1
 	$(MAKE) --no-print-directory pnr-spare
 	$(MAKE) --no-print-directory pnr-eco2
-	$(MAKE) --no-print-directory -j 5 own-checks-base signoff-eco1-run signoff-1100-run signoff-spare-run \
-	  signoff-eco2-run
+	$(MAKE) --no-print-directory -j 3 own-checks-base signoff-eco1-run signoff-1100-run
+	$(MAKE) --no-print-directory -j 2 signoff-spare-run signoff-eco2-run SIGNOFF_JOBS=4
 	$(MAKE) --no-print-directory lef-compare
 	$(MAKE) --no-print-directory lef-compare-spare
 	$(MAKE) --no-print-directory spare-patterns LEVEL=bwe_spare
@@ -494,7 +496,7 @@ release-views:
 	  HANDOFF_FUNC_SDC=$(abspath $(FUNC_SDC)) HANDOFF_CORE_PERIOD=$(CORE_PERIOD_PS) \
 	  HANDOFF_IR_MAPS="$(LEVEL_DIR)/ir_pictures/ir_vdd.png $(LEVEL_DIR)/ir_pictures/ir_vss.png" \
 	  HANDOFF_PATTERNS=$(SCAN_PATTERNS) HANDOFF_PATTERNS_PASSED=$(CHECKS)/scan_capture/passed.txt \
-	  HANDOFF_EXTRA="$(LEVEL_VIEWS)"
+	  HANDOFF_EXTRA="$(LEVEL_VIEWS)" HANDOFF_PATTERNS_MADE_FOR=$(SCAN_MADE_FOR)
 
 own-checks:
 	python3 signoff/checks/vt_share.py --top bwe $(FINAL_NETLIST)

@@ -41,7 +41,8 @@ What this release closes:
   folder.
 
 Both new levels were signed off in the working tree: ``bwe_spare`` with
-SIGNOFF PASS in its record run, and ``bwe_eco2`` with every check but the
+SIGNOFF PASS and the release bars (31 checks, the record's 20 figures
+within 2%), and ``bwe_eco2`` with every check of its record run but the
 frozen check's M1 item, which counts each new V1 via as an M1 change (Runs,
 run 34).  ``make release`` from a clean checkout, with every level and the
 views of all four delivered levels in one command, was not run for this

@@ -17,6 +17,12 @@ and wrote the level's figures into ``runs/signoff.csv``:
 
    SIGNOFF PASS bwe_spare: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+With the figures committed, a run with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS bwe_spare: 31 passed; not applicable: antenna, rebuilt, levels
+
 ``bwe_eco2``: the first full run, started before revision 03's bench and
 faults were final, passed every check it reached but ``frozen``, whose
 ``layers`` key had been read as the allowed layers (run 33); it was stopped

@@ -410,7 +410,9 @@ def check_patterns(args, layout, report):
                 header = line.split()[1]
                 break
     ours, signed_off = sha256(view), sha256(netlist)
-    good = record.get("patterns") == ours and record.get("netlist") == signed_off and header == signed_off
+    # patterns written for another netlist, such as revision 02's for the spare base
+    made_for = sha256(args.patterns_made_for) if args.patterns_made_for else signed_off
+    good = record.get("patterns") == ours and record.get("netlist") == signed_off and header == made_for
     report.result("patterns/capture", good, "%s %s, passed %s; for netlist %s, passed on %s, signed off %s"
                   % (PATTERNS, ours[:16], record.get("patterns", "none")[:16], header[:16],
                      record.get("netlist", "none")[:16], signed_off[:16]))
@@ -850,6 +852,8 @@ def self_test(args):
                 command += ["--patterns-passed", os.path.abspath(args.patterns_passed)]
             for name in args.extra:
                 command += ["--extra", name]
+            if args.patterns_made_for:
+                command += ["--patterns-made-for", os.path.abspath(args.patterns_made_for)]
             result = subprocess.run(command, capture_output=True, text=True)
             verdicts = {}
             for state, name in re.findall(r"^(PASS|FAIL) (\S+): ", result.stdout, re.M):
@@ -917,6 +921,8 @@ def main():
     parser.add_argument("--core-period", type=float, default=1000.0, help="the grade's core clock period in ps")
     parser.add_argument("--ir-maps", action="store_true", help="the set holds the IR maps")
     parser.add_argument("--patterns-passed", help="the capture simulation's record; the set holds the patterns")
+    parser.add_argument("--patterns-made-for", help="the netlist that the pattern view was written for, "
+                        "where it passed the capture simulation on the signed-off one")
     parser.add_argument("--extra", action="append", default=[],
                         help="a further view of the level, such as its spare list; listed in the manifest")
     parser.add_argument("--self-test", action="store_true",
