@@ -294,6 +294,15 @@ base and revision 03 with release 1.3's.  `make release` does this with the
 sign-off's release bars and then writes and checks the hand-off views of
 `bwe_eco1`, `bwe_1100`, `bwe_spare` and `bwe_eco2`.
 
+The six parallel steps have not been timed on an idle machine: the machine
+ran the new levels' sign-offs until the end of the work on release 1.5.
+The first four steps, run side by side from a clean copy of the working
+tree before the steps `spare` and `eco2` were added, passed in 847 s
+(`base-bench` 580 s, `base-flow` 533 s, `eco1` 846 s, `g1100` 456 s), with a
+load of about 1.5 besides, against the 45 minutes aimed at.  The two new
+steps were not timed as CI steps; `eco2` builds revision 03's bench, which
+took about as long as revision 02's in the sign-off runs.
+
 With the steps run one after another, on a clean clone of the release commit
 0ed9747, alone on the machine and with an empty home folder, the landing
 checks (`.ci/run`) passed in 1,792 s, about 30 minutes, over the 20 minutes
