@@ -300,8 +300,12 @@ The first four steps, run side by side from a clean copy of the working
 tree before the steps `spare` and `eco2` were added, passed in 847 s
 (`base-bench` 580 s, `base-flow` 533 s, `eco1` 846 s, `g1100` 456 s), with a
 load of about 1.5 besides, against the 45 minutes aimed at.  The two new
-steps were not timed as CI steps; `eco2` builds revision 03's bench, which
-took about as long as revision 02's in the sign-off runs.
+steps, run side by side from a clean clone of the release work with an
+empty home folder and one sign-off run beside them, passed in 135 s
+(`spare`, in the checkout, with the lock check) and 1,814 s (`eco2`, nearly
+all of it in building revision 03's bench with 3 jobs).  The whole set is
+therefore about 30 minutes long at best, set by the two benches of
+revisions 02 and 03; it has not been run as one.
 
 With the steps run one after another, on a clean clone of the release commit
 0ed9747, alone on the machine and with an empty home folder, the landing
