@@ -67,9 +67,41 @@ def fault_net(model, fault):
     return model.flops[number]["pins"][pin]
 
 
+def dead_end(model, test, net):
+    """Whether a net reaches only spare flops, whose clocks are tied, and gates whose outputs
+    reach nothing else: no port, macro, clock gate or clocked flop."""
+    stack, seen = [net], {net}
+    while stack:
+        net = stack.pop()
+        if net in model.output_nets or net in model.macro_loads:
+            return False
+        if any(test.domain[flop] is not None for flop in model.flop_loads[net]):
+            return False
+        for flop in model.flop_loads[net]:
+            pins = model.flops[flop]["pins"]
+            if pins["QN"] not in seen:
+                seen.add(pins["QN"])
+                stack.append(pins["QN"])
+        for load in model.fanout[net]:
+            if load in model.clock_gate_set:
+                return False
+            for output in model.gates[load]["outputs"]:
+                if output not in seen:
+                    seen.add(output)
+                    stack.append(output)
+    return True
+
+
 def classify(model, generator, fault, held, budget):
+    # a spare flop's pins, and a tie net that feeds its clock, change nothing seen
+    cell, pin, value = fault
+    name, base, inputs, outputs, kind, number = model.cells[cell]
+    if kind == "flop" and generator.test.domain[number] is None:
+        return "untestable", "no load"
     cone = generator.cone(fault)
     if cone is None:
+        if dead_end(model, generator.test, fault_net(model, fault)):
+            return "untestable", "no load"
         return "not detected", "clock network"
     net = fault_net(model, fault)
     value = fault[2]
