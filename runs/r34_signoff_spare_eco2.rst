@@ -42,6 +42,11 @@ has a landing in M1, although the landings lie inside the cells' M1 pins and
 the changed-mask XOR finds no difference in M1.  M1 is now held by that own
 check (``make mask-diff``, which fails on any difference in a base layer,
 M1 included), and the configuration holds V6 to M9.
+A run with the release bars on that configuration had passed ``frozen``,
+``equiv``, ``rtl``, ``bench``, ``slack``, ``power`` and the other checks it
+had reached, and was still in its gate-level, mutant and fault runs, when
+this record was written; SIGNOFF PASS with the release bars is not shown
+for ``bwe_eco2``, and its hand-off views were not written.
 
 Equivalence (``equiv``) proves ECO 2's netlist equal to revision 03's RTL,
 synthesized; ``rtl`` compares it with the RTL; revision 03's bench passes 12
