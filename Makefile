@@ -86,7 +86,7 @@ include tools/clear_probe.mk
   signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco1-cells-picture \
   scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare clock-report \
   spare-patterns signoff-spare-run signoff-eco2-run spare-list mask-diff mask-diff-self-test \
-  eco2-cells-picture spare-cells-picture lef-compare-spare
+  eco2-cells-picture spare-cells-picture lef-compare-spare clock-report-self-test
 
 all: ci
 
@@ -505,12 +505,23 @@ own-checks:
 	  --top bwe --work $(CHECKS)/scan_final
 	$(MAKE) --no-print-directory fourstate FOURSTATE_NETLIST=$(FINAL_NETLIST) FOURSTATE_SCAN=1 \
 	  FOURSTATE_WORK=$(CHECKS)/fourstate FOURSTATE_PLUSARGS=+block_id=$(BLOCK_ID)
-	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory clock-report clock-report-self-test
 	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
 	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
 	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells) $(LEVEL_OWN_CHECKS) \
 	  CLEAR_PROBE_WORK=$(CHECKS)/clear_probe CLEAR_PROBE_PERIOD=$(CORE_PERIOD_NS)
+
+# The clock report fails a clock with no sinks, and a register whose clock
+# pin was moved onto a live data net (a spare flop's, where the level has
+# spares): the spare flops' exemption covers a tied clock pin only.
+clock-report-self-test:
+	mkdir -p $(CHECKS)/clock
+	CLOCK_DEF=$(FINAL)/6_final.def CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SDC=$(abspath $(FUNC_SDC)) \
+	  CLOCK_CORNER=SS CLOCK_SELF_TEST=1 openroad -no_splash -threads 4 -exit signoff/checks/clock_report.tcl \
+	  > $(CHECKS)/clock_self_test.log 2>&1 || { tail -5 $(CHECKS)/clock_self_test.log; exit 1; }
+	grep "^clock_report: self-test" $(CHECKS)/clock_self_test.log
+	grep -q "^clock_report: self-test PASS" $(CHECKS)/clock_self_test.log
 
 # clock insertion, skew and slew at each corner in each mode
 clock-report:

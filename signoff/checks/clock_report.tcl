@@ -91,7 +91,10 @@ proc is_macro {pin} {
 
 # a spare flop's clock pin is tied low by its cluster's tie cell
 proc is_tied {pin} {
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    return [net_is_tied [[sta::sta_to_db_pin $pin] getNet]]
+}
+
+proc net_is_tied {net} {
     if {$net eq "NULL"} {
         return 0
     }
@@ -223,7 +226,51 @@ if {[setting CLOCK_SELF_TEST 0]} {
     if {"self_test_clock has no sinks" ni $problems} {
         fail "self-test: a clock with no sinks passed"
     }
-    puts "clock_report: self-test PASS, a clock with no sinks failed ([join $problems {; }])"
+    puts "clock_report: self-test, a clock with no sinks failed ([join $problems {; }])"
+
+    # A register whose clock pin is on a live net that carries no clock must
+    # fail, so that the tie cell's exemption holds only for a tied clock pin:
+    # a spare flop's clock pin, where the design has one, else any register's,
+    # is moved onto the data net of a clocked register.
+    set victim ""
+    set live "NULL"
+    foreach pin [all_registers -clock_pins] {
+        if {[is_macro $pin]} {
+            continue
+        }
+        if {[is_tied $pin]} {
+            if {$victim eq "" || ![is_tied $victim]} {
+                set victim $pin
+            }
+            continue
+        }
+        if {[llength [get_property $pin clocks]] == 0} {
+            continue
+        }
+        if {$live eq "NULL"} {
+            set data [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm D]
+            if {$data ne "NULL" && [$data getNet] ne "NULL" && ![net_is_tied [$data getNet]]} {
+                set live [$data getNet]
+            }
+        }
+        if {$victim eq ""} {
+            set victim $pin
+        }
+    }
+    if {$victim eq "" || $live eq "NULL"} {
+        fail "self-test: no register clock pin, or no live data net, to move"
+    }
+    set kind [expr {[is_tied $victim] ? "a spare flop's tied" : "a register's"}]
+    set name [get_full_name $victim]
+    set iterm [sta::sta_to_db_pin $victim]
+    $iterm disconnect
+    $iterm connect $live
+    lassign [collect_sinks] sinks unclocked
+    if {$name ni $unclocked} {
+        fail "self-test: $kind clock pin $name moved onto the data net [$live getName] passed"
+    }
+    puts "clock_report: self-test, $kind clock pin $name moved onto the data net [$live getName] failed"
+    puts "clock_report: self-test PASS"
     exit 0
 }
 

@@ -432,6 +432,36 @@ def self_test(netlist, report, top, work):
     expect("missing report", False, netlist, os.path.join(work, "no_such_report.txt"), top,
            os.path.join(work, "missing"))
 
+    # A plain flop on a live clock is no spare, however it sits: a spare
+    # flop's tied clock pin, where the netlist has spares, is moved onto the
+    # clock net of the first scan flop, else a plain flop on that net is added.
+    instances = read_instances(text, top)
+    clock = next((pins.get("CLK") for master, pins in instances.values()
+                  if master.startswith("SDFH") and pins.get("CLK")), None)
+    if not clock:
+        raise CheckError("self-test: no scan flop with a clock net")
+    tied = {pins.get("L") for master, pins in instances.values() if master.startswith("TIELO")}
+    spare = next((name for name, (master, pins) in instances.items()
+                  if master.startswith("DFF") and pins.get("CLK") in tied), None)
+    if spare:
+        flop = re.search(r"^(\s*\w+\s+\\?%s\s*\()(.*?)\);" % re.escape(spare), text, re.M | re.S)
+        body, count = re.subn(r"\.CLK\s*\([^()]*\)", lambda _: f".CLK({clock} )", flop.group(2))
+        if count != 1:
+            raise CheckError(f"self-test: no CLK connection on {spare}")
+        live = text[:flop.start(2)] + body + text[flop.end(2):]
+        label = f"spare flop {spare} on the clock {clock.strip()}"
+    else:
+        match = re.search(r"^\s*module\s+\\?%s\s*[(#;]" % re.escape(top), text, re.M)
+        end = text.find("endmodule", match.end())
+        live = (text[:end] + f"  DFFHQNx1_ASAP7_75t_R self_test_live_flop (.CLK({clock} ), .D({clock} ), .QN());\n"
+                + text[end:])
+        label = f"a plain flop added on the clock {clock.strip()}"
+    live_path = os.path.join(work, "live_clock_flop.v")
+    with open(live_path, "w") as stream:
+        stream.write(live)
+    print(f"self-test: {label} in {live_path}")
+    expect("plain flop on a live clock", False, live_path, report, top, os.path.join(work, "live_clock_flop"))
+
     # one chain a flop longer and another a flop shorter than the report says
     lines = open(report).read().splitlines()
     rows = [number for number, line in enumerate(lines)
