@@ -26,8 +26,9 @@ What this release closes:
 - Revision 03 by ECO 2: five spares and the D pins of two registers
   rewired, 13 nets rerouted, no cell added, removed, resized or moved.
   Sign-off's frozen check holds the placement, the cells and fill, the
-  clock tree and the layers M1 and V6 to M9.  The changed masks are V1 to V5
-  and M2 to M6 (Runs, run 33).
+  base layers, the clock tree and the layers V6 to M9; the changed-mask
+  check holds M1 and every base layer.  The changed masks are V1 to V5 and
+  M2 to M6 (Runs, runs 33 and 34).
 - Revision 03's patches, model and bench: bad addresses, good writes,
   back-to-back events behind a held status beat, the stop at 255, meetings
   with clears, and four planted faults that the bench catches.

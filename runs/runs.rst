@@ -287,8 +287,9 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      - 0
      - 6,516
    * - 34, sign-off, own checks and scan of both levels
-     - SIGNOFF PASS of ``bwe_spare`` and ``bwe_eco2`` with their records,
-       every own check, patterns of revision 03
+     - SIGNOFF PASS of ``bwe_spare`` with the release bars; ``bwe_eco2``'s
+       record run failed only ``frozen`` (M1), and its run with the release
+       bars did not finish; every own check, patterns of revision 03
      - +28.3
      - 0
      - +5.2

@@ -217,8 +217,9 @@ Open, none of which fails a check:
 - The 1.1 GHz grade's setup slack is +23.6 ps, 2.6% of its period, and its
   VSS drop of 13.5 mV leaves 3.3 mV of the 16.8 mV budget to the chip's grid
   and package (Integration notes, Power).
-- The landing checks run as six parallel steps; their time on an idle
-  machine has not been measured for this release (Building and testing).
+- The landing checks take about 31 minutes on an idle machine, within the
+  45 minutes aimed at for this release but over the first 20; revision 03's
+  bench build sets the time (Building and testing).
 - The test coverage of the spare base (98.10%) and of revision 03 (98.21%)
   meets 98%, but the lower bounds of their 95% intervals (97.83% and 97.95%)
   do not.
@@ -229,9 +230,11 @@ Open, none of which fails a check:
 - The spare base's goal of rerouted nets was raised from 57 to 100 after its
   first layout, because the router moved 43 neighbour nets to reach the new
   cells' pins (Runs, run 32).
-- The clock report and the scan tools take a flop whose clock pin a tie
-  cell drives as a spare; no self-test shows that a register with a live but
-  undefined clock still fails them.
+- The clock report, the scan shift check and the scan model take a flop
+  whose clock pin a tie cell drives as a spare.  The self-tests of the first
+  two fail a spare flop whose clock pin was moved onto a live net (added
+  after release 1.5's run, run in the working tree at every level); the
+  scan model's exemption has no such self-test.
 - The 1.1 GHz grade's own checks and the check of its abstract were
   committed after its trial layouts (Runs, runs 27 to 29) and before the
   layout that sign-off judged, which was made again from empty result
@@ -294,23 +297,26 @@ base and revision 03 with release 1.3's.  `make release` does this with the
 sign-off's release bars and then writes and checks the hand-off views of
 `bwe_eco1`, `bwe_1100`, `bwe_spare` and `bwe_eco2`.
 
-The six parallel steps have not been timed on an idle machine: the machine
-ran the new levels' sign-offs until the end of the work on release 1.5.
-The first four steps, run side by side from a clean copy of the working
-tree before the steps `spare` and `eco2` were added, passed in 847 s
-(`base-bench` 580 s, `base-flow` 533 s, `eco1` 846 s, `g1100` 456 s), with a
-load of about 1.5 besides, against the 45 minutes aimed at.  The two new
-steps, run side by side from a clean clone of the release work with an
-empty home folder and one sign-off run beside them, passed in 135 s
-(`spare`, in the checkout, with the lock check) and 1,814 s (`eco2`, nearly
-all of it in building revision 03's bench with 3 jobs).  The whole set is
-therefore about 30 minutes long at best, set by the two benches of
-revisions 02 and 03; it has not been run as one.
+On a clean clone of 2737cd9, alone on the machine and with an empty home
+folder, `.ci/run` passed in 30 min 43 s, of which `make ci` took 1,838 s and
+the package check the rest (Runs, run 35).  The steps, side by side, took:
 
-With the steps run one after another, on a clean clone of the release commit
-0ed9747, alone on the machine and with an empty home folder, the landing
-checks (`.ci/run`) passed in 1,792 s, about 30 minutes, over the 20 minutes
-aimed at (Runs, run 31).  Most of it is sign-off's bench: revision 02's
+| step | wall time |
+|---|---|
+| `base-bench` | 633 s |
+| `base-flow` | 551 s |
+| `eco1` | 948 s |
+| `g1100` | 472 s |
+| `spare` | 146 s |
+| `eco2` | 1,837 s |
+
+`eco2` sets the time, nearly all of it in building revision 03's patched
+bench with 3 jobs; the other five steps had ended after 948 s.  That is
+within the 45 minutes aimed at, and over the 20 minutes aimed at before.
+
+In release 1.4, with four steps run one after another on a clean clone
+of 0ed9747, alone on the machine and with an empty home folder, the landing
+checks (`.ci/run`) passed in 1,792 s (Runs, run 31).  Most of it is sign-off's bench: revision 02's
 lock, design and bench checks took 670 s, nearly all in building the patched
 bench, and the base's lock, design, bench, coverage and mutant checks 351 s.
 The base's layout flow through placement took 138 s, the early checks 104 s
