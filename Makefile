@@ -390,8 +390,10 @@ signoff-eco2-run:
 	signoff run signoff/bwe_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_eco2
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_eco2
 
-# the spare base's patterns against bwe_eco1's, where those were written
-spare-patterns:
+# the spare base's patterns against bwe_eco1's, where those were written; the
+# spare base's file is a prerequisite, since the own checks' make may run its
+# goals side by side under a parent make's jobs
+spare-patterns: $(SCAN_PATTERNS)
 	if [ -f build/bwe_eco1/scan/patterns/bwe_scan.patterns ]; then \
 	  cmp build/bwe_eco1/scan/patterns/bwe_scan.patterns $(SCAN_PATTERNS) && \
 	  echo "spare-patterns: the spare base's patterns equal revision 02's"; \
@@ -508,7 +510,7 @@ own-checks:
 	$(MAKE) --no-print-directory clock-report clock-report-self-test
 	python3 signoff/checks/ir_maps.py --dir $(SIGNOFF_OUT)/ir --out $(LEVEL_DIR)/ir_maps
 	$(MAKE) --no-print-directory port-hold port-hold-self-test ir-pictures
-	$(MAKE) --no-print-directory scan-patterns scan-capture scan-capture-self-test scan-coverage \
+	$(MAKE) --no-print-directory -j1 scan-patterns scan-capture scan-capture-self-test scan-coverage \
 	  scan-coverage-self-test $(if $(SCAN_ATPG_CELLS),scan-coverage-cells) $(LEVEL_OWN_CHECKS) \
 	  CLEAR_PROBE_WORK=$(CHECKS)/clear_probe CLEAR_PROBE_PERIOD=$(CORE_PERIOD_NS)
 
