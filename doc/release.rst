@@ -41,13 +41,73 @@ What this release closes:
 - The landing checks run as six steps side by side, each in its own build
   folder.
 
-Both new levels were signed off in the working tree: ``bwe_spare`` with
-SIGNOFF PASS and the release bars (31 checks, the record's 20 figures
-within 2%), and ``bwe_eco2`` with every check of its record run but the
-frozen check's M1 item, which counts each new V1 via as an M1 change (Runs,
-run 34).  ``make release`` from a clean checkout, with every level and the
-views of all four delivered levels in one command, was not run for this
-release.
+Both new levels were first signed off in the working tree (Runs, run 34).
+``make release`` then ran from a clean clone of 2737cd9 (Runs, run 35).  It
+gave SIGNOFF PASS with the release bars at ``bwe``, ``bwe_eco1``,
+``bwe_1100`` and ``bwe_spare``, rebuilt the results of the first three
+levels with release 1.4's checksums, and passed their own checks.  It
+failed in the spare base's own checks, where the comparison of its
+patterns with revision 02's ran before the pattern file was written under
+the parent make's jobs; the comparison now waits for the file (827db06).
+The steps it did not reach were run by hand in the same tree.
+Revision 03's own checks all passed there, but its sign-off with the
+release bars was still in its faults check when the record was written,
+after passing every other check but the record: SIGNOFF PASS with the
+release bars is not shown for ``bwe_eco2``, and its views were not written.
+A clean ``make release`` that passes as one command has not been run for
+this release.
+
+.. list-table:: Views of the spare base ``bwe_spare``, release 1.5 (Runs, run 35)
+   :header-rows: 1
+
+   * - file
+     - view
+     - SHA-256
+   * - ``bwe.gds``
+     - layout of the spare base
+     - ``ec7d0c085d9d6854aafdd66ee51a71b3534e0b26a021a9413e201be9251a9192``
+   * - ``bwe.lef``
+     - abstract, byte-identical to release 1.3's
+     - ``1330dfa14b5987f19094272bb3230020ac0ff54a2288b938ac0ff53ad076d275``
+   * - ``bwe_ss.lib``
+     - timing model, SS
+     - ``0f611b2e0a628f0a1d8731af0e143378b20398ee82b534e304bdcc7923b1a9ef``
+   * - ``bwe_ff.lib``
+     - timing model, FF
+     - ``1ef21989f2f0e502ee6f08dde845b6453df5dcbc013618afe2d3cfb2a7bed4b6``
+   * - ``bwe_ss.spef``
+     - parasitics, SS session
+     - ``1908298fb347a3bec7982abb11c0dd226469694e955df53196962a39aea3bf2b``
+   * - ``bwe_ff.spef``
+     - parasitics, FF session
+     - ``8f8f734ab3773850f73c449c739d19cb862e033eda02ddcaf3ca8cb19c705f00``
+   * - ``bwe.v``
+     - signed-off netlist with scan chains and spares
+     - ``829a42a10806d8bdffb5c158849a02a1b860e92b45a3845d16545724d5ef8f1c``
+   * - ``bwe.sdc``
+     - functional constraints, 1.0 ns
+     - ``3d66618514987c1d99d8154acd60555f7f9981977272b645b6f5b5d5b0a9b06f``
+   * - ``bwe_shift.sdc``
+     - shift constraints, as release 1.3
+     - ``32a7c93b3f8f3444a6d23021c2d02c9d9ef1a82cbb1a4591b66cac9c5d5c5269``
+   * - ``pin_order.txt``
+     - pin order, as release 1.3
+     - ``47f2f983d85a0e3fc658c968bd539c48ff08e45c187fce70b7d35194c33d7c6f``
+   * - ``bwe_pins.txt``
+     - pin table, as release 1.3
+     - ``50b40c14d9182b44a642b0c491e4c1f6a0a7ffcef988b0ea562ab6c9ad4c0aaf``
+   * - ``ir_vdd.png``
+     - VDD drop map
+     - ``66257814aa4b5c80832ad8406370e9780c53df63d70c281b4c6a6b832c64fbc0``
+   * - ``ir_vss.png``
+     - VSS drop map
+     - ``2d3c3e80ba4ee3c8a7541bb19ff6a3d1e1406db6593c18dde0ce38ee1ba301ed``
+   * - ``bwe_scan.patterns``
+     - revision 02's scan patterns, as release 1.3
+     - ``b465a8dbfc2c41f33edad9c60f41fdaa1da21e0793f1c8d6de4cf3a38528dc6a``
+   * - ``spare_list.txt``
+     - every spare and tie cell, with its cluster, place and cell
+     - ``f51dd24c1ab6a279399501c9d0093024885f4498661eeedb4b38fe79a9f09b0f``
 
 Release 1.4
 -----------

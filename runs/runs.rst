@@ -296,3 +296,14 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,516
+   * - 35, release 1.5 from a clean checkout; landing checks on an idle machine
+     - SIGNOFF PASS with release bars at bwe, bwe_eco1, bwe_1100 and
+       bwe_spare; failed in the spare base's own checks (make order, fixed);
+       rest by hand; bwe_eco2's release-bar sign-off unfinished; landing
+       checks 30 min 43 s
+     - +28.3
+     - 0
+     - +5.2
+     -
+     - 0
+     - 6,516

@@ -55,7 +55,23 @@ sign-off levels carry it:
 
 `bwe`, `bwe_eco1` and `bwe_1100` stay as released in 1.4.  The plan was
 reviewed before any patch or layout, and the review's 14 findings are in the
-design review.  The landing checks now run as six steps side by side.
+design review.  The landing checks now run as six steps side by side, in
+30 min 43 s on an idle machine (Runs, run 35).
+
+`make release` from a clean clone of 2737cd9 gave SIGNOFF PASS with the
+release bars at `bwe`, `bwe_eco1`, `bwe_1100` and `bwe_spare`, and rebuilt
+the first three levels' netlists and DEFs with release 1.4's checksums.  It
+then failed in the spare base's own checks: under the parent make's jobs,
+the comparison of its patterns with revision 02's ran before the pattern
+file existed.  That is fixed (827db06); the steps the run did not reach
+were run by hand in the same tree (Runs, run 35).
+Revision 03's own checks passed there too; its sign-off with the release
+bars had passed every check but the faults and record checks, and was still
+in the faults check's bench builds when this was written, so SIGNOFF PASS
+with the release bars is not shown for `bwe_eco2` and its views were not
+written.
+A clean `make release` that passes as one command has not been run for
+release 1.5, so no release tag was set.
 
 
 Release 1.4 adds a 1.1 GHz speed grade of revision 02 (sign-off level
@@ -217,6 +233,10 @@ Open, none of which fails a check:
 - The 1.1 GHz grade's setup slack is +23.6 ps, 2.6% of its period, and its
   VSS drop of 13.5 mV leaves 3.3 mV of the 16.8 mV budget to the chip's grid
   and package (Integration notes, Power).
+- Release 1.5's clean `make release` failed in the spare base's own checks
+  on an ordering fault of the make, since fixed; the rest was run by hand
+  in the same tree, and the fixed release target has not run end to end
+  (Runs, run 35).
 - The landing checks take about 31 minutes on an idle machine, within the
   45 minutes aimed at for this release but over the first 20; revision 03's
   bench build sets the time (Building and testing).
