@@ -49,7 +49,7 @@ Test coverage on the samples: 98.16% (``bwe``), 98.29% (``bwe_eco1``) and
 98.29% (``bwe_1100``), as in runs 13, 25 and 30.
 
 ``bwe_eco2``'s sign-off with the release bars had passed every check but
-two, with no check failed, when this record was written at 09:30, 4 h 48
+two, with no check failed, when this record was written at 09:24, 4 h 42
 min into the run: its faults check was still building the benches of the
 planted faults (four of seven built and run, the clean bench in its build),
 and the record check comes after it.  With 4 jobs a run, each bench build
