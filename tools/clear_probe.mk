@@ -2,6 +2,7 @@
 # register block, in poppy, on the patched sources
 
 CLEAR_PROBE_SRC ?= build/eco1/src
+CLEAR_PROBE_DESIGN ?= eco/design.json
 CLEAR_PROBE_WORK ?= build/checks/clear_probe
 CLEAR_PROBE_PERIOD ?= 1
 CLEAR_PROBE_THREADS ?= 2
@@ -10,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # the clock gates are kit cells
 clear_probe_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-clear_probe_rtl := $(shell python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("eco/design.json"))["files"]))')
+clear_probe_rtl := $(shell python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("$(CLEAR_PROBE_DESIGN)"))["files"]))')
 
 # $(1) patched sources, $(2) work folder
 define clear_probe_run

@@ -48,4 +48,4 @@ equivalence-place: $(EQ_PLACE_ODB)
 	EQ_ODB=$< EQ_NETLIST=$(EQ_PLACE_DIR)/$(DESIGN_TOP)_place.v laypnr -exit $(EQ_PLACE_DIR)/write_netlist.tcl \
 	    > $(EQ_PLACE_DIR)/write_netlist.log 2>&1 || { cat $(EQ_PLACE_DIR)/write_netlist.log; exit 1; }
 	$(MAKE) --no-print-directory -f tools/equivalence.mk equivalence EQ_NETLIST=$(EQ_PLACE_DIR)/$(DESIGN_TOP)_place.v \
-	    EQ_DIR=$(EQ_PLACE_DIR)/eq EQ_SCAN=1 EQ_IGNORED="$(EQ_PHYSICAL)"
+	    EQ_DIR=$(EQ_PLACE_DIR)/eq EQ_SCAN=1 EQ_IGNORED="$(EQ_PHYSICAL)" SYNTH_DIR=$(SYNTH_DIR) SYNTH_DESIGN=$(SYNTH_DESIGN)

@@ -310,6 +310,74 @@ pnr-1100-ir: $(PNR_G1100_RESULTS)/3_place.def $(PNR_BUMPS)
 	  $(PNR_OPEN_EXE) -no_splash -threads 8 -exit $(PNR_ROOT)/flow/ir_grid_only.tcl > ir.log 2>&1
 	grep '^ir:\|^power:' $(PNR_BUILD)/ir_1100/ir.log
 
+# Revisions 04 (1.0 GHz) and 05 (1.1 GHz): the whole flow on each revision's
+# netlist, in a variant named like its synthesis folder and settings file.
+# The two may run side by side on 15 cores, so each is held to 6.
+PNR_r04_SDC ?= $(PNR_ROOT)/constraints/bwe_func.sdc
+PNR_r05_SDC ?= $(PNR_ROOT)/constraints/bwe_1100_func.sdc
+PNR_r05_IR = BWE_IR_MW=99 BWE_IR_MACRO_MW="2.75 3.3"
+
+define pnr_revision
+PNR_$(1)_RESULTS = $$(PNR_BUILD)/results/asap7/bwe/$(1)
+PNR_$(1)_NETLIST ?= $$(PNR_ROOT)/build/$(1)/synth/bwe.v
+PNR_$(1)_MAKE = $$(MAKE) --no-print-directory -j1 -f $$(FLOW_HOME)/Makefile -f $$(PNR_ROOT)/tools/pnr.mk \
+  PNR_INNER=1 NUM_CORES=6 FLOW_VARIANT=$(1) \
+  DESIGN_CONFIG=$$(PNR_ROOT)/flow/config_$(1).mk \
+  WORK_HOME=$$(PNR_BUILD) \
+  OPENROAD_EXE=$$(PNR_EXE) \
+  SYNTH_NETLIST_FILES=$$(PNR_$(1)_NETLIST) \
+  SDC_FILE=$$(PNR_$(1)_SDC) \
+  -o $$(PNR_$(1)_RESULTS)/1_2_yosys.v -o $$(PNR_$(1)_RESULTS)/1_2_yosys.sdc
+
+$$(PNR_$(1)_RESULTS)/1_2_yosys.v: $$(PNR_$(1)_NETLIST)
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+	rm -f $$(PNR_$(1)_RESULTS)/1_synth.odb
+
+$$(PNR_$(1)_RESULTS)/1_2_yosys.sdc: $$(PNR_$(1)_SDC)
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+	rm -f $$(PNR_$(1)_RESULTS)/1_synth.odb
+
+.PHONY: pnr-$(1)-netlist pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-cts pnr-$(1)-grt pnr-$(1)-route \
+  pnr-$(1)-finish pnr-$(1)-place-def pnr-$(1)-picture pnr-$(1)-route-picture pnr-$(1)-ir
+pnr-$(1)-netlist: $$(PNR_$(1)_RESULTS)/1_2_yosys.v $$(PNR_$(1)_RESULTS)/1_2_yosys.sdc
+
+pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-cts pnr-$(1)-grt pnr-$(1)-route: pnr-$(1)-netlist
+	$$(PNR_$(1)_MAKE) $$(patsubst pnr-$(1)-%,%,$$@)
+
+pnr-$(1)-finish: pnr-$(1)-netlist
+	$$(PNR_$(1)_MAKE) finish
+	rm -f $$(PNR_$(1)_RESULTS)/6_final.def
+	$$(MAKE) --no-print-directory $$(PNR_$(1)_RESULTS)/6_final.def
+
+pnr-$(1)-place-def: pnr-$(1)-place
+	$$(MAKE) --no-print-directory $$(PNR_$(1)_RESULTS)/3_place.def
+
+pnr-$(1)-picture: $$(PNR_BUILD)/bwe_$(1)_place.png
+pnr-$(1)-route-picture: $$(PNR_BUILD)/bwe_$(1)_route.png
+
+$$(PNR_BUILD)/bwe_$(1)_place.png: $$(PNR_$(1)_RESULTS)/3_place.def $$(PNR_ROOT)/flow/picture.tcl
+$$(PNR_BUILD)/bwe_$(1)_route.png: $$(PNR_$(1)_RESULTS)/6_final.def $$(PNR_ROOT)/flow/picture.tcl
+$$(PNR_BUILD)/bwe_$(1)_place.png $$(PNR_BUILD)/bwe_$(1)_route.png:
+	PNR_DEF=$$< PNR_IMAGE=$$@ PNR_LEFS="$$(PNR_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $$(PNR_OPEN_EXE) -no_splash -exit $$(PNR_ROOT)/flow/picture.tcl \
+	  > $$@.log 2>&1
+
+# The bump map comes from the level's own floorplan, so that the base need
+# not be built for it.
+$$(PNR_BUILD)/bumps_$(1).toml: $$(PNR_$(1)_RESULTS)/2_floorplan.def $$(PNR_ROOT)/flow/bump_sources.py
+	$$(PNR_PYTHON) $$(PNR_ROOT)/flow/bump_sources.py --def $$< --toml $$@ --table $$(PNR_BUILD)/bump_sites_$(1).txt
+
+pnr-$(1)-ir: $$(PNR_$(1)_RESULTS)/3_place.def $$(PNR_BUILD)/bumps_$(1).toml
+	mkdir -p $$(PNR_BUILD)/ir_$(1)
+	cd $$(PNR_BUILD)/ir_$(1) && BWE_DEF=$$< BWE_BUMPS=$$(PNR_BUILD)/bumps_$(1).toml BWE_LEFS="$$(PNR_LEFS)" $$(PNR_$(1)_IR) \
+	  $$(PNR_OPEN_EXE) -no_splash -threads 6 -exit $$(PNR_ROOT)/flow/ir_grid_only.tcl > ir.log 2>&1
+	grep '^ir:\|^power:' $$(PNR_BUILD)/ir_$(1)/ir.log
+endef
+
+$(foreach variant,r04 r05,$(eval $(call pnr_revision,$(variant))))
+
 pnr-check: $(PNR_RESULTS)/3_place.def
 	$(PNR_PYTHON) $(PNR_ROOT)/signoff/checks/check_floorplan.py --def $< \
 	  --config $(PNR_ROOT)/flow/config.mk --pins $(PNR_ROOT)/flow/pin_order.txt
