@@ -6,11 +6,15 @@ SIGNOFF_JOBS ?= 8
 PLOT_PYTHON ?= /usr/bin/python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 RESULTS = build/flow/results/asap7/bwe/base
-PLACED_NETLIST = build/synth/place/bwe_place.v
+PLACED_NETLIST = $(SYNTH_DIR)/place/bwe_place.v
+PLACED_IR = build/flow/ir
+SIGNOFF_EARLY = build/signoff/early
 
 # the level that sign-off and the own checks judge: bwe, the routed base with
-# its hold ECO, bwe_eco1, revision 02 made by ECO 1 on that database, or
-# bwe_1100, revision 02 implemented again for a 1.1 GHz core clock
+# its hold ECO, bwe_eco1, revision 02 made by ECO 1 on that database,
+# bwe_1100, revision 02 implemented again for a 1.1 GHz core clock, the spare
+# base and bwe_eco2 on top of them, or bwe_r04 and bwe_1100_r05, revisions 04
+# and 05 each laid out in full at 1.0 GHz and 1.1 GHz
 LEVEL ?= bwe
 FUNC_SDC = constraints/bwe_func.sdc
 CORE_PERIOD_PS = 1000
@@ -62,10 +66,52 @@ LEVEL_DIR = build
 BLOCK_ID = 42574501
 SCAN_FAULT_SEED = 1
 SCAN_COVERAGE_FAULTS = 2500
+else ifeq ($(LEVEL),bwe_r04)
+FINAL = build/flow/results/asap7/bwe/r04
+LEVEL_DIR = build/bwe_r04
+LEVEL_VARIANT = r04
+LEVEL_REVISION = rev04
+RESULTS = $(FINAL)
+PLACED_IR = build/flow/ir_r04
+SIGNOFF_EARLY = build/signoff/bwe_r04_early
+BLOCK_ID = 42574504
+SCAN_FAULT_SEED = 7
+SCAN_COVERAGE_FAULTS = 12000
+SCAN_CHAINS = build/flow/scan_chains_r04.txt
+LEVEL_OWN_CHECKS = floorplan-level clear-probe clear-probe-self-test
+CLEAR_PROBE_SRC = build/rev04/src
+CLEAR_PROBE_DESIGN = rev04/design.json
+SYNTH_DIR = build/r04/synth
+SYNTH_DESIGN = rev04/design.json
+SYNTH_SDC = $(FUNC_SDC)
+SYNTH_DONT_USE = FAx1_ASAP7*
+else ifeq ($(LEVEL),bwe_1100_r05)
+FINAL = build/flow/results/asap7/bwe/r05
+LEVEL_DIR = build/bwe_1100_r05
+LEVEL_VARIANT = r05
+LEVEL_REVISION = rev05
+RESULTS = $(FINAL)
+PLACED_IR = build/flow/ir_r05
+SIGNOFF_EARLY = build/signoff/bwe_1100_r05_early
+BLOCK_ID = 42574505
+SCAN_FAULT_SEED = 8
+SCAN_COVERAGE_FAULTS = 12000
+FUNC_SDC = constraints/bwe_1100_func.sdc
+CORE_PERIOD_PS = 909
+CORE_PERIOD_NS = 0.909
+SCAN_CHAINS = build/flow/scan_chains_r05.txt
+LEVEL_OWN_CHECKS = floorplan-level clear-probe clear-probe-self-test
+CLEAR_PROBE_SRC = build/rev05/src
+CLEAR_PROBE_DESIGN = rev05/design.json
+SYNTH_DIR = build/r05/synth
+SYNTH_DESIGN = rev05/design.json
+SYNTH_SDC = $(FUNC_SDC)
+SYNTH_DONT_USE = FAx1_ASAP7*
 else
-$(error LEVEL is bwe, bwe_eco1, bwe_1100, bwe_spare or bwe_eco2)
+$(error LEVEL is bwe, bwe_eco1, bwe_1100, bwe_spare, bwe_eco2, bwe_r04 or bwe_1100_r05)
 endif
 SCAN_MADE_FOR ?=
+EQ_PLACE_ODB = $(RESULTS)/3_place.odb
 FINAL_NETLIST = $(FINAL)/6_final.v
 CHECKS = $(LEVEL_DIR)/checks
 SIGNOFF_OUT = build/signoff/$(LEVEL)
@@ -86,7 +132,8 @@ include tools/clear_probe.mk
   signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco1-cells-picture \
   scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare clock-report \
   spare-patterns signoff-spare-run signoff-eco2-run spare-list mask-diff mask-diff-self-test \
-  eco2-cells-picture spare-cells-picture lef-compare-spare clock-report-self-test
+  eco2-cells-picture spare-cells-picture lef-compare-spare clock-report-self-test \
+  synth-r04 synth-r05 signoff-r04-run signoff-r05-run floorplan-level
 
 all: ci
 
@@ -172,6 +219,31 @@ eco2-bench: eco2-sources $(SRAM_VIEWS)
 	signoff run signoff/bwe_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/eco2_bench
 
+# Revision 04 (1.0 GHz grade) and revision 05 (1.1 GHz grade): the reset
+# order of the ingress, on revision 03's and revision 02's RTL
+REV04_SRC = build/rev04/src
+REV04_PATCHES = $(ECO2_PATCHES) rev04/rtl.patch rev04/tb.patch
+REV05_SRC = build/rev05/src
+REV05_PATCHES = $(ECO_PATCHES) rev05/rtl.patch rev05/tb.patch
+
+.PHONY: rev04-sources rev05-sources rev04-model rev05-model
+
+rev04-sources rev05-sources: rev%-sources:
+	set -e; src=build/rev$*/src; mkdir -p $$(dirname $$src); copy=$$(mktemp -d $$src.new.XXXXXX); \
+	cp -r rtl tb model $$copy/; \
+	for file in $(REV$*_PATCHES); do \
+	  [ -f $$file ] || { echo "rev$*: missing $$file"; rm -rf $$copy; exit 1; }; \
+	  patch -d $$copy -p1 --fuzz=0 --no-backup-if-mismatch < $$file || { rm -rf $$copy; exit 1; }; done; \
+	mkdir -p $$src; \
+	rsync -rc --delete $$copy/ $$src/; \
+	rm -rf $$copy
+
+rev04-model: rev04-sources
+	python3 $(REV04_SRC)/model/test_bwe_model.py
+
+rev05-model: rev05-sources
+	python3 $(REV05_SRC)/model/test_bwe_model.py
+
 # SRAM power views without internal power, for sign-off's power and drop
 
 SRAM_VIEWS = build/views/fakeram_256x64.lib build/views/fakeregfile_128x64.lib
@@ -189,7 +261,7 @@ bench: $(SRAM_VIEWS)
 # constraints and taps on the placed design
 
 early: $(RESULTS)/3_place.def $(SRAM_VIEWS)
-	signoff run signoff/bwe.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_EARLY)
 
 # own checks on the placed design
 
@@ -197,17 +269,18 @@ ports: $(RESULTS)/3_place.def
 	python3 signoff/checks/port_distance.py --def $<
 
 scan:
-	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report build/flow/scan_chains.txt --top bwe --work build/checks/scan
+	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report $(SCAN_CHAINS) --top bwe --work $(CHECKS)/scan
 
 # each own check fails on a bad input
 
 checks-self-test: $(RESULTS)/3_place.def
 	! python3 signoff/checks/vt_share.py tests/cases/vt_share_bad.v
-	python3 signoff/checks/port_distance.py --def $(RESULTS)/3_place.def --self-test build/checks/port_distance
-	python3 signoff/checks/ir_maps.py --self-test --dir build/flow/ir --out build/checks/ir_maps
-	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report build/flow/scan_chains.txt \
-	  --top bwe --work build/checks/scan_self --self-test
-	$(MAKE) --no-print-directory fourstate-self-test
+	python3 signoff/checks/port_distance.py --def $(RESULTS)/3_place.def --self-test $(CHECKS)/port_distance
+	python3 signoff/checks/ir_maps.py --self-test --dir $(PLACED_IR) --out $(CHECKS)/ir_maps
+	python3 signoff/checks/scan_shift.py --netlist $(PLACED_NETLIST) --report $(SCAN_CHAINS) \
+	  --top bwe --work $(CHECKS)/scan_self --self-test
+	$(MAKE) --no-print-directory fourstate-self-test FOURSTATE_NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v \
+	  FOURSTATE_WORK=$(CHECKS)/fourstate FOURSTATE_PLUSARGS=+block_id=$(BLOCK_ID)
 	$(PLOT_PYTHON) flow/ir_picture.py --self-test
 	$(MAKE) --no-print-directory preflight-self-test
 
@@ -291,40 +364,28 @@ scan-fault-check: $(SCAN_PATTERNS)
 	  --work $(CHECKS)/scan_fault_check_self --self-test
 
 # a few patterns a domain on the placed netlist, for the landing checks
-SCAN_SHORT = build/scan/patterns/bwe_place.patterns
-SCAN_SHORT_MACRO_TESTS = build/scan/patterns/bwe_place_macro_tests.txt
+SCAN_SHORT = $(LEVEL_DIR)/scan/patterns/bwe_place.patterns
+SCAN_SHORT_MACRO_TESTS = $(LEVEL_DIR)/scan/patterns/bwe_place_macro_tests.txt
 scan-capture-short:
 	mkdir -p $(dir $(SCAN_SHORT))
 	$(SCAN_PYTHON) flow/scan_patterns.py --netlist $(PLACED_NETLIST) --report $(SCAN_CHAINS) --out $(SCAN_SHORT) \
 	  --random 8 --seed $(SCAN_SEED) --sequential 1 --macro-tests $(SCAN_SHORT_MACRO_TESTS)
 	python3 signoff/checks/scan_capture.py --netlist $(PLACED_NETLIST) --patterns $(SCAN_SHORT) --top bwe \
-	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short
+	  --report $(SCAN_CHAINS) --work $(CHECKS)/scan_capture_short
 	python3 signoff/checks/scan_capture.py --netlist $(PLACED_NETLIST) --patterns $(SCAN_SHORT) --top bwe \
-	  --report $(SCAN_CHAINS) --work build/checks/scan_capture_short_self --self-test \
+	  --report $(SCAN_CHAINS) --work $(CHECKS)/scan_capture_short_self --self-test \
 	  --macro-tests $(SCAN_SHORT_MACRO_TESTS)
 
 include ci.mk
 
-# every check on the routed design at both levels, from a clean build
+# every check on the routed design of both levels, from a clean build
 
-# The ECO levels start from each other's final databases, so their layouts
-# and the patched RTL's syntheses are made first, one after the other. Two
-# sign-offs then run side by side at a time: a third in its fault runs, which
-# build many benches at once, ran the machine's 47 GB out of memory. The
-# spare levels' pair has 4 jobs each, since their fault runs overlap.
-signoff: signoff-base
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory eco2-sources
-	$(MAKE) --no-print-directory synth-eco1
-	$(MAKE) --no-print-directory synth-eco2
-	$(MAKE) --no-print-directory pnr-eco1
-	$(MAKE) --no-print-directory pnr-spare
-	$(MAKE) --no-print-directory pnr-eco2
-	$(MAKE) --no-print-directory -j 3 own-checks-base signoff-eco1-run signoff-1100-run
-	$(MAKE) --no-print-directory -j 2 signoff-spare-run signoff-eco2-run SIGNOFF_JOBS=4
-	$(MAKE) --no-print-directory lef-compare
-	$(MAKE) --no-print-directory lef-compare-spare
-	$(MAKE) --no-print-directory spare-patterns LEVEL=bwe_spare
+# Each level is built from its own synthesis to GDS, so the two run side by
+# side, their layouts on 6 cores each. Two sign-offs at a time is the most
+# that the machine's 47 GB allows: a third in its fault runs ran it out of
+# memory. Preflight runs first, once, since it may create the scan venv.
+signoff: preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory -j 2 signoff-r04-run signoff-r05-run
 
 # the base's own checks and the whole of ECO 1 run side by side once the base
 # is signed off
@@ -362,6 +423,15 @@ synth-1100: eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G1100_SYNTH) SYNTH_DESIGN=design_1100.json \
 	  SYNTH_SDC=constraints/bwe_1100_func.sdc SYNTH_DONT_USE='FAx1_ASAP7*'
 
+# revision 04 at 1.0 GHz and revision 05 at 1.1 GHz, synthesized like the grade
+synth-r04: rev04-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=build/r04/synth SYNTH_DESIGN=rev04/design.json \
+	  SYNTH_SDC=constraints/bwe_func.sdc SYNTH_DONT_USE='FAx1_ASAP7*'
+
+synth-r05: rev05-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=build/r05/synth SYNTH_DESIGN=rev05/design.json \
+	  SYNTH_SDC=constraints/bwe_1100_func.sdc SYNTH_DONT_USE='FAx1_ASAP7*'
+
 signoff-1100-run:
 	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
 	$(MAKE) --no-print-directory synth-1100
@@ -369,6 +439,23 @@ signoff-1100-run:
 	$(MAKE) --no-print-directory pnr-1100-route-picture
 	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_1100
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_1100
+
+# revision 04 at 1.0 GHz and revision 05 at 1.1 GHz, each laid out in full
+signoff-r04-run:
+	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory synth-r04
+	$(MAKE) --no-print-directory pnr-r04-finish
+	$(MAKE) --no-print-directory pnr-r04-route-picture
+	signoff run signoff/bwe_r04.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_r04
+	$(MAKE) --no-print-directory own-checks LEVEL=bwe_r04
+
+signoff-r05-run:
+	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory synth-r05
+	$(MAKE) --no-print-directory pnr-r05-finish
+	$(MAKE) --no-print-directory pnr-r05-route-picture
+	signoff run signoff/bwe_1100_r05.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_1100_r05
+	$(MAKE) --no-print-directory own-checks LEVEL=bwe_1100_r05
 
 # The spare base: spare cells added to revision 02's routed database at
 # 1.0 GHz, with the function unchanged
@@ -438,6 +525,14 @@ floorplan-1100:
 	python3 signoff/checks/check_floorplan.py --def $(G1100_PLACED) --config flow/config_1100.mk --pins flow/pin_order.txt \
 	  --self-test
 
+# the same at a level laid out in full, against its own settings
+floorplan-level:
+	$(MAKE) --no-print-directory pnr-$(LEVEL_VARIANT)-place-def
+	python3 signoff/checks/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config_$(LEVEL_VARIANT).mk \
+	  --pins flow/pin_order.txt
+	python3 signoff/checks/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config_$(LEVEL_VARIANT).mk \
+	  --pins flow/pin_order.txt --self-test
+
 # The grade's abstract must equal release 1.3's in size, pins, layers and
 # rectangles; the reference is written from the ECO's database and must have
 # the released checksum.
@@ -465,14 +560,11 @@ lef-compare-spare:
 	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(SPARE_LEF)
 	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(ECO2_LEF)
 
-# every level with the release bars, then the hand-off views of every level
-# that the release delivers
+# both levels with the release bars, then their hand-off views
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory release-views LEVEL=bwe_eco1
-	$(MAKE) --no-print-directory release-views LEVEL=bwe_1100
-	$(MAKE) --no-print-directory release-views LEVEL=bwe_spare
-	$(MAKE) --no-print-directory release-views LEVEL=bwe_eco2
+	$(MAKE) --no-print-directory release-views LEVEL=bwe_r04
+	$(MAKE) --no-print-directory release-views LEVEL=bwe_1100_r05
 
 # the added cells among their neighbours
 ECO1_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)

@@ -1,5 +1,5 @@
 # Each step has a rule ci-step-NAME below.
-CI_STEPS = base-bench base-flow eco1 g1100 spare eco2
+CI_STEPS = r04-bench r04-flow r05-bench r05-flow
 
 # Every script writes under ./build, so make ci runs each step but the first
 # in a copy of the tracked files, with a build folder of its own; the first
@@ -10,7 +10,7 @@ CI_DIR ?= $(or $(TMPDIR),/tmp)/bwe-ci
 CI_SIGNOFF_JOBS ?= 3
 CI_LOG_LINES ?= 40
 
-.PHONY: ci ci-serial eco-ci ci-1100 $(CI_STEPS:%=ci-run-%)
+.PHONY: ci ci-serial ci-bench ci-flow $(CI_STEPS:%=ci-run-%)
 
 ci:
 	rm -rf $(CI_DIR)
@@ -51,49 +51,36 @@ ci-serial: $(CI_STEPS:%=ci-step-%)
 
 # The steps are named as phony one by one: names taken from CI_STEPS would let
 # a step without a rule pass.
-.PHONY: ci-step-base-bench ci-step-base-flow ci-step-eco1 ci-step-g1100 ci-step-spare ci-step-eco2
+.PHONY: ci-step-r04-bench ci-step-r04-flow ci-step-r05-bench ci-step-r05-flow
 
-ci-step-base-bench: bench
+ci-step-r04-bench:
+	$(MAKE) --no-print-directory ci-bench LEVEL=bwe_r04
 	signoff lock
 
-ci-step-base-flow: preflight model synth vt-share pnr-place pnr-place-def pnr-check ports pnr-ir equivalence-place scan \
-  scan-capture-short early checks-self-test
+ci-step-r04-flow:
+	$(MAKE) --no-print-directory ci-flow LEVEL=bwe_r04
 
-ci-step-eco1: eco-ci
+ci-step-r05-bench:
+	$(MAKE) --no-print-directory ci-bench LEVEL=bwe_1100_r05
 
-# The spare base has revision 02's bench, which the step eco1 runs, so only
-# lock, design and the constraints on revision 02's synthesized netlist here.
-ci-step-spare: eco-sources $(SRAM_VIEWS)
-	signoff run signoff/bwe_spare.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/spare_ci
-	$(MAKE) --no-print-directory synth-eco1
-	signoff run signoff/bwe_spare.toml -j $(SIGNOFF_JOBS) --early build/eco1/synth/bwe.v --out build/signoff/spare_early
+ci-step-r05-flow:
+	$(MAKE) --no-print-directory ci-flow LEVEL=bwe_1100_r05
 
-# ECO 2 at landing: revision 03's patches apply, its model, design and bench
-# pass, and the constraints hold on its synthesized netlist
-ci-step-eco2: eco2-model $(SRAM_VIEWS)
-	signoff run signoff/bwe_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco2_ci
-	$(MAKE) --no-print-directory synth-eco2
-	signoff run signoff/bwe_eco2.toml -j $(SIGNOFF_JOBS) --early build/eco2/synth/bwe.v --out build/signoff/eco2_early
+# a level's function: its patches and model, sign-off's lock, design, bench,
+# coverage and mutant checks on the patched copy, and the clear probe
+ci-bench: $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory $(LEVEL_REVISION)-model
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$(LEVEL)_bench
+	$(MAKE) --no-print-directory clear-probe clear-probe-self-test CLEAR_PROBE_WORK=$(CHECKS)/clear_probe \
+	  CLEAR_PROBE_PERIOD=$(CORE_PERIOD_NS)
 
-# The grade's grid-only drop reads the bump map, which is written from the
-# base's floorplan, so the base is synthesized and floorplanned first.
-ci-step-g1100: synth pnr-floorplan pnr-bumps ci-1100
-
-# ECO 1 at landing: the patches apply, the patched model, design and bench
-# pass, and the constraints hold on the synthesized netlist of revision 02
-eco-ci: eco-model $(SRAM_VIEWS)
-	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco1_ci
-	$(MAKE) --no-print-directory clear-probe clear-probe-self-test
-	$(MAKE) --no-print-directory synth-eco1
-	signoff run signoff/bwe_eco1.toml -j $(SIGNOFF_JOBS) --early build/eco1/synth/bwe.v --out build/signoff/eco1_early
-
-# The 1.1 GHz grade at landing: its bench is revision 02's, which eco-ci runs,
-# so only lock and design here; then the flow through placement, the
-# floorplan check and the constraints on the placed design.
-ci-1100: eco-sources $(SRAM_VIEWS)
-	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff/g1100_ci
-	$(MAKE) --no-print-directory synth-1100
-	$(MAKE) --no-print-directory pnr-1100-place-def
-	$(MAKE) --no-print-directory floorplan-1100 pnr-1100-ir
-	signoff run signoff/bwe_1100.toml -j $(SIGNOFF_JOBS) --early build/flow/results/asap7/bwe/g1100/3_place.def \
-	  --out build/signoff/g1100_early
+# a level's layout through placement and the own checks that read it; the
+# grid-only drop writes its bump map from the level's own floorplan
+ci-flow: preflight $(SRAM_VIEWS)
+	$(MAKE) --no-print-directory synth-$(LEVEL_VARIANT)
+	$(MAKE) --no-print-directory vt-share floorplan-level
+	$(MAKE) --no-print-directory ports pnr-$(LEVEL_VARIANT)-ir
+	$(MAKE) --no-print-directory equivalence-place
+	$(MAKE) --no-print-directory scan scan-capture-short
+	$(MAKE) --no-print-directory early checks-self-test
