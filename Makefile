@@ -67,18 +67,22 @@ BLOCK_ID = 42574501
 SCAN_FAULT_SEED = 1
 SCAN_COVERAGE_FAULTS = 2500
 else ifeq ($(LEVEL),bwe_r04)
-FINAL = build/flow/results/asap7/bwe/r04
+FINAL = build/flow/results/asap7/bwe/r04s
 LEVEL_DIR = build/bwe_r04
 LEVEL_VARIANT = r04
 LEVEL_REVISION = rev04
-RESULTS = $(FINAL)
+RESULTS = build/flow/results/asap7/bwe/r04
 PLACED_IR = build/flow/ir_r04
 SIGNOFF_EARLY = build/signoff/bwe_r04_early
 BLOCK_ID = 42574504
 SCAN_FAULT_SEED = 7
 SCAN_COVERAGE_FAULTS = 12000
 SCAN_CHAINS = build/flow/scan_chains_r04.txt
-LEVEL_OWN_CHECKS = floorplan-level clear-probe clear-probe-self-test
+LEVEL_OWN_CHECKS = floorplan-level clear-probe clear-probe-self-test spare-list lef-compare
+SPARE_LIST = $(FINAL)/spare_list.txt
+SPARE_PLAN = build/flow/spare_clusters_r04.txt
+SPARE_START_DEF = $(RESULTS)/6_final.def
+LEVEL_VIEWS = $(abspath $(SPARE_LIST))
 CLEAR_PROBE_SRC = build/rev04/src
 CLEAR_PROBE_DESIGN = rev04/design.json
 SYNTH_DIR = build/r04/synth
@@ -100,7 +104,7 @@ FUNC_SDC = constraints/bwe_1100_func.sdc
 CORE_PERIOD_PS = 909
 CORE_PERIOD_NS = 0.909
 SCAN_CHAINS = build/flow/scan_chains_r05.txt
-LEVEL_OWN_CHECKS = floorplan-level clear-probe clear-probe-self-test
+LEVEL_OWN_CHECKS = floorplan-level clear-probe clear-probe-self-test lef-compare
 CLEAR_PROBE_SRC = build/rev05/src
 CLEAR_PROBE_DESIGN = rev05/design.json
 SYNTH_DIR = build/r05/synth
@@ -120,6 +124,7 @@ include tools/preflight.mk
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
+include tools/spare.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
 include tools/scan_capture.mk
@@ -132,7 +137,7 @@ include tools/clear_probe.mk
   signoff-base signoff-eco1 signoff-eco1-run own-checks-base synth-eco1 release-views eco1-cells-picture \
   scan-coverage-cells synth-1100 signoff-1100-run floorplan-1100 lef-compare clock-report \
   spare-patterns signoff-spare-run signoff-eco2-run spare-list mask-diff mask-diff-self-test \
-  eco2-cells-picture spare-cells-picture lef-compare-spare clock-report-self-test \
+  eco2-cells-picture spare-cells-picture clock-report-self-test \
   synth-r04 synth-r05 signoff-r04-run signoff-r05-run floorplan-level
 
 all: ci
@@ -445,7 +450,8 @@ signoff-r04-run:
 	$(MAKE) --no-print-directory preflight $(SRAM_VIEWS)
 	$(MAKE) --no-print-directory synth-r04
 	$(MAKE) --no-print-directory pnr-r04-finish
-	$(MAKE) --no-print-directory pnr-r04-route-picture
+	$(MAKE) --no-print-directory pnr-r04-spare
+	$(MAKE) --no-print-directory pnr-r04-spare-picture
 	signoff run signoff/bwe_r04.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_r04
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_r04
 
@@ -487,13 +493,14 @@ spare-patterns: $(SCAN_PATTERNS)
 	else echo "spare-patterns: bwe_eco1 has no patterns yet, nothing compared"; fi
 
 # the spare list of the hand-off, checked against the cluster plan
-SPARE_LIST = build/flow/results/asap7/bwe/spare/spare_list.txt
+SPARE_LIST ?= build/flow/results/asap7/bwe/spare/spare_list.txt
+SPARE_PLAN ?= flow/spare_clusters.txt
+SPARE_START_DEF ?= build/flow/results/asap7/bwe/eco1/6_final.def
 spare-list:
-	python3 signoff/checks/spare_list.py --list $(SPARE_LIST) --plan flow/spare_clusters.txt \
-	  --def build/flow/results/asap7/bwe/spare/6_final.def --start-def build/flow/results/asap7/bwe/eco1/6_final.def
-	python3 signoff/checks/spare_list.py --list $(SPARE_LIST) --plan flow/spare_clusters.txt \
-	  --def build/flow/results/asap7/bwe/spare/6_final.def --start-def build/flow/results/asap7/bwe/eco1/6_final.def \
-	  --self-test
+	python3 signoff/checks/spare_list.py --list $(SPARE_LIST) --plan $(SPARE_PLAN) \
+	  --def $(FINAL)/6_final.def --start-def $(SPARE_START_DEF)
+	python3 signoff/checks/spare_list.py --list $(SPARE_LIST) --plan $(SPARE_PLAN) \
+	  --def $(FINAL)/6_final.def --start-def $(SPARE_START_DEF) --self-test
 
 # the cluster whose spares ECO 2 used (flow/eco2.tcl prints it); every fault
 # on its cells is a target of revision 03's patterns
@@ -534,31 +541,16 @@ floorplan-level:
 	  --pins flow/pin_order.txt --self-test
 
 # The grade's abstract must equal release 1.3's in size, pins, layers and
-# rectangles; the reference is written from the ECO's database and must have
-# the released checksum.
-RELEASE_LEF = build/bwe_eco1/handoff/bwe.lef
-RELEASE_LEF_SHA256 = 1330dfa14b5987f19094272bb3230020ac0ff54a2288b938ac0ff53ad076d275
-G1100_LEF = build/bwe_1100/handoff/bwe.lef
+# rectangles; the reference (signoff/reference) must have its checksum.
+RELEASE_LEF = signoff/reference/bwe_release_1_3.lef
+RELEASE_LEF_SHA256 = 7643cf025d3246e152d70f84e98cf9aca665a8b3302b12ea49dfe57b943b7a2b
+LEVEL_LEF = $(LEVEL_DIR)/handoff/bwe.lef
 lef-compare:
-	$(MAKE) --no-print-directory $(abspath $(RELEASE_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/eco1) \
-	  HANDOFF_DIR=$(abspath $(dir $(RELEASE_LEF)))
-	$(MAKE) --no-print-directory $(abspath $(G1100_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/g1100) \
-	  HANDOFF_DIR=$(abspath $(dir $(G1100_LEF)))
-	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(G1100_LEF)
-	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --lef $(G1100_LEF) --self-test
-
-# the abstracts of the spare base and of revision 03 against release 1.3's
-SPARE_LEF = build/bwe_spare/handoff/bwe.lef
-ECO2_LEF = build/bwe_eco2/handoff/bwe.lef
-lef-compare-spare:
-	$(MAKE) --no-print-directory $(abspath $(RELEASE_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/eco1) \
-	  HANDOFF_DIR=$(abspath $(dir $(RELEASE_LEF)))
-	$(MAKE) --no-print-directory $(abspath $(SPARE_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/spare) \
-	  HANDOFF_DIR=$(abspath $(dir $(SPARE_LEF)))
-	$(MAKE) --no-print-directory $(abspath $(ECO2_LEF)) HANDOFF_FINAL=$(abspath build/flow/results/asap7/bwe/eco2) \
-	  HANDOFF_DIR=$(abspath $(dir $(ECO2_LEF)))
-	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(SPARE_LEF)
-	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) --lef $(ECO2_LEF)
+	$(MAKE) --no-print-directory $(abspath $(LEVEL_LEF)) HANDOFF_FINAL=$(abspath $(FINAL)) \
+	  HANDOFF_DIR=$(abspath $(dir $(LEVEL_LEF)))
+	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --reference-sha256 $(RELEASE_LEF_SHA256) \
+	  --lef $(LEVEL_LEF)
+	python3 signoff/checks/lef_compare.py --reference $(RELEASE_LEF) --lef $(LEVEL_LEF) --self-test
 
 # both levels with the release bars, then their hand-off views
 release:

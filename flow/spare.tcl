@@ -1,4 +1,4 @@
-# libraries and the routed design of level bwe_eco1
+# libraries and the routed start
 define_corners slow fast
 foreach file $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $file
@@ -23,8 +23,12 @@ set_mode func
 read_spef $::env(BWE_ECO_SPEF)
 set ::clock_tree_built 1
 source $::env(BWE_SDC)
-# scan_mode is static in both modes (modes.tcl)
+# scan_mode is static in both modes, and scan_en in func mode where the
+# grade leaves its setup to shift (modes.tcl)
 set_false_path -setup -from [get_ports scan_mode]
+if {[info exists ::env(BWE_SCAN_EN_SHIFT_SETUP)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 read_sdc -mode shift $::env(BWE_SHIFT_SDC)
 
 proc spare_report {title} {
@@ -221,9 +225,16 @@ if {[llength $chosen] > 100} {
   error "spare: [llength $chosen] clusters do not fit two-digit numbers"
 }
 
-# The clusters must be those of the plan in flow/spare_clusters.txt.
+# The clusters must be those of the plan. The spare base's plan is kept in
+# the tree, and a later level passes its own from the build.
+if {[info exists ::env(BWE_SPARE_PLAN)]} {
+  set plan_path $::env(BWE_SPARE_PLAN)
+} else {
+  set plan_path $::env(BWE_FLOW)/spare_clusters.txt
+}
+puts "spare: plan $plan_path"
 set planned {}
-set plan [open $::env(BWE_FLOW)/spare_clusters.txt]
+set plan [open $plan_path]
 foreach line [split [read $plan] \n] {
   if {[regexp {^(\d+) ([\d.]+) ([\d.]+) (\S+)$} $line -> number x y source]} {
     lappend planned [list $number [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}] $source]
@@ -231,7 +242,7 @@ foreach line [split [read $plan] \n] {
 }
 close $plan
 if {[llength $planned] != [llength $chosen]} {
-  error "spare: [llength $chosen] clusters here, [llength $planned] in flow/spare_clusters.txt"
+  error "spare: [llength $chosen] clusters here, [llength $planned] in the plan"
 }
 set number 0
 foreach point $chosen planned_point $planned {
@@ -243,7 +254,7 @@ foreach point $chosen planned_point $planned {
   }
   incr number
 }
-puts "spare: [llength $chosen] clusters, as in flow/spare_clusters.txt"
+puts "spare: [llength $chosen] clusters, as in the plan"
 
 # cluster shape: three rows, each cell into the shortest row, widest first
 set kinds {
@@ -448,7 +459,12 @@ if {$moved > 0} {
 
 # spare list for the hand-off
 set list [open $::env(RESULTS_DIR)/spare_list.txt w]
-puts $list "# spare cells of level bwe_spare, written by flow/spare.tcl"
+if {[info exists ::env(BWE_SPARE_LEVEL)]} {
+  set level $::env(BWE_SPARE_LEVEL)
+} else {
+  set level bwe_spare
+}
+puts $list "# spare cells of level $level, written by flow/spare.tcl"
 puts $list "# instance cell x_um y_um cluster"
 foreach entry $::clusters {
   lassign $entry cluster x y source cells

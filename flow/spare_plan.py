@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Spare cluster places for the 1.0 GHz grade, from its routed DEF."""
 import argparse
+import math
+import os
 import re
 import sys
 
@@ -30,8 +32,8 @@ def read_def(path, lefs):
     registers = {name: [] for name, _ in UNITS}
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\w+)", components):
-        name, master, x, y, orient = match.groups()
-        x, y = int(x) / units, int(y) / units
+        name, master, x_dbu, y_dbu, orient = match.groups()
+        x, y = int(x_dbu) / units, int(y_dbu) / units
         if master in lefs:
             width, height = lefs[master]
             if orient in ("E", "W", "FE", "FW"):
@@ -43,9 +45,9 @@ def read_def(path, lefs):
             continue
         for unit, prefix in UNITS:
             if name.startswith(prefix) and not (unit == "bank_arbiter" and name.startswith("u_weights.u_queue.")):
-                registers[unit].append((x, y))
+                registers[unit].append((int(x_dbu), int(y_dbu)))
                 break
-    return die, rows, macros, registers
+    return units, die, rows, macros, registers
 
 
 def macro_sizes(paths):
@@ -71,7 +73,15 @@ def usable(x, y, rows, macros):
     return True
 
 
-def plan(die, rows, macros, registers):
+def tcl_round(value):
+    # half away from zero, as the layout script's round() does
+    if value < 0:
+        return -tcl_round(-value)
+    whole = math.floor(value)
+    return whole + 1 if value - whole >= 0.5 else whole
+
+
+def plan(units, rows, macros, registers):
     core_x0 = min(r[0] for r in rows)
     core_y0 = min(r[1] for r in rows)
     core_x1 = max(r[2] for r in rows)
@@ -82,27 +92,39 @@ def plan(die, rows, macros, registers):
         x = core_x0 + GRID_PITCH / 2
         while x < core_x1:
             if usable(x, y, rows, macros):
-                points.append((x, y, "grid"))
+                points.append((tcl_round(x * units), tcl_round(y * units), "grid"))
             x += GRID_PITCH
         y += GRID_PITCH
+    # Dense points are worked out in database units and rounded as the
+    # layout script does, since it stops on a plan that differs by one unit.
     centres = {}
+    half = DENSE_PITCH * units
+    spacing = CLUSTER_SPACING * units
     for unit, places in registers.items():
         if not places:
             sys.exit(f"spare_plan: no registers of {unit}")
         cx = sum(p[0] for p in places) / len(places)
         cy = sum(p[1] for p in places) / len(places)
-        centres[unit] = (cx, cy)
+        centres[unit] = (cx / units, cy / units)
         steps = int(DENSE_REACH / DENSE_PITCH)
         for i in range(-steps, steps + 1):
             for j in range(-steps, steps + 1):
-                x, y = cx + i * DENSE_PITCH, cy + j * DENSE_PITCH
-                if not usable(x, y, rows, macros):
+                x, y = cx + i * half, cy + j * half
+                if not usable(x / units, y / units, rows, macros):
                     continue
-                if any(abs(x - px) + abs(y - py) < CLUSTER_SPACING for px, py, _ in points):
+                if any(abs(x - px) + abs(y - py) < spacing for px, py, _ in points):
                     continue
-                points.append((x, y, unit))
-    points.sort(key=lambda p: (round(p[1], 3), round(p[0], 3)))
-    return centres, points
+                points.append((tcl_round(x), tcl_round(y), unit))
+    points.sort(key=lambda p: (p[1], p[0]))
+    return centres, [(x / units, y / units, area) for x, y, area in points]
+
+
+def shown_path(path):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    full = os.path.abspath(path)
+    if os.path.commonpath([root, full]) == root:
+        return os.path.relpath(full, root)
+    return path
 
 
 def main():
@@ -114,12 +136,12 @@ def main():
     sizes = macro_sizes(args.lef)
     if not sizes:
         sys.exit("spare_plan: no macro sizes in the LEFs")
-    die, rows, macros, registers = read_def(args.def_path, sizes)
+    units, die, rows, macros, registers = read_def(args.def_path, sizes)
     if not macros or not rows:
         sys.exit("spare_plan: no macros or rows in the DEF")
-    centres, points = plan(die, rows, macros, registers)
+    centres, points = plan(units, rows, macros, registers)
     with open(args.out, "w") as out:
-        out.write("# spare clusters, written by flow/spare_plan.py from the routed DEF of level bwe_eco1\n")
+        out.write(f"# spare clusters, written by flow/spare_plan.py from {shown_path(args.def_path)}\n")
         for unit, (cx, cy) in centres.items():
             out.write(f"# centre {unit} {cx:.3f} {cy:.3f}\n")
         out.write("# cluster x_um y_um area\n")

@@ -4,8 +4,8 @@ design = "rev04/design.json"
 
 [files]
 synth = "build/r04/synth/bwe.v"
-def = "build/flow/results/asap7/bwe/r04/6_final.def"
-gds = "build/flow/results/asap7/bwe/r04/6_final.gds"
+def = "build/flow/results/asap7/bwe/r04s/6_final.def"
+gds = "build/flow/results/asap7/bwe/r04s/6_final.gds"
 
 # kit macros with own simulation models, and power views without internal power tables
 [[macro]]
