@@ -67,10 +67,9 @@
       "+test=registers +verilator+rand+reset+2",
       "+test=errors +clear",
       "+test=collisions",
-      "+test=core_reset +verilator+rand+reset+2",
+      "+test=core_reset +reset_order +verilator+rand+reset+2",
       "+test=fh_reset +verilator+rand+reset+2",
       "+test=both_resets +verilator+rand+reset+2",
-      "+test=reset_order +verilator+rand+reset+2",
       "+test=vectors"
     ],
     "timescale": "1ns/100fs"
