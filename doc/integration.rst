@@ -312,13 +312,14 @@ parasitics.
 Resets
 ------
 
-``core_rst_n`` and ``fh_rst_n`` are asynchronous and active low.  Each enters
-each clock domain through its own two-flop synchronizer, and the block reacts
-one to three edges of the domain's clock after a reset pin changes.  Each
-reset must stay low for at least 64 ns with both clocks running, alone or
-together with the other.  This covers both synchronizers, the FIFO flush and
-the return of the pointers through the other domain's synchronizer.  A clock
-that is stopped during a reset leaves its side of the FIFO uncleared.
+``core_rst_n`` and ``fh_rst_n`` are asynchronous and active low.  Each is
+synchronized into the fronthaul domain, which closes the ingress port first,
+and the core domain takes it from there.  Each reset must stay low for at
+least 64 ns with both clocks running, alone or together with the other.  This
+covers the synchronizers, the return of the core domain's reset to the
+fronthaul domain, the FIFO flush and the return of the pointers through the
+other domain's synchronizer.  With ``fh_clk`` stopped, neither reset reaches
+the core domain.
 
 What each port does during and after each reset is given in the interface
 description (BWE interface), section Resets.  The neighbours must act
@@ -332,23 +333,31 @@ as follows.
      - beamformer
      - configuration source
    * - ``fh_rst_n`` alone
-     - is reset by the same pin and starts a packet with its first beat after
-       the release
+     - is reset by the same pin, holds ``fh_tvalid`` low while it is low, as
+       AXI4-Stream asks, and starts a packet with its first beat after the
+       release.  A beat transferred after the fall reaches the FIFO.
      - not affected
-     - sends again every packet that was still in the FIFO
+     - sends again every beam ID that ``IDS_ACCEPTED``, read after the reset,
+       does not count, every read that got no answer, and the writes sent
+       after its last answered read
    * - ``core_rst_n`` alone
      - is not reset and goes on sending.  The block discards the rest of a
        packet that was open at the port.
      - must not count on a response to a request sampled during the reset
        or just before it.  Requests from the 4th ``core_clk`` edge after the
-       rise are answered, and the weight banks keep their contents.
-     - sends again every packet that was still in the FIFO, and writes
-       ``GAIN`` and ``SLOT_ENABLE`` again, which are back at their reset
-       values
+       4th ``fh_clk`` edge after the rise are answered, and the weight banks
+       keep their contents.
+     - sends again every beam ID that a read of ``IDS_WRITTEN`` made before
+       the reset does not count and every read that got no answer, and
+       writes ``GAIN`` and ``SLOT_ENABLE`` again, which are back at their
+       reset values
    * - both
      - as for ``fh_rst_n``
      - as for ``core_rst_n``
      - as for ``core_rst_n``
+
+Reads are answered in stream order, and ``IDS_ACCEPTED`` survives a fronthaul
+reset, so these counts show which packets reached the parser.
 
 In functional mode each path from a reset pin is held to 1.0 ns inside the
 block and has no hold check.  In scan mode (``scan_mode`` = 1) the
@@ -512,13 +521,14 @@ Scan
      - 0
      - both 10 ns
 
-Every flop but the eight reset synchronizer flops is a scan flop.  There are
-20 chains of at most 600 flops each, and chain ``n`` runs from ``scan_in[n]``
-to ``scan_out[n]``.  A chain stays within one clock domain and needs no
-lockup latch.  The constraints time chains 0 to 16 on ``core_clk`` and chains
-17 to 19 on ``fh_clk``.  Chains are stitched by location after placement, and
-the stitch step writes a chain report (``scan_chains.txt``) that gives each
-chain's domain, length and first and last flop.
+Every flop but the 13 reset flops (``bwe_reset_sync``, ``bwe_reset_order``) is
+a scan flop.  There are 20 chains of at most 600 flops each, and chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``.  A chain stays within one clock
+domain and needs no lockup latch.  The constraints time chains 0 to 16 on
+``core_clk`` and chains 17 to 19 on ``fh_clk``.  Chains are stitched by
+location after placement, and the stitch step writes a chain report
+(``scan_chains.txt``) that gives each chain's domain, length and first and
+last flop.
 
 ASAP7 scan flops have only an inverted output, so every flop inverts the bit
 that it passes on, and a chain of odd length delivers the complement of what
@@ -862,15 +872,10 @@ against +23.6 ps), and its worst hold is +10.1 ps at SS and +6.8 ps at FF
 Known limitations
 -----------------
 
-The ingress FIFO's reset margin holds for the stated clocks only.  The core
-side of the FIFO stops within four core cycles (4 ns, or 3.64 ns in the
-1.1 GHz grade) of a reset pin falling,
-and the fronthaul side moves its write pointer no sooner than two fronthaul
-cycles (5.12 ns) after it.  The margin needs four core periods to stay shorter
-than two fronthaul periods, which with ``fh_clk`` at 2.560 ns means a
-``core_clk`` period below 1.28 ns.  A slowed core clock or a faster fronthaul
-clock while a reset falls can let the core read a pointer that the reset is
-changing.
+Both clocks must run during a reset.  The core domain takes either reset
+from the fronthaul domain, so with ``fh_clk`` stopped a reset pin does not
+reach the core registers, and the core domain's reset state does not return
+to release the port.
 
 A beamformer that reads one bank pair (one value of ``bf_req_addr[1:0]``) in
 every cycle keeps the expander from writing to that pair.  The reads keep

@@ -118,6 +118,8 @@ Ports
      - shift clocks
      - scan chain outputs; 0 in the RTL, which has no chains
 
+Every output comes from a flop of its clock, with no path from an input.
+
 Ingress
 -------
 
@@ -170,8 +172,9 @@ Requests that meet
      - the beam ID keeps the gain and slot enables sampled at its header.  The
        write applies from the next header on.
    * - a register read while ``st_tready`` is low
-     - the status beat is held.  Later packets wait in the FIFO, and the
-       ingress stops when the FIFO is full.  No read is lost or reordered.
+     - the status beat is held.  The next read header waits unread in the
+       FIFO's output register, later packets wait behind it, and the ingress
+       stops when the FIFO is full.  No read is lost or reordered.
    * - a register read of a counter while beam IDs are in flight
      - the value is the counter's at the time the parser executes the read,
        which follows every earlier packet of the stream
@@ -213,36 +216,48 @@ Requests that meet
 Resets
 ------
 
-Each reset pin is taken into each clock domain by a two-flop synchronizer, so
-the block reacts to a reset edge between one and three rising edges of the
-domain's clock after it.  The edge counts below are rising edges of the named
-clock after the reset pin changes, at the slowest synchronizer case.  Each
-reset pin must stay low for at least 64 ns with both clocks running.
+Each reset pin is synchronized into the fronthaul domain, and the core domain
+takes it from there (specification, Resets).  An edge count below names the
+first rising edge of the named clock at which a neighbour samples the new
+value.  The counts are those of the slowest synchronizer case, in which the
+first flop of each synchronizer misses the change by one edge, and each count
+can be one edge lower.  Each reset pin must stay low for at least 64 ns with
+both clocks running.
 
 .. list-table:: Core reset, ``core_rst_n``
    :header-rows: 1
 
    * - port
      - while the reset acts
-   * - ``bf_rsp_valid``
-     - 0 from the 4th ``core_clk`` edge after the fall until requests are
-       answered again.  A request sampled at or after the fall is not answered.
-       Responses to requests sampled before the fall may be lost.
-   * - ``bf_req_*``
-     - requests sampled from the 4th ``core_clk`` edge after the rise are
-       answered.  Requests sampled at the 1st to the 3rd edge may or may not be.
-   * - ``st_tvalid``
-     - 0 from the 4th ``core_clk`` edge after the fall.  A pending status beat
-       is dropped.
    * - ``fh_tready``
-     - 0 from the 4th ``fh_clk`` edge after the fall, until the fronthaul side
-       has left reset after the rise
+     - 0 from the 5th ``fh_clk`` edge after the fall.  After the rise, 1
+       again from the 5th ``fh_clk`` edge after the 4th ``core_clk`` edge
+       after the 4th ``fh_clk`` edge, once ``fh_rst_n`` is high too.
+   * - ``bf_rsp_valid``
+     - 0 from the 5th ``core_clk`` edge after the 4th ``fh_clk`` edge after
+       the fall, until requests are answered again.  A request sampled from
+       the 4th ``core_clk`` edge after the 4th ``fh_clk`` edge is not
+       answered, and responses to earlier requests may be lost.
+   * - ``bf_req_*``
+     - requests sampled from the 4th ``core_clk`` edge after the 4th
+       ``fh_clk`` edge after the rise are answered.  Earlier requests may or
+       may not be.
+   * - ``st_tvalid``
+     - 0 from the 5th ``core_clk`` edge after the 4th ``fh_clk`` edge after
+       the fall.  A pending status beat is dropped.
    * - registers
-     - back to their reset values.  The weight banks keep their contents.
+     - back to their reset values
+   * - beam IDs
+     - every beam ID that ``IDS_WRITTEN`` has not counted is dropped, also
+       one that has left the FIFO.  Its slot can be left with some of its new
+       lines and the rest old.  Each line is whole, and the weight banks keep
+       their contents otherwise.
    * - ingress
-     - packets in the FIFO and a partly received packet are lost.  A packet
-       that was open at the port when the reset acted is discarded up to and
-       including its ``fh_tlast``, and the next packet is taken normally.
+     - packets in the FIFO, a header waiting unread in its output register
+       and a partly received packet are lost.  A write or read whose header
+       the parser has read has acted.  A packet that was open at the port
+       when the reset acted is discarded up to and including its
+       ``fh_tlast``, and the next packet is taken normally.
 
 .. list-table:: Fronthaul reset, ``fh_rst_n``
    :header-rows: 1
@@ -250,11 +265,14 @@ reset pin must stay low for at least 64 ns with both clocks running.
    * - port
      - while the reset acts
    * - ``fh_tready``
-     - 0 from the 4th ``fh_clk`` edge after the fall, until the fronthaul side
-       has left reset after the rise
+     - 0 from the 5th ``fh_clk`` edge after the fall.  After the rise, 1
+       again from the 5th ``fh_clk`` edge after the 4th ``core_clk`` edge
+       after the 4th ``fh_clk`` edge, once ``core_rst_n`` is high too.
    * - ingress
-     - packets in the FIFO and a partly received packet are lost.  The first
-       beat after the reset starts a packet.
+     - packets in the FIFO, a header waiting unread in its output register
+       and a partly received packet are lost.  A write or read whose header
+       the parser has read has acted.  The first beat after the reset starts
+       a packet.
    * - beam IDs
      - a beam ID whose ``fh_tlast`` the parser has read is finished and
        written.  A partly received beam ID is dropped, and none of its beams
@@ -262,9 +280,11 @@ reset pin must stay low for at least 64 ns with both clocks running.
    * - ``bf_*``, ``st_*``, registers
      - not affected
 
-A beat transferred at the port while either reset acts in the fronthaul
-domain is lost.  After both resets are released, the first beat transferred is
-taken as a header unless a packet was left open by a core reset alone.
+No beat is transferred at an edge at which the skid register, the FIFO or the
+parser is in reset.  A beat transferred after a reset pin falls is written to
+the FIFO, and is lost with it unless the parser reads it first.  After both
+resets are released, the first beat transferred is taken as a header unless a
+packet was left open by a core reset alone.
 
 Revisions
 ---------

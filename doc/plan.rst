@@ -81,6 +81,8 @@ is the header, and bits 63:60 of the header give the packet type.
      - 47:16
      - register data
 
+Header bits that the table does not list are ignored.
+
 A beam beat carries two beams.  Beam ``2b`` of a packet lies in bits 25:0 of
 beat ``b + 1`` and beam ``2b + 1`` in bits 57:32.  Other bits are ignored.
 
@@ -109,8 +111,8 @@ The parser ends every packet at ``fh_tlast``, whatever its header says:
 - A beam ID with a count above 32 for a disabled slot is a count error
   only.
 - A short packet is counted only for a beam ID that is processed.
-- A write or read acts when the parser reads its header.  Extra beats after
-  it are ignored.
+- A write or read acts when the parser reads its header, also when a reset
+  then cuts the rest of the packet.  Extra beats after it are ignored.
 - A packet of an undefined type is discarded, and the type-error counter is
   incremented.
 
@@ -181,7 +183,7 @@ Revision 03), and reads of unused addresses return 0.
      - 0
      - bit 0: a beam ID is in flight (``IDS_ACCEPTED`` differs from
        ``IDS_WRITTEN``);
-       bits 7:4: slot of the last beam ID written
+       bits 7:4: slot of the last beam ID written; other bits read 0
 
 Each error counter counts one event of the packet list above and stops at
 255.  A write to ``ERRORS`` clears the counters whose select bits in the
@@ -226,16 +228,16 @@ Revisions
 ``ID`` gives the revision in bits 7:0.  Revision 01 (``ID`` 0x4257_4501,
 releases 1.0 to 1.2) has ``ERRORS`` as a read-only register whose counters
 only a core reset clears, and ignores writes to it.  Revision 02 (``ID``
-0x4257_4502, release 1.3) adds the clear.  Nothing else differs between the
-two: ports, addresses, reset values, latencies and budgets are the same.
-Release 1.4 adds the 1.1 GHz speed grade of revision 02, with the same
-function and ``ID``.  The 1.1 GHz grade stays revision 02 in release 1.5,
-so the two grades no longer have the same function: the 1.0 GHz grade of
-revision 03 counts bad writes and the 1.1 GHz grade ignores them.
-Release 1.5 adds spare cells to the 1.0 GHz grade of revision 02 (sign-off
-level ``bwe_spare``, same function and ``ID``, section Spare cells) and makes
-revision 03 on that layout with metal and via layers only (level
-``bwe_eco2``, section Revision 03).
+0x4257_4502, releases 1.3 and 1.4) adds the clear.  Revision 03 (``ID``
+0x4257_4503, release 1.5, 1.0 GHz grade only) counts bad writes (section
+Revision 03).  Revision 04 (``ID`` 0x4257_4504) is revision 03 with the
+reset order of section Resets, and revision 05 (``ID`` 0x4257_4505) is
+revision 02 with that order.  Release 1.6 delivers revision 04 as the
+1.0 GHz grade and revision 05 as the 1.1 GHz grade, so the grades differ
+in the rule of revision 03 only.  Ports, addresses, reset values, latencies
+and budgets are the same in every revision.  The edges at which the ports
+react to a reset differ between revisions 01 to 03 and revisions 04 and 05
+(BWE interface, Resets).
 
 Revision 03
 ~~~~~~~~~~~
@@ -254,7 +256,7 @@ cycle and the counter is 0 after it).  A bad write is ignored for every
 other purpose, including the clear: data bit 3 of a write to 0x07 clears
 nothing.  Ports, addresses, latencies, throughput and every reset value but
 ``ID``'s are those of revision 02.  The parser's type-error event feeds only
-the type-error counter.
+the type-error counter.  Revision 04 keeps the rule.
 
 Cases that follow from the rule:
 
@@ -269,66 +271,11 @@ Cases that follow from the rule:
   read of any address and a beam ID are never counted as type errors.
 - A write header with ``fh_tlast`` low is counted once; its trailing beats
   are skipped as before.
-- A write header never waits in the parser (only beam IDs and reads do), so
-  every write header is executed, and counted if bad, in the cycle in which
-  the parser reads it.  Two headers meet in consecutive cycles only when the
-  FIFO holds a backlog, since the ingress delivers at most one beat every
-  2.56 core cycles.
-
-Revision 03 is made on the routed database of level ``bwe_spare`` by
-rewiring spare cells (section Spare cells).  In gates, with the nets that
-revision 02's layout already has:
-
-.. list-table:: Gates of revision 03 on spare cells
-   :header-rows: 1
-
-   * - spare
-     - function
-     - inputs
-   * - NOR2x1
-     - ``a`` = not (write to ``GAIN`` or write to ``SLOT_ENABLE``)
-     - the two decodes that enable the configuration clock gate
-       (``u_regs.u_config_gate``)
-   * - INVx2
-     - ``w_n`` = not write header
-     - the write-header term shared by those two decodes
-   * - NOR2x1
-     - ``t`` = write header and not write to ``ERRORS``
-     - ``w_n`` and the ``ERRORS`` write decode of revision 02
-       (``eco1_clear_write``)
-   * - AOI21x1
-     - ``n`` = not ((``a`` and ``t``) or old type-error event)
-     - ``a``, ``t`` and the net that fed ``u_parser.type_error``'s D pin
-   * - INVx2
-     - new type-error event = not ``n``
-     - ``n``; drives ``u_parser.type_error``'s D pin
-
-The tapped nets are taken as they are in revision 02's layout.  Each of the
-three write decodes is the write-header term and its address: the
-write-header term is 1 exactly in a cycle in which the parser takes a header
-of type 2 in state ``HEADER``, with no core or fronthaul reset acting, and
-the decodes add address 0x01, 0x02 and 0x05 to it.  The old event net is 1
-exactly when the parser takes an undefined header outside reset.  Under
-those conditions the gates give the rule above, including at a reset, since
-the write-header term is 0 while the reset acts.  The sign-off equivalence
-check of level ``bwe_eco2`` proves the rewired netlist equal to revision
-03's RTL, synthesized, so a tapped net that differs from this description
-fails it.
-
-The five gates come from one spare cluster, the one nearest to the
-type-error register and the drivers of the four tapped decodes (least sum
-of distances).  ``ID`` bit 0 needs no gate: revision 01 read 1 there
-and revision 02's ECO gated it to 0 with one AND gate in front of
-``u_regs.st_tdata[0]``; revision 03 connects that register's D pin back to
-the AND gate's first input, so the AND gate drives nothing (its output is
-left open) and bit 1 keeps revision 02's OR gate.
-
-Nets whose pins change: the five new gate outputs; the four decodes and the
-old event net, which gain a load (the old event net loses the register);
-the cluster's tie net, which loses the nine inputs of the five gates; the
-old D net of ``st_tdata[0]``, which gains the register, and the AND gate's
-output, which loses it.  That is 13 nets, and no cell is added, removed,
-resized or moved.
+- A write header never waits (beam ID and read headers do, unread in the
+  FIFO's output register), so every write header is executed, and counted if
+  bad, in the cycle in which the parser reads it.  Two headers meet in
+  consecutive cycles only when the FIFO holds a backlog, since the ingress
+  delivers at most one beat every 2.56 core cycles.
 
 Dequantization
 --------------
@@ -495,7 +442,9 @@ Clocks
      - ingress and the FIFO's write side
 
 In scan shift both clocks run at 10 ns.  The only data crossing is the ingress
-FIFO of 16 entries of 65 bits.  Its write pointer crosses into the core domain
+FIFO of 16 entries of 65 bits, read into an output register in the core
+domain.  With the skid register, the ingress holds up to 18 beats that the
+parser has not read.  The FIFO's write pointer crosses into the core domain
 and its read pointer into the fronthaul domain, in Gray code, through two-flop
 synchronizers (``bwe_sync``).  The FIFO words are fronthaul flops read by the
 core through a multiplexer, qualified by the synchronized write pointer.
@@ -504,12 +453,14 @@ Configuration and register reads travel in the same FIFO.
 Speed grades
 ------------
 
-The 1.0 GHz grade (sign-off levels ``bwe`` and ``bwe_eco1``) and the 1.1 GHz
-grade (``bwe_1100``) are built from the same RTL of revision 02 and differ
-only in the core clock's period and in their layouts.  Each is implemented
-on its own, from synthesis to the routed database, inside the same outline
-and notch, with the same pin order and pin rectangles, the same macros and
-the same bump map.  The grades are interchangeable in the chip.
+The 1.0 GHz grade (sign-off level ``bwe_r04``, revision 04) and the 1.1 GHz
+grade (``bwe_1100_r05``, revision 05) differ in the core clock's period, in
+the rule of revision 03 and in their layouts.  Each is implemented on its
+own, from synthesis to the routed database, with the same synthesis and
+layout settings, inside the same outline and notch, with the same pin order
+and pin rectangles, the same macros and the same bump map.  The 1.0 GHz
+grade also carries spare cells (section Spare cells).  The grades are
+interchangeable in the chip.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -540,17 +491,20 @@ The fronthaul clock, the port budgets in picoseconds, the uncertainties and
 the shift mode are the same in both grades, because the neighbours are at
 the same distances.  The ingress still needs at most 43.5 ns for a beam ID,
 less than the 58.2 ns in which the faster grade handles one, so the core
-stays the bottleneck.  The ingress FIFO's reset margin needs four core
-periods to stay shorter than two fronthaul periods: 3.64 ns against 5.12 ns
-in the faster grade.
+stays the bottleneck.
 
 Resets
 ------
 
-Both resets are active low.  Each enters each clock domain through its own
-two-flop synchronizer (``bwe_reset_sync``) that synchronizes both edges, so
-every register sees a synchronous reset and the reset acts on all registers of
-a domain at one edge.  Four synchronized resets result.
+Both resets are active low.  Each pin enters the fronthaul domain through its
+own two-flop synchronizer (``bwe_reset_sync``), which closes the ingress port.
+One fronthaul edge later a further flop resets the rest of the fronthaul side,
+and the core domain takes the reset from that flop through a two-flop
+synchronizer (``bwe_reset_order``).  The core domain's reset returns to the
+fronthaul domain through a core flop and a two-flop synchronizer.  Every
+register sees a synchronous reset, and a reset acts on all registers of a
+domain at one edge.  Both clocks must run during a reset, since the core domain
+takes either reset from the fronthaul domain.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -567,17 +521,39 @@ a domain at one edge.  Four synchronized resets result.
    * - ``core_rst_n``
      - skid register and FIFO write side.  The packet tracker is kept.
      - everything.  Configuration and counters return to their reset values.
-       The weight banks keep their contents.
+       Every beam ID that ``IDS_WRITTEN`` has not counted is dropped, also one
+       that has left the FIFO, and its slot can be left with some of its new
+       lines and the rest old, each line whole.  The weight banks keep their
+       contents otherwise.
 
 A packet counts as received when the parser has read its ``fh_tlast`` from the
 FIFO.  Packets accepted at the port and still in the FIFO when either reset
-acts, configuration included, are lost and must be sent again.
+acts, configuration included, are lost and must be sent again.  So is a
+header that waits for a grid buffer or behind a pending status beat, since it
+stays unread in the FIFO's output register.  A write or read whose header the
+parser has read has acted, also when the reset cuts the rest of its packet.
 
-Both sides of the FIFO are held cleared while either reset is active in their
-domain, and they stay cleared until both releases have passed, so no
-half-updated Gray pointer is read.  ``fh_tready`` is driven by a fronthaul flop
-and is low while either reset is active in the fronthaul domain, so the
-decoder and the block see the same handshake on every beat.
+The port is closed before anything behind it takes a reset, and opens only
+after everything behind it has left reset, so no beat is transferred at an
+edge at which the skid register, the FIFO or the parser is in reset.  The order
+holds for any ratio of the two clocks:
+
+#. ``fh_tready`` falls at the first fronthaul edge after the synchronized
+   reset rises.  It is driven by a fronthaul flop, so the decoder and the
+   block see the same handshake on every beat.
+#. At the next fronthaul edge the skid register and the FIFO's write side
+   take the reset.  A beat transferred at the edge before is written to the
+   FIFO.
+#. The core domain takes the reset.  The FIFO's read side stops and clears
+   its pointer, while the write side accepts nothing.
+#. Once the core domain's reset has returned to the fronthaul domain, the
+   write pointer is cleared.
+#. After the release the core domain leaves reset first.  The write pointer
+   and ``fh_tready`` are released once that has returned to the fronthaul
+   domain.
+
+The edges at which each port reacts are given in the interface description
+(BWE interface, Resets).
 
 The decoder shares ``fh_rst_n``, so after a fronthaul reset the first beat
 starts a packet.  A core reset does not reset the decoder.  The packet tracker
@@ -585,28 +561,24 @@ follows packet boundaries at the port and is cleared only by ``fh_rst_n``: if
 a core reset acts while a packet is open at the port, the fronthaul side
 discards the rest of that packet, up to and including its ``fh_tlast``.
 
-The core side of the FIFO stops within four core cycles (4 ns) of either
-reset pin falling, and the fronthaul side moves its write pointer no sooner
-than two fronthaul cycles (5.12 ns) after it.  That margin keeps the core from
-reading a pointer that the reset is changing, and it holds for the stated
-clocks only.
-
 Each reset must stay low for at least 64 ns with both clocks running.  This
-covers both synchronizers, the FIFO flush and the pointers' return through the
-other domain's synchronizer.
+covers the fronthaul synchronizer, the core synchronizer and the return of
+the core domain's reset (23 ns at the slowest synchronizer case), the FIFO
+flush and the pointers' return through the other domain's synchronizer.
 
-In scan mode (``scan_mode`` = 1) the reset synchronizers pass the reset ports
-directly, so the tester controls the resets in capture.
+In scan mode (``scan_mode`` = 1) every reset flop is bypassed by its reset
+port, so the tester controls the resets in capture.
 
 Test
 ----
 
-Every flop but the eight reset synchronizer flops is a scan flop.  Chains are
-at most 600 flops long and stay within one clock domain, so no lockup latch is
-needed.  ASAP7 scan flops have only an inverted output, so each chain inverts.
-Clock gates (``bwe_clock_gate``) take ``scan_en`` as their test enable.  In
-functional mode ``scan_en`` and ``scan_mode`` are 0.  In shift mode
-``scan_mode`` is 1 and ``scan_en`` is a timed input.
+Every flop but the 13 reset flops (``bwe_reset_sync``, ``bwe_reset_order``) is
+a scan flop.  Chains are at most 600 flops long and stay within one clock
+domain, so no lockup latch is needed.  ASAP7 scan flops have only an inverted
+output, so each chain inverts.  Clock gates (``bwe_clock_gate``) take
+``scan_en`` as their test enable.  In functional mode ``scan_en`` and
+``scan_mode`` are 0.  In shift mode ``scan_mode`` is 1 and ``scan_en`` is a
+timed input.
 
 Clock gating is used for engine stages, FIFO entries, written-maps, write
 queue entries and registers.  A gate whose registers have a synchronous reset
@@ -635,8 +607,7 @@ A flush pattern shifts ``0011`` through every chain without a capture.
 The expected response is computed from the netlist with each flop set to its
 load and the capture evaluated pulse by pulse, never from a simulation of the
 shift.  A bit is not compared only where its value cannot be known: read data
-of a macro that holds no known word, and the eight unscanned reset
-synchronizer flops.
+of a macro that holds no known word, and the 13 unscanned reset flops.
 
 Sequential captures test the logic around the SRAM macros.  The load sets up
 a write of one word at the first pulse and a read of the same word at the
