@@ -451,7 +451,7 @@ signoff-r04-run:
 	$(MAKE) --no-print-directory synth-r04
 	$(MAKE) --no-print-directory pnr-r04-finish
 	$(MAKE) --no-print-directory pnr-r04-spare
-	$(MAKE) --no-print-directory pnr-r04-spare-picture
+	$(MAKE) --no-print-directory pnr-r04-spare-picture spare-cells-picture LEVEL=bwe_r04
 	signoff run signoff/bwe_r04.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/bwe_r04
 	$(MAKE) --no-print-directory own-checks LEVEL=bwe_r04
 
@@ -570,11 +570,9 @@ eco1-cells-picture:
 # parser's centre among its neighbours
 SPARE_LEFS = $(ECO1_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeregfile_128x64.lef)
 spare-cells-picture:
-	mkdir -p build/bwe_spare
-	$(PLOT_PYTHON) flow/eco_picture.py --def build/flow/results/asap7/bwe/spare/6_final.def \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --prefix spare_ --out build/bwe_spare/spare_cells.png
-	$(PLOT_PYTHON) flow/eco_picture.py --def build/flow/results/asap7/bwe/spare/6_final.def \
-	  $(addprefix --lef ,$(SPARE_LEFS)) --prefix spare_49_ --out build/bwe_spare/spare_cluster_49.png
+	mkdir -p $(LEVEL_DIR)
+	$(PLOT_PYTHON) flow/eco_picture.py --def $(FINAL)/6_final.def \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --prefix spare_ --out $(LEVEL_DIR)/spare_cells.png
 
 release-views:
 	$(MAKE) --no-print-directory handoff handoff-self-test HANDOFF_FINAL=$(abspath $(FINAL)) HANDOFF_SIGNOFF=$(abspath $(SIGNOFF_OUT)) \
