@@ -33,36 +33,37 @@ the north end of the block's west edge.
 Revisions
 ---------
 
-These notes describe revision 02 of the block (release 1.3), whose ``ID``
-register reads 0x4257_4502, and revision 03 (release 1.5, 0x4257_4503).
-Revision 02 differs from revision 01 (releases 1.0 to 1.2, ``ID``
-0x4257_4501) in one register: a write to ``ERRORS`` clears the error
-counters that its data bits 3:0 select, where revision 01 ignores the write
-and only a core reset clears them.  Software that clears the counters
-should read ``ID`` first, since on revision 01 the write has no effect.
-Revision 03 also counts a write to an address that takes no writes as a
-type error (section Revision 03 and its masks); software that writes such
-addresses on purpose sees the type-error counter move on revision 03 only.
-Revision 03 exists at 1.0 GHz only; the 1.1 GHz grade is revision 02.
+These notes describe release 1.6, which delivers revision 04 of the block
+as the 1.0 GHz grade, whose ``ID`` register reads 0x4257_4504, and revision
+05 as the 1.1 GHz grade (0x4257_4505).  Both take each reset into the core
+domain from the fronthaul domain, after the ingress port is closed (section
+Resets).  In revision 05 a write to ``ERRORS`` clears the error counters
+that its data bits 3:0 select, as in revision 02.  Revision 04 also counts a
+write to an address that takes no writes as a type error, as revision 03
+does (interface, Revisions), so software that writes such addresses on
+purpose sees the type-error counter move on the 1.0 GHz grade only.
 
-Revision 02 was made by ECO 1 on the signed-off database of release 1.2.  Its
-50 added gates sit in free sites next to the register block, and only the
-116 nets whose pins changed were routed again.  The outline, pins, pin order,
-placement of every other cell, clock tree and power grid are those of release
-1.2, so the abstract and the pin order are unchanged, and the timing, power
-and drop figures below hold for both revisions.
+Revision 01 (releases 1.0 to 1.2, ``ID`` 0x4257_4501) ignores a write to
+``ERRORS``, and only a core reset clears its counters.  Software that clears
+the counters should read ``ID`` first, since on revision 01 the write has no
+effect.  Revisions 01 to 03 take the resets in another order, and their
+ports react at other edges (interface, Resets).
+
+Revisions 04 and 05 were each synthesized and laid out anew, inside the
+outline and with the pins of release 1.3 (sections Masks and Speed
+grades).
 
 Spare cells
 -----------
 
-The 1.0 GHz grade carries 684 spare cells in 57 clusters, added to the routed
-layout of revision 02 as level ``bwe_spare`` (release 1.5) and used by
-revision 03.  A cluster holds two NAND2x1, two NOR2x1, two INVx2, an AOI21x1,
-an OAI21x1, an XNOR2x1, an AO22x1, a BUFx4, a DFFHQNx1 and a TIELOx1 that ties
-every input of the other twelve low.  Outputs are open.  The clusters stand
-on a 25 um grid over the standard-cell area and at 12.5 um around the parser,
-the register block, the write queue and the bank arbiter, never over a macro
-or in the notch (specification, Spare cells).  The spare list in the hand-off
+The 1.0 GHz grade carries 852 spare cells in 71 clusters, added to the
+routed layout of revision 04 (level ``bwe_r04``).  None of them is used.  A
+cluster holds two NAND2x1, two NOR2x1, two INVx2, an AOI21x1, an OAI21x1, an
+XNOR2x1, an AO22x1, a BUFx4, a DFFHQNx1 and a TIELOx1 that ties every input
+of the other twelve low.  Outputs are open.  The clusters stand on a 25 um
+grid over the standard-cell area and at 12.5 um around the parser, the
+register block, the write queue and the bank arbiter, never over a macro or
+in the notch (specification, Spare cells).  The spare list in the hand-off
 views (``spare_list.txt``) gives each cell's instance, type, lower-left
 corner in um and cluster.
 
@@ -85,34 +86,32 @@ A spare flop needs more care than a gate:
 The spare cells' faults are untestable while they are tied, because their
 outputs drive nothing, and the scan coverage counts them so.
 
-Revision 03 and its masks
--------------------------
+Masks
+-----
 
-Revision 03 (release 1.5, ``ID`` 0x4257_4503) counts a write packet to an
-address other than ``GAIN``, ``SLOT_ENABLE`` and ``ERRORS`` as a type error,
-in the cycle and stream order in which an undefined packet would be counted
-(interface, Revisions).  It was made on the spare base by ECO 2 in metal and
-vias only: five spares of cluster 49, next to the parser, were rewired, and the
-D pins of the type-error register and of ``st_tdata[0]`` moved to new nets.
-Thirteen nets were routed again, and no cell was added, removed, resized or
-moved.  The changed-mask list of the hand-off views
-(``changed_masks.txt``) gives each layer in which the GDS of revision 03
-differs from the spare base's, with the area of the difference; every
-front-end and cell layer, M1 included, is unchanged, so a chip built from
-revision 02's spare base needs only those masks again.
+Neither grade of release 1.6 is a metal change of an earlier release,
+because each was placed and routed anew.  A chip that takes either grade
+needs all of its masks, the front-end and cell layers included.  This also
+holds for a chip built with release 1.5's 1.0 GHz grade, whose revision 03
+was made in metal and vias on that release's spare base and is described in
+the release notes.  A later fix of the 1.0 GHz grade in its spares changes
+only the layers V1 to M7 (section Spare cells).
 
 Speed grades
 ------------
 
-Release 1.4 adds a 1.1 GHz speed grade of revision 02.  It has the same
-function, registers and ``ID`` as the 1.0 GHz grade and was implemented again
-from the same RTL for a ``core_clk`` period of 0.909 ns, inside the same
-outline and notch, with the same pin order and pin rectangles, the same
-macros and the same power straps under the same bump map.  Its abstract
-equals the 1.0 GHz grade's in size, pins, layers and rectangles (``make
-lef-compare``), so either grade drops into the same place in the chip.  Only
-its timing models, netlist, parasitics and GDS differ.  The 1.1 GHz grade's
-views are in ``build/bwe_1100/handoff``.
+The 1.0 GHz grade is revision 04 (sign-off level ``bwe_r04``) and the
+1.1 GHz grade revision 05 (``bwe_1100_r05``).  They have the same ports,
+function and cycle counts, and differ in the ``core_clk`` period and in the
+type-error rule of revision 04.  Each was synthesized and laid out from its
+own RTL with the same settings, inside the same outline and notch, with the
+same pin order and pin rectangles, the same macros and the same power
+straps under the same bump map.  Each grade's abstract equals release 1.3's
+in size, pins, layers and rectangles (``make lef-compare``), so either grade
+drops into the same place in the chip.  Only the timing models, netlist,
+parasitics and GDS differ, and only the 1.0 GHz grade carries spare cells.
+The views are in ``build/bwe_r04/handoff`` and
+``build/bwe_1100_r05/handoff``.
 
 .. list-table:: Differences between the grades
    :header-rows: 1
@@ -120,6 +119,9 @@ views are in ``build/bwe_1100/handoff``.
    * - item
      - 1.0 GHz grade
      - 1.1 GHz grade
+   * - revision, ``ID``
+     - 04, 0x4257_4504
+     - 05, 0x4257_4505
    * - ``core_clk`` period
      - 1.000 ns
      - 0.909 ns
@@ -136,11 +138,21 @@ views are in ``build/bwe_1100/handoff``.
    * - SRAM power for the drop analysis
      - 2.5 mW a 256x64, 3.0 mW a 128x64
      - 2.75 mW a 256x64, 3.3 mW a 128x64
+   * - spare cells
+     - 852 in 71 clusters
+     - none
+   * - worst setup slack, functional, SS / TT / FF
+     - +51.0 / +212.5 / +270.1 ps
+     - +17.1 / +142.5 / +191.8 ps
+   * - worst hold slack, functional and shift, SS / TT / FF
+     - +20.7 / +12.8 / +6.2 ps
+     - +19.0 / +12.9 / +5.7 ps
 
 The fronthaul clock, the other port budgets, the loads, the uncertainties
 and the shift mode are the same, because the neighbours are at the same
-distances.  The sections below give the 1.0 GHz grade's figures, and each
-gives the 1.1 GHz grade's beside them where they differ.
+distances.  The slacks are sign-off's on the routed blocks (Runs, run 38).
+The sections below give the 1.0 GHz grade's figures, and each gives the
+1.1 GHz grade's beside them where they differ.
 
 Outline
 -------
@@ -283,30 +295,30 @@ that the tester drives both clocks from one source with aligned edges.
      - TT
      - FF
    * - ``core_clk``
-     - 1.0 GHz, revision 02
-     - 386.2 ps
-     - 272.6 ps
-     - 208.2 ps
+     - 1.0 GHz
+     - 389.3 ps
+     - 277.2 ps
+     - 213.0 ps
    * - ``core_clk``
      - 1.1 GHz
-     - 394.6 ps
-     - 275.1 ps
-     - 207.9 ps
+     - 396.3 ps
+     - 279.1 ps
+     - 212.3 ps
    * - ``fh_clk``
-     - 1.0 GHz, revision 02
-     - 402.6 ps
-     - 279.2 ps
-     - 209.5 ps
+     - 1.0 GHz
+     - 399.3 ps
+     - 272.5 ps
+     - 200.7 ps
    * - ``fh_clk``
      - 1.1 GHz
-     - 414.7 ps
-     - 284.4 ps
-     - 210.5 ps
+     - 414.2 ps
+     - 282.9 ps
+     - 208.3 ps
 
-The skew among the core registers at SS is 42.1 ps in the 1.0 GHz grade and
-44.2 ps in the 1.1 GHz grade, and the worst clock slew at a sink 47.6 and
-47.9 ps (a macro's clock pin).  The figures are those of ``make
-clock-report`` on the routed databases of runs 24 and 30, with sign-off's
+The skew among the core registers at SS is 58.3 ps in the 1.0 GHz grade and
+55.4 ps in the 1.1 GHz grade, and the worst clock slew at a sink 48.3 and
+47.6 ps (a macro's clock pin).  The figures are those of ``make
+clock-report`` on the routed databases of Runs, run 38, with sign-off's
 parasitics.
 
 Resets
@@ -447,25 +459,25 @@ once the 5% early and late derates act on the 390 ps of insertion delay.
 Before this repair such a path missed hold by up to 9.1 ps at SS with an
 ideal input.
 
-.. list-table:: Worst input hold, routed block (Runs, run 13)
+.. list-table:: Worst input hold, routed block, 1.0 GHz grade (Runs, run 38)
    :header-rows: 1
 
    * - corner
      - ideal input
      - ``BUFx2_ASAP7_75t_R`` driver
    * - SS
-     - +32.7 ps (``fh_tdata[46]``)
-     - +59.1 ps
+     - +25.4 ps (``scan_in[19]``)
+     - +42.4 ps
    * - TT
-     - +18.5 ps (``fh_tdata[27]``)
-     - +37.4 ps
+     - +19.1 ps (``scan_in[19]``)
+     - +30.5 ps
    * - FF
-     - +13.7 ps (``fh_tdata[27]``)
-     - +27.2 ps
+     - +11.6 ps (``scan_in[19]``)
+     - +19.9 ps
 
-In the 1.1 GHz grade the same check gives +27.1 ps at SS (``scan_in[18]``),
-+20.5 ps at TT (``fh_tdata[1]``) and +14.3 ps at FF (``fh_tlast``) with an
-ideal input, and +44.1, +33.4 and +23.0 ps with the driver (Runs, run 30).
+In the 1.1 GHz grade the same check gives +21.7 ps at SS, +15.3 ps at TT and
++10.1 ps at FF with an ideal input, each at ``scan_in[18]``, and +39.2,
++27.1 and +18.7 ps with the driver.
 
 Timing exceptions
 -----------------
@@ -613,49 +625,63 @@ value depends on read data of a macro word that the capture has not written,
 or on an unscanned reset synchronizer flop, and where a chain shorter than
 410 flops has already emptied.
 
-.. list-table:: Scan test of revision 02 (Runs, run 25)
+.. list-table:: Scan test of the two grades (Runs, run 38)
    :header-rows: 1
 
    * - item
-     - figure
+     - 1.0 GHz grade, revision 04
+     - 1.1 GHz grade, revision 05
    * - patterns
-     - 3,109: the flush, 4 reset patterns, 1,024 random (seed 1), 1,573
-       generated for faults that the random patterns miss and for every
-       fault on the cells of ECO 1, and 507 sequential; 2,837 capture
-       ``core_clk`` and 271 capture ``fh_clk``
+     - 3,034: the flush, 4 reset patterns, 1,024 random (seed 1), 1,332
+       generated for faults that the random patterns miss, and 673
+       sequential; 2,760 capture ``core_clk`` and 273 capture ``fh_clk``
+     - 2,965: the flush, 4 reset patterns, 1,024 random (seed 1), 1,248
+       generated, and 688 sequential; 2,692 capture ``core_clk`` and 272
+       capture ``fh_clk``
    * - capture pulses
      - one in every capture but the sequential ones, which have three
+     - the same
    * - test time at 100 MHz
-     - 1,285,438 periods, 12.85 ms
+     - 1,254,795 periods, 12.55 ms
+     - 1,226,328 periods, 12.26 ms
    * - compared and masked bits
-     - 25,110,734 compared and 457,518 masked, every masked bit behind
-       the read data of a macro word that the capture has not written
-   * - stuck-at test coverage
-     - 98.29% (95% interval 98.04 to 98.51), specification 98% or more
+     - 24,452,840 compared and 498,612 masked
+     - 23,877,118 compared and 506,878 masked
+   * - stuck-at test coverage, specification 98% or more
+     - 98.16% (95% interval 97.89 to 98.39)
+     - 98.27% (95% interval 98.01 to 98.49)
    * - stuck-at fault coverage
-     - 94.59% (95% interval 94.17 to 94.98)
-   * - faults on the 50 cells of ECO 1
-     - 329 of 329 testable faults detected, 3 untestable
+     - 93.14% (95% interval 92.68 to 93.58)
+     - 94.92% (95% interval 94.52 to 95.30)
 
-Both coverages come from a random sample of 12,000 of the 327,198 pin
-faults (seed 3), by the convention of the specification's Stuck-at coverage
-section.  Every macro is written and read back in at least 21 sequential
-patterns, so the logic around the macros is tested.  The macros themselves
-have no memory self-test in this block, and the scan test does not test
-their cells.  The patterns of revision 01 (release 1.2) do not fit revision
-02, whose netlist differs in the ECO's cells.
+Each grade's patterns are written from its own signed-off netlist, and
+patterns of an earlier release fit neither.  The test time counts 410 shift
+cycles a pattern and one more unload, three periods for a single-pulse
+capture and five for a sequential one.  Both coverages come from a random
+sample of 12,000 pin faults, of the 358,218 of revision 04 (seed 7) and of
+the 353,640 of revision 05 (seed 8), by the convention of the
+specification's Stuck-at coverage section.  Revision 04's faults include
+those of the spare cells, which are untestable while the spares are tied.
+Every macro is written and read back in at least 18 sequential patterns of
+revision 04 and 15 of revision 05, so the logic around the macros is
+tested.  The macros themselves have no memory self-test in this block, and
+the scan test does not test their cells.
 
-.. list-table:: Sequential patterns per macro (Runs, run 25)
+.. list-table:: Sequential patterns per macro (Runs, run 38)
    :header-rows: 1
 
    * - macros
-     - patterns that write and read each
+     - patterns that write and read each, revision 04
+     - revision 05
    * - ``u_scatter.u_grid_0``, ``u_grid_1`` (1R1W 128x64)
-     - 22, 21
+     - 19, 18
+     - 32, 15
    * - ``u_transpose.u_buffer_0``, ``u_buffer_1`` (1R1W 128x64)
+     - 32, 32
      - 34, 32
    * - ``u_weights.u_bank_0`` to ``u_bank_7`` (1RW 256x64), by pair
-     - 120, 129, 91, 118
+     - 125, 179, 205, 210
+     - 178, 217, 128, 171
 
 Power
 -----
@@ -709,10 +735,12 @@ south-west corner, each instance must be placed in its own orientation (R0)
 with that corner on a VDD site of the package's bump grid.
 
 The static drop limit is 3% of the supply at 1.25 times peak power.  Peak
-power is the workload of back-to-back full-scale 32-beam IDs with the
-beamformer reading every cycle.  Static drop is linear in current, so the
-limit equals 2.4% at the workload's own peak power (16.8 mV of 0.70 V), which
-is the limit that the block signs off against.  The limit covers the whole
+power is the mean power of the workload of back-to-back full-scale 32-beam
+IDs with the beamformer reading every cycle, taken over the window of those
+beam IDs alone, from the first header at the port to the bank write of the
+last line.  Static drop is linear in current, so the limit equals 2.4% at
+the workload's own peak power (16.8 mV of 0.70 V), which is the limit that
+the block signs off against.  The limit covers the whole
 path from the bump to the cells and is shared between the levels of the
 hierarchy, whose drops add.  The chip-level grid therefore gets what the
 block's measured drop leaves of the 2.4%.
@@ -740,37 +768,28 @@ kit's files by ``flow/sram_power_views.py``.  A chip-level analysis that reads
 the kit's macro Liberty together with these figures counts the SRAM power
 twice.
 
-.. list-table:: Peak power and static drop of the routed block (Runs, run 13)
+.. list-table:: Peak power and static drop of the routed block (Runs, run 38)
    :header-rows: 1
 
    * - item
-     - value
-   * - peak workload power
-     - 47.2 mW, of which 32.2 mW in the SRAMs and 2.9 mW in the clock tree
+     - 1.0 GHz grade, revision 04
+     - 1.1 GHz grade, revision 05
+   * - peak power over the beam IDs' window
+     - 51.9 mW, of which 32.3 mW in the SRAMs and 3.3 mW in the clock tree
+     - 56.9 mW, of which 35.5 mW in the SRAMs and 3.5 mW in the clock tree
    * - VDD drop
-     - 9.5 mV (1.36%), worst at (12.3, 79.7) um beside the west transpose
+     - 9.9 mV (1.42%), worst at (12.3, 79.7) um beside the west transpose
        macro
+     - 11.2 mV (1.61%), worst at (12.3, 113.1) um in the north-west corner
    * - VSS drop
-     - 10.1 mV (1.44%), worst at (53.6, 43.7) um above the bank row
-   * - left for the chip's grid and package
-     - 6.7 mV on VSS, 7.3 mV on VDD, of 16.8 mV
-
-.. list-table:: Peak power and static drop of the 1.1 GHz grade (Runs, run 30)
-   :header-rows: 1
-
-   * - item
-     - value
-   * - peak workload power
-     - 51.8 mW, of which 35.4 mW in the SRAMs and 3.0 mW in the clock tree
-   * - VDD drop
-     - 11.0 mV (1.57%), worst at (12.3, 113.1) um in the north-west corner
-   * - VSS drop
-     - 13.5 mV (1.93%), worst at (101.3, 101.0) um beside the pins of the
+     - 12.8 mV (1.83%), worst at (101.3, 101.0) um beside the pins of the
        east grid macro, next to the notch
+     - 14.2 mV (2.03%), worst at the same node
    * - left for the chip's grid and package
-     - 3.3 mV on VSS, 5.8 mV on VDD, of 16.8 mV
+     - 6.9 mV on VDD, 4.0 mV on VSS, of 16.8 mV
+     - 5.6 mV on VDD, 2.6 mV on VSS, of 16.8 mV
 
-The 1.1 GHz grade draws 4.6 mW more than the 1.0 GHz grade, and its drop
+The 1.1 GHz grade draws 5.0 mW more than the 1.0 GHz grade, and its drop
 leaves the chip's grid less of the budget, most of all on VSS.  These are
 estimates, because the SRAM views are typical only and the macro power is
 the stated figure.  The maps ``ir_vdd.png`` and ``ir_vss.png`` of each
@@ -779,19 +798,17 @@ grade's views show where the drop lies.
 Hand-off views
 --------------
 
-``make release`` builds the block from a clean checkout, runs the whole
-sign-off of the five levels with its release bars and the block's own
-checks, and then writes the views of revision 02 at 1.0 GHz into
-``build/bwe_eco1/handoff``, at 1.1 GHz into ``build/bwe_1100/handoff``, of
-the spare base into ``build/bwe_spare/handoff`` and of revision 03 into
-``build/bwe_eco2/handoff`` (``make release-views LEVEL=NAME`` alone writes
-one level's from an existing build).  Every view comes from the database
-that sign-off judged (``build/flow/results/asap7/bwe/eco1``, ``.../g1100``,
-``.../spare`` and ``.../eco2``), and ``MANIFEST.txt`` lists each file with
+``make release`` builds both grades from a clean checkout, from synthesis
+on, runs the whole sign-off of the two levels with its release bars and the
+block's own checks, and then writes the views of revision 04 at 1.0 GHz
+into ``build/bwe_r04/handoff`` and of revision 05 at 1.1 GHz into
+``build/bwe_1100_r05/handoff`` (``make release-views LEVEL=NAME`` alone
+writes one level's from an existing build).  Every view comes from the
+database that sign-off judged (``build/flow/results/asap7/bwe/r04s``, with
+the spare cells, and ``.../r05``), and ``MANIFEST.txt`` lists each file with
 its SHA-256 checksum.  The folders hold the same files, and the abstract,
 pin order, pin table and shift constraints are identical between them.  The
-spare base adds the spare list (``spare_list.txt``) and revision 03 the
-changed-mask list (``changed_masks.txt``).
+1.0 GHz grade adds the spare list (``spare_list.txt``).
 
 .. list-table:: Views
    :header-rows: 1
@@ -833,41 +850,31 @@ changed-mask list (``changed_masks.txt``).
        that rail's bumps, the macros and the notch, in um
      - ``flow/ir_picture.py`` from the sign-off IR run
    * - ``bwe_scan.patterns``
-     - the scan patterns with their expected responses and masks (Scan test).
-       The spare base's are revision 02's, written from ``bwe_eco1``'s
-       netlist; they pass the capture simulation on the spare netlist.
+     - the scan patterns with their expected responses and masks (Scan test)
      - ``flow/scan_patterns.py``, from the signed-off netlist and the chain
        report
-   * - ``spare_list.txt`` (spare base)
+   * - ``spare_list.txt`` (1.0 GHz grade)
      - each spare and tie cell's instance, type, lower-left corner in um and
        cluster
      - ``flow/spare.tcl``, checked against the cluster plan by
        ``signoff/checks/spare_list.py``
-   * - ``changed_masks.txt`` (revision 03)
-     - each GDS layer that differs from the spare base's, with the area and
-       shape count of the difference; base layers must show none
-     - ``signoff/checks/mask_diff.py``, a layer-by-layer XOR in KLayout
 
 The views' check (``make handoff-check``) reads each view back in a fresh
 session.  It also requires the GDS to equal, byte for byte, the one that
 sign-off read, the netlist to hold the same instances, masters and
 connections as the signed-off DEF, and the worst setup and hold of each
 corner session, timed with the specification's driver, to lie within 10 ps
-of sign-off's figures at that corner.  The chain report
-(``build/flow/scan_chains.txt``) gives each chain's domain, length and end
-flops.
+of sign-off's figures at that corner.  The chain reports
+(``build/flow/scan_chains_r04.txt`` and ``build/flow/scan_chains_r05.txt``)
+give each chain's domain, length and end flops.
 
 The timing models were written from constraints without
 ``set_driving_cell``, because the model would otherwise count the clock
 pin's driver into every arc.  The top must time them with propagated clocks,
 because the models carry the block's clock tree.  The models' SPEF comes
-from the router's own extraction, which gives about 9.5% more wire
-capacitance than sign-off's, so the SS model reads setup about 5 ps worse
-than sign-off does (+23.4 ps against +28.3 ps in run 13).  Hold in the models
-needs no driver: their worst hold is +21.4 ps at SS and +5.4 ps at FF.  The
-1.1 GHz grade's SS model reads setup 7.6 ps worse than its sign-off (+16.1 ps
-against +23.6 ps), and its worst hold is +10.1 ps at SS and +6.8 ps at FF
-(views written in the dev run of Runs, run 30).
+from the router's own extraction, which gives more wire capacitance than
+sign-off's, so the SS model reads setup a few picoseconds worse than
+sign-off does.  Hold in the models needs no driver.
 
 Known limitations
 -----------------
@@ -906,7 +913,8 @@ enable and mask paths that only a fourth pulse could tell apart stay
 untested (Runs, run 21), and the macros' own cells are not tested by this
 block.
 
-The worst hold slack inside the block is +5.2 ps at FF (Runs, run 13).  A
-chip-level run that times the block flat, with the top's clock tree ahead of
-it, can read register-to-register hold a few picoseconds worse than the block
-alone, and must repair any miss on the top's side of the clock pins.
+The worst hold slack inside the block is about 6 ps at FF in either grade
+(section Speed grades).  A chip-level run that times the block flat, with
+the top's clock tree ahead of it, can read register-to-register hold a few
+picoseconds worse than the block alone, and must repair any miss on the
+top's side of the clock pins.

@@ -195,21 +195,22 @@ Requests that meet
        between the two counted
    * - a write to ``ERRORS`` of a counter at 255
      - the counter reads 0 and counts again from the next error
-   * - revision 03: a bad write (to an address other than ``GAIN``,
+   * - revisions 03 and 04: a bad write (to an address other than ``GAIN``,
        ``SLOT_ENABLE`` and ``ERRORS``) right behind an undefined packet
      - two type errors in consecutive cycles, both counted: the counter
        moves by 2 (by less only where it reaches 255)
-   * - revision 03: a bad write just ahead of a write to ``ERRORS`` with
-       data bit 3 set
+   * - revisions 03 and 04: a bad write just ahead of a write to
+       ``ERRORS`` with data bit 3 set
      - the bad write is counted before the clear: the type-error counter
        reads 0 afterwards
-   * - revision 03: a bad write just behind a write to ``ERRORS`` with data
-       bit 3 set
+   * - revisions 03 and 04: a bad write just behind a write to ``ERRORS``
+       with data bit 3 set
      - the bad write is counted after the clear: the counter reads 1
-   * - revision 03: a bad write while the type-error counter is at 255
+   * - revisions 03 and 04: a bad write while the type-error counter is at
+       255
      - the counter stays at 255
-   * - revision 03: a bad write just ahead of a write to ``ERRORS`` whose
-       data bit 3 is 0
+   * - revisions 03 and 04: a bad write just ahead of a write to
+       ``ERRORS`` whose data bit 3 is 0
      - the type-error counter counts the bad write and keeps it; the
        counters selected by bits 2:0 read 0 afterwards
 
@@ -289,16 +290,48 @@ packet was left open by a core reset alone.
 Revisions
 ---------
 
-This page describes revision 02, which ``ID`` reads as 0x4257_4502
-(release 1.3), and revision 03 (0x4257_4503, release 1.5), which differs
-from it in one rule: a write packet to an address other than ``GAIN``,
-``SLOT_ENABLE`` and ``ERRORS`` still changes no register, and is counted as a
-type error (``ERRORS`` bits 31:24) in the cycle and stream order in which an
-undefined packet in its place would be.  The rows marked revision 03 above
-hold for it alone; in revisions 01 and 02 such a write is ignored.  Revision
-01 (``ID`` 0x4257_4501, releases 1.0 to 1.2)
-ignores writes to ``ERRORS``, so its error counters are cleared only by a core
-reset.  The ports, the other registers and every other case above are the
-same in both revisions.  The 1.1 GHz grade of release 1.4 is revision 02 with
-the same ports, registers, ``ID`` and cycle counts; only the core clock's
-period differs.
+This page describes revisions 04 and 05, which release 1.6 delivers.
+Revision 04 (``ID`` 0x4257_4504) is the 1.0 GHz grade and revision 05
+(0x4257_4505) the 1.1 GHz grade.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - releases
+     - content
+   * - 01
+     - 0x4257_4501
+     - 1.0 to 1.2
+     - writes to ``ERRORS`` are ignored, and only a core reset clears the
+       error counters
+   * - 02
+     - 0x4257_4502
+     - 1.3 to 1.5 (1.1 GHz grade in 1.5)
+     - revision 01, with a write to ``ERRORS`` that clears the counters
+       selected by its data bits 3:0
+   * - 03
+     - 0x4257_4503
+     - 1.5, 1.0 GHz grade
+     - revision 02, with a bad write counted as a type error
+   * - 04
+     - 0x4257_4504
+     - 1.6, 1.0 GHz grade
+     - revision 03 with the reset order of section Resets
+   * - 05
+     - 0x4257_4505
+     - 1.6, 1.1 GHz grade
+     - revision 02 with the reset order of section Resets
+
+A bad write is a write packet to an address other than ``GAIN``,
+``SLOT_ENABLE`` and ``ERRORS``.  It still changes no register, and is counted
+as a type error (``ERRORS`` bits 31:24) in the cycle and stream order in
+which an undefined packet in its place would be.  The rows marked revisions
+03 and 04 above hold for those revisions alone, and in revisions 01, 02 and
+05 such a write is ignored.  Revisions 04 and 05 differ in this rule only,
+and the grades of release 1.6 also differ in the core clock's period.  The
+ports, the other registers, the cycle counts and every other case above are
+the same in every revision, except that the edges at which the ports react
+to a reset, given in section Resets, hold for revisions 04 and 05
+alone.

@@ -131,8 +131,8 @@ returns one beat on the status port, ``st_tdata`` with the register's value at
 the time the parser executes it and ``st_tlast`` set.  The parser waits while a
 status beat is pending (``st_tvalid`` high and ``st_tready`` low), so no read
 is lost and reads are answered in order.  Writes to read-only or unused
-addresses are ignored (revision 03 counts them as type errors, section
-Revision 03), and reads of unused addresses return 0.
+addresses are ignored (revisions 03 and 04 count them as type errors,
+section Revision 03), and reads of unused addresses return 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -145,7 +145,7 @@ Revision 03), and reads of unused addresses return 0.
    * - 0x00
      - ``ID``
      - read
-     - 0x4257_4503 (revision 03, 1.0 GHz grade), 0x4257_4502 (revision 02,
+     - 0x4257_4504 (revision 04, 1.0 GHz grade), 0x4257_4505 (revision 05,
        1.1 GHz grade)
      - block identifier and revision
    * - 0x01
@@ -228,7 +228,7 @@ Revisions
 ``ID`` gives the revision in bits 7:0.  Revision 01 (``ID`` 0x4257_4501,
 releases 1.0 to 1.2) has ``ERRORS`` as a read-only register whose counters
 only a core reset clears, and ignores writes to it.  Revision 02 (``ID``
-0x4257_4502, releases 1.3 and 1.4) adds the clear.  Revision 03 (``ID``
+0x4257_4502, releases 1.3 to 1.5) adds the clear.  Revision 03 (``ID``
 0x4257_4503, release 1.5, 1.0 GHz grade only) counts bad writes (section
 Revision 03).  Revision 04 (``ID`` 0x4257_4504) is revision 03 with the
 reset order of section Resets, and revision 05 (``ID`` 0x4257_4505) is
@@ -626,9 +626,11 @@ takes the value that the load sets at the path's start, so a stuck-at on it
 is detected like any other.  What the one-clock capture leaves out is a
 launch by one clock and a capture by the other within one pattern, which a
 test of delay faults across the boundary would need.  Of the 12,000 sampled
-faults of revision 02's coverage figure, 258 lie on a path from a flop of one
-domain to a flop of the other, 95 of them on no path within one domain.  Of
-the 258, 225 are detected and 33 are redundant (Runs, run 25).
+faults of revision 04's coverage figure, 250 lie on a path from a flop of one
+domain to a flop of the other, 91 of them on no path within one domain.  Of
+the 250, 225 are detected, 21 are untestable and 4 are ATPG untestable.  In
+revision 05's sample the figures are 251 and 91, with 233 detected, 16
+untestable and 2 ATPG untestable (Runs, run 38).
 
 In scan mode the reset pins reach the registers through the synchronizers'
 bypass.  Every register resets synchronously, so a reset acts at a capture
@@ -669,18 +671,18 @@ the unscanned flops.
 
 The block must reach a stuck-at test coverage of at least 98%, taken from a
 random sample of faults large enough for a 95% interval of about two points
-either way.  For revision 02 the sample holds 12,000 faults, for an interval
-of at most 0.3 points either way, and is drawn with a seed of its own once
-the pattern set is fixed, so that no pattern is chosen from it.  Every fault
-on the cells that an ECO adds is also a target of test generation and is
-counted in full beside the sample.  A test of coverage T leaves a defect level of about
-1 - Y^(1 - T) (Williams and Brown), so at a block yield Y of 0.95, 98%
-coverage lets about 1,000 defective blocks per million pass the scan test,
-against 2,600 at 95%.  The estimate holds only with the logic around the
-macros in the denominator, because a defect there escapes the scan test like
-one elsewhere.  Fault coverage is reported beside it.  The macros have no
-bypass and no memory self-test in this block, so their cells are not tested
-by the scan test.
+either way.  For revisions 04 and 05 the sample holds 12,000 faults, for an
+interval of at most 0.3 points either way, and is drawn with a seed of its
+own once the pattern set is fixed, so that no pattern is chosen from it.
+Every fault on the cells that an ECO adds is also a target of test
+generation and is counted in full beside the sample.  A test of coverage T
+leaves a defect level of about 1 - Y^(1 - T) (Williams and Brown), so at a
+block yield Y of 0.95, 98% coverage lets about 1,000 defective blocks per
+million pass the scan test, against 2,600 at 95%.  The estimate holds only
+with the logic around the macros in the denominator, because a defect there
+escapes the scan test like one elsewhere.  Fault coverage is reported
+beside it.  The macros have no bypass and no memory self-test in this block,
+so their cells are not tested by the scan test.
 
 Size
 ----
@@ -725,44 +727,36 @@ the count.
      - 6,741 um\ :sup:`2`
      - 6,741.5 um\ :sup:`2`
      - kit LEF
-   * - peak power
-     - about 90 mW, of which 32 mW SRAM
-     - 47.2 mW, of which 32.2 mW SRAM
-     - sign-off power check on the peak workload (Runs, run 13)
 
-The 1.1 GHz grade is synthesized from the same RTL for its clock, with the
-kit's full adder cell barred, because that cell's single drive strength left
-the radix-4 sums short once placed.  The table gives the grade's size beside
-revision 02's at 1.0 GHz.
+Both grades are synthesized with the kit's full adder cell barred, because
+that cell's single drive strength left the radix-4 sums of the 1.1 GHz grade
+short once placed, and both are laid out with the same settings.  Their
+netlists fill 57% of the frozen outline's L, against 54.1% for the netlist
+that sized it.
 
-.. list-table:: Size of the two grades of revision 02
+.. list-table:: Size of the two grades
    :header-rows: 1
 
    * - item
-     - 1.0 GHz grade
-     - 1.1 GHz grade
+     - 1.0 GHz grade, revision 04
+     - 1.1 GHz grade, revision 05
      - source
    * - cells after synthesis
-     - 32,501 of revision 01 and the 50 of ECO 1 (32,331 when revision 02
-       is synthesized at 1.0 GHz)
-     - 38,329 (32,830 with the full adder cell)
-     - synthesis (Runs, runs 24, 27 and 28)
+     - 37,953 (37,930 logic cells)
+     - 38,301 (38,199 logic cells)
+     - sign-off size check (Runs, run 38)
    * - cells after routing
-     - 40,846
-     - 45,857
-     - sign-off placement check (Runs, runs 24 and 30)
+     - 46,271, of which 852 spare cells and 71 tie cells
+     - 45,514
+     - sign-off placement check (Runs, run 38)
    * - logic area after routing
-     - 6,434 um\ :sup:`2`
-     - 6,888 um\ :sup:`2`
+     - 6,961.5 um\ :sup:`2`
+     - 6,870.7 um\ :sup:`2`
      - the same
    * - utilization over the L at synthesis
-     - 54.1% (revision 01)
-     - 56.6%
-     - synthesis
-   * - peak power
-     - 47.2 mW, of which 32.2 mW SRAM
-     - 51.8 mW, of which 35.4 mW SRAM
-     - sign-off power check on the peak workload (Runs, runs 24 and 30)
+     - 57.1%
+     - 57.3%
+     - floorplan step
 
 The outline below was sized from the synthesized area, not from the first
 estimate.  The power and drop budget in section Power is set by the
@@ -831,22 +825,23 @@ pins.  Signals are routed on M2 to M7, and M8 and M9 carry power only.
 Spare cells
 -----------
 
-The 1.0 GHz grade of revision 02 carries spare cells (level ``bwe_spare``),
-so that a fix after tapeout can be made in metal and via layers only.  They
-are added to the routed database of level ``bwe_eco1`` by an all-layer ECO
+The 1.0 GHz grade (revision 04, level ``bwe_r04``) carries spare cells, so
+that a fix after tapeout can be made in metal and via layers only.  They are
+added to revision 04's routed database by an all-layer ECO
 (``flow/spare.tcl``), which moves, resizes and removes no cell of that
 database: the spares go into the sites that fill and decap cells held, and
 fill comes back around them.  Fill and decap cells are not logic: every one
 is removed ahead of the spares' placement and placed again after it, so
 they are not start cells that the ECO keeps, and the removed decap is
-counted in the spare insertion's run record.  Every spare input is tied low through the
-cluster's tie cell, every output is left open, and each spare is
+counted in the spare insertion's run record.  Every spare input is tied low
+through the cluster's tie cell, every output is left open, and each spare is
 dont_touch, so that no repair uses it.
 
 Mix.  A fix of the control logic (parser, register block, write queue, bank
 arbiter) most often adds a term to a decode, gates or inverts an enable,
-selects between two values or adds a register.  Revision 03 needs two NOR2,
-two inverters and an AOI21 (section Revision 03).  A cluster holds:
+selects between two values or adds a register.  The rule of revision 03,
+made as a metal fix in release 1.5, took two NOR2, two inverters and an
+AOI21.  A cluster holds:
 
 .. list-table:: Spare cluster
    :header-rows: 1
@@ -889,15 +884,18 @@ centre of each unit's registers.  No cluster stands over a macro, in a
 macro's halo or in the notch.
 
 Count.  The grid and the dense areas give the cluster count and hence the
-spare count, which must be at least 1% of the placed cells of level
-``bwe_eco1`` (40,846, so at least 409 spares).  ``flow/spare_plan.py`` places
-the clusters by these rules on the routed layout of level ``bwe_eco1`` and
-writes ``flow/spare_clusters.txt``: 57 clusters, 27 on the grid and 30 in the
-dense areas (15 around the parser, 2 around the register block, 10 around the
-write queue and 3 in the gap that holds the bank arbiter, each taken by the
-first area that reaches it).  That is 684 spares and 57 tie cells: 1.67% of
-the 40,846 placed cells that sign-off counts, and 1.55% of the 44,099 that
-include the taps, which ``flow/spare.tcl`` checks against.
+spare count, which must be at least 1% of the placed cells of revision 04's
+routed layout (45,348, so at least 454 spares).  ``flow/spare_plan.py``
+places the clusters by these rules on that layout and writes the plan into
+the build (``build/flow/spare_clusters_r04.txt``), where ``flow/spare.tcl``
+reads it: 71 clusters, 27 on the grid and 44 in the dense areas (15 around
+the parser, 17 around the register block, 10 around the write queue and 2 in
+the gap that holds the bank arbiter, each taken by the first area that
+reaches it).  That is 852 spares and 71 tie cells: 1.88% of the 45,348
+placed cells that sign-off counts on revision 04's layout, and 1.75% of the
+48,601 that include the taps and macros, which ``flow/spare.tcl`` checks
+against.  A new layout needs a new plan, because the units' centres and the
+free rows move with the placement.
 Points closer than 6 um to a chosen one are dropped, and so is every point
 within 2 um of a macro or without rows around it.  The spare list (instance,
 type, place) is a hand-off view.
@@ -914,7 +912,7 @@ interconnect, V0 and M1) and the fill and decap cells stay as they are.  A
 metal change may use the signal routing layers M2 to M7 and the vias V1 to
 V7; M8 and M9 carry power only and are not touched.  The layers that a
 change really uses are those in which the GDS of the change differs from
-the spare base's, which a hand-off view lists (section Revision 03).
+revision 04's.
 
 Power
 -----
@@ -947,34 +945,45 @@ The requirement allows 3% of static drop on each rail at 1.25 times the peak
 power.  Static drop is linear in current, so this is 2.4% (16.8 mV of 0.70 V)
 at the peak workload's own power, which is the limit that sign-off applies.
 The peak workload is back-to-back full-scale 32-beam IDs with the beamformer
-reading every cycle.  The grid was sized for a first estimate of 90 mW, of
-which 32 mW are the SRAMs (2.5 mW for each 256x64 and 3.0 mW for each 128x64
-macro).  The routed design draws less, and its drop stays well inside the
-budget.
+reading every cycle.  Peak power is the mean power over the window of these
+beam IDs in the bench's workload run, from the first header of its 44 beam
+IDs at the port to the bank write of their last line.  The bench prints the
+window's ends (``peak_from_ns``, ``peak_to_ns``), and sign-off's power check
+counts activity between them, so the reset at the start of the run and the
+reads after the last beam ID do not dilute the figure.  The grid was sized
+for a first estimate of 90 mW, of which 32 mW are the SRAMs (2.5 mW for each
+256x64 and 3.0 mW for each 128x64 macro).  The routed design draws less, and
+its drop stays inside the budget.
 
-.. list-table:: Power and drop, budget and routed design
+.. list-table:: Power and drop, budget and routed design (Runs, run 38)
    :header-rows: 1
 
    * - item
      - budget
-     - routed design (Runs, run 13)
+     - 1.0 GHz grade, revision 04
+     - 1.1 GHz grade, revision 05
    * - peak power
-     - 90 mW first estimate, 112.5 mW at 1.25 times
-     - 47.2 mW, of which 32.2 mW SRAM
+     - 90 mW first estimate (99 mW at 1.1 GHz), 112.5 mW (123.75 mW) at
+       1.25 times
+     - 51.9 mW, of which 32.3 mW SRAM and 3.3 mW clock tree
+     - 56.9 mW, of which 35.5 mW SRAM and 3.5 mW clock tree
    * - static drop, VDD
      - 2.4% (16.8 mV)
-     - 1.36% (9.5 mV)
+     - 1.42% (9.9 mV)
+     - 1.61% (11.2 mV)
    * - static drop, VSS
      - 2.4% (16.8 mV)
-     - 1.44% (10.1 mV)
+     - 1.83% (12.8 mV)
+     - 2.03% (14.2 mV)
 
-The kit's
-SRAM Liberty also charges internal power at each clock edge, so the macros are
-analysed with power views without internal power tables, made at build time
-by ``flow/sram_power_views.py``.  A grid-only run on the first placement, with
-the estimated power spread by cell area, gave 12.4 mV on VDD and 14.2 mV on
-VSS (Runs, run 3).  These are estimates, because the SRAM views are typical
-only and the power was not taken from a simulation.
+The kit's SRAM Liberty also charges internal power at each clock edge, so
+the macros are analysed with power views without internal power tables, made
+at build time by ``flow/sram_power_views.py``.  A grid-only run on the first
+placement, with the estimated power spread by cell area, gave 12.4 mV on VDD
+and 14.2 mV on VSS (Runs, run 3), and the same run on revision 04's
+placement gives 12.8 mV (1.82%) and 14.8 mV (2.12%) (``make pnr-r04-ir``).
+These are estimates, because the SRAM views are typical only and the power
+was not taken from a simulation.
 
 The M5 to M7 straps take about 5% of M5, 14% of M6 and 18% of M7, which the
 grid-only run showed to be needed at the inner corner and in the north arm.
@@ -982,9 +991,9 @@ grid-only run showed to be needed at the inner corner and in the north arm.
 The 1.1 GHz grade keeps this grid.  Its sizing was derived again from the
 same bump map for the grade's first estimate, 90 mW scaled with the clock to
 99 mW, of which 35.2 mW are the SRAMs (2.75 mW for each 256x64 and 3.3 mW
-for each 128x64 macro).  The grid-only run on the grade's placement (``make
-pnr-1100-ir``) gave 14.1 mV (2.01%) on VDD and 16.1 mV (2.31%) on VSS, under
-the 2.4% limit, so 1.25 times that power stays under 3%.  The worst node lies
-in the north arm, 3 um below the die's north edge, which is farthest from a
-VSS bump.  No strap was added, since the grade's measured power lies well
-below the estimate (section Size).
+for each 128x64 macro).  The grid-only run on revision 05's placement
+(``make pnr-r05-ir``) gives 13.6 mV (1.95%) on VDD and 16.4 mV (2.34%) on
+VSS, under the 2.4% limit, so 1.25 times that power stays under 3%.  The
+worst node lies in the north arm, about 3 um below the die's north edge,
+which is farthest from a VSS bump.  No strap was added, since the grade's
+measured power lies well below the estimate.

@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 closes the port before a reset reaches the logic behind it.
+Until now a reset pin reached the FIFO's read side and the parser through
+two core flops, up to two fronthaul periods before ``fh_tready`` fell, so
+the decoder could transfer beats into a block whose core side was already
+in reset.  Now the core domain takes each reset from the fronthaul domain,
+one edge after the port has closed, and returns its own reset state there
+to hold the FIFO's write pointer and the port until it has left reset
+(Specification, Resets).  Revision 04 (``ID`` 0x4257_4504) is revision 03
+with that order and is the 1.0 GHz grade; revision 05 (``ID``
+0x4257_4505) is revision 02 with it and is the 1.1 GHz grade.  The ports'
+edge counts around a reset changed (BWE interface, Resets).
+
+What this release closes:
+
+- The reset order, in both grades, with a test from the ports alone that
+  fails on revisions 03 and 02 with 151 and 158 beats transferred while
+  the core side is in reset, and a planted fault of the old order that
+  sign-off's faults check runs (Runs, run 36).
+- Both grades laid out again from synthesis, as levels ``bwe_r04`` and
+  ``bwe_1100_r05``, with the 1.1 GHz grade's settings, in the same outline
+  with the same pins, macros and bump map.  Both abstracts equal release
+  1.3's (``make lef-compare``).  The 1.0 GHz grade carries 852 spare cells
+  in 71 clusters, placed after routing as in release 1.5 (Runs, run 37).
+- Peak power over the beam IDs alone: the workload run prints the window
+  from the first header of its back-to-back full-scale beam IDs to the
+  bank write of their last line, and sign-off counts power only there.
+  Releases 1.0 to 1.5 gave the whole run's average as peak power, which
+  read 9.8% low: release 1.5's levels give 51.83 mW at 1.0 GHz and
+  56.88 mW at 1.1 GHz over the window, against 47.2 and 51.8 mW, with
+  drops of 1.57% and 2.01% on VSS, under the 2.4% limit (Runs, run 39).
+- Documents: what a core reset loses and what the configuration source
+  sends again, the header that waits unread in the FIFO's output register
+  and the 18 beats that the ingress can hold, the convention of the edge
+  counts, and four rules that were left unstated.
+
+Both levels passed sign-off with ``--record`` in the working tree (SIGNOFF
+PASS, 29 checks each), and every own check and the scan test passed (Runs,
+run 38).  The runs with the release bars had not ended when this was
+written, the hand-off views of release 1.6 were not written, and ``make
+release`` has not run from a clean checkout, so no release tag is set.
+
 Release 1.5
 -----------
 

@@ -307,3 +307,40 @@ that the run timed, area is standard-cell area without macros.  Figures after pl
      -
      - 0
      - 6,516
+   * - 36, reset order of revisions 04 and 05, bench and port-only test
+     - bench passes at both levels; the test fails on revisions 03 and 02
+       (151 and 158 beats taken while the core side is in reset) and with
+       the planted fault
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 37, both grades laid out again, spare cells on the 1.0 GHz grade
+     - final DEF of each grade, 852 spares in 71 clusters; flow's final
+       report +39.8 ps (1.0 GHz) and +12.0 ps (1.1 GHz)
+     - +51.0 / +17.1
+     - 0 / 0
+     - +6.2 / +5.7
+     -
+     - 0 / 0
+     - 6,961 / 6,871
+   * - 38, sign-off of ``bwe_r04`` and ``bwe_1100_r05``, own checks and scan
+     - SIGNOFF PASS at both levels (with ``--record``); every own check,
+       patterns and coverage of both
+     - +51.0 / +17.1
+     - 0 / 0
+     - +6.2 / +5.7
+     -
+     - 0 / 0
+     - 6,961 / 6,871
+   * - 39, peak power of release 1.5's levels over the beam IDs
+     - power and drop only, at ab3b47d: 51.83 mW (1.0 GHz), 56.88 mW
+       (1.1 GHz), every rail under 2.4%
+     -
+     -
+     -
+     -
+     -
+     -

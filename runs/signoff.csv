@@ -35,6 +35,26 @@ bwe_1100,setup_slack_ns,0.023637
 bwe_1100,synth_cells,38317
 bwe_1100,timed_endpoints,43039
 bwe_1100,wire_length_um,329018
+bwe_1100_r05,bench_engine_width,4
+bwe_1100_r05,bench_id_cycles,63.98
+bwe_1100_r05,bench_id_cycles_bf,63.98
+bwe_1100_r05,bench_peak_from_ns,131.19
+bwe_1100_r05,bench_peak_to_ns,2826.99
+bwe_1100_r05,cell_area_um2,6870.66
+bwe_1100_r05,core_area_um2,29273.8
+bwe_1100_r05,cycles_per_id,63.98
+bwe_1100_r05,cycles_per_id_bf,63.98
+bwe_1100_r05,die_area_um2,30815.4
+bwe_1100_r05,excepted_endpoints,166
+bwe_1100_r05,exceptions,9
+bwe_1100_r05,hold_slack_ns,0.00566
+bwe_1100_r05,max_delays_ns,0.909
+bwe_1100_r05,period_ns,0.909
+bwe_1100_r05,power_mw,56.9002
+bwe_1100_r05,setup_slack_ns,0.017132
+bwe_1100_r05,synth_cells,38301
+bwe_1100_r05,timed_endpoints,43051
+bwe_1100_r05,wire_length_um,327670
 bwe_eco1,bench_engine_width,4
 bwe_eco1,bench_id_cycles,64
 bwe_eco1,bench_id_cycles_bf,64
@@ -71,6 +91,26 @@ bwe_eco2,setup_slack_ns,0.028287
 bwe_eco2,synth_cells,32494
 bwe_eco2,timed_endpoints,43039
 bwe_eco2,wire_length_um,349369
+bwe_r04,bench_engine_width,4
+bwe_r04,bench_id_cycles,64
+bwe_r04,bench_id_cycles_bf,64
+bwe_r04,bench_peak_from_ns,133.75
+bwe_r04,bench_peak_to_ns,3094
+bwe_r04,cell_area_um2,6961.47
+bwe_r04,core_area_um2,29273.8
+bwe_r04,cycles_per_id,64
+bwe_r04,cycles_per_id_bf,64
+bwe_r04,die_area_um2,30815.4
+bwe_r04,excepted_endpoints,166
+bwe_r04,exceptions,9
+bwe_r04,hold_slack_ns,0.00622
+bwe_r04,max_delays_ns,1
+bwe_r04,period_ns,1
+bwe_r04,power_mw,51.8636
+bwe_r04,setup_slack_ns,0.050987
+bwe_r04,synth_cells,37953
+bwe_r04,timed_endpoints,43051
+bwe_r04,wire_length_um,326984
 bwe_spare,bench_engine_width,4
 bwe_spare,bench_id_cycles,64
 bwe_spare,bench_id_cycles_bf,64
