@@ -60,16 +60,21 @@ qualifying the tapped nets).  Its findings are the last table.  Test names are r
        ``tests/faults/no_discard.patch`` fails the bench
    * - A one-sided FIFO flush lets the core read a half-updated Gray pointer
      - high
-     - each reset enters both domains through its own synchronizer, and both
-       FIFO sides stay cleared until both releases have passed
+     - the write side clears its pointer only once the core side's reset has
+       returned to the fronthaul domain, and stays cleared until the core
+       side has left reset (from revision 04; before, each reset entered
+       both domains through its own synchronizer)
      - ``fh_reset``, ``core_reset``, ``both_resets`` at many phases of the
        other clock
    * - Ports take a transfer after reset asserts, and the first answered
        beamformer request after reset moves with the phase
      - medium
      - ``fh_tready`` comes from a fronthaul flop that the synchronized resets
-       clear; the interface names the edges at the slowest synchronizer case
-     - reset runs, with an access in the first cycle after each reset ends
+       clear, and from revision 04 the core side takes a reset only after the
+       port has closed; the interface names the edges at the slowest
+       synchronizer case
+     - reset runs, with an access in the first cycle after each reset ends;
+       ``+reset_order``, 64 core resets at stepped phases of both clocks
    * - SRAM power is counted twice (Liberty's internal power and the stated
        macro power), about 75 mW instead of 32 mW
      - high
