@@ -19,7 +19,9 @@ worktree of their own (``make pnr-eco1``, ``pnr-1100-finish``, ``pnr-spare``,
 ``pnr-eco2``, with ``make lef-compare``'s reference abstract rebuilt with
 release 1.3's checksum on the way).  The figure lines were added to each
 level's bench there, and the window to each configuration, as changes that
-were not committed, since those levels are no longer built.  Then
+were not committed there.  Since those benches print no window, the
+configurations of the five levels in the tree now give it as the times
+that the figures gave.  Then
 ``signoff run signoff/LEVEL.toml -j 3 --only power,ir`` at each level:
 
 .. code-block:: text
@@ -69,4 +71,6 @@ under the 2.4% limit; the 1.1 GHz grade's VSS leaves 2.7 mV of its
 16.8 mV.  The layouts' final DEFs were not compared byte for byte with the
 released ones in this run, so the figures rest on the flow repeating
 exactly, as it did in runs 26, 31 and 35.  Only the two checks ran, and the
-layouts were not signed off again.
+layouts were not signed off again; their recorded figures in
+``runs/signoff.csv`` keep the whole-run power, so a new sign-off of one of
+them needs ``--record``.

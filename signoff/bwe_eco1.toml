@@ -80,8 +80,14 @@ sdc = ["constraints/bwe_func.sdc"]
 name = "shift"
 sdc = ["constraints/bwe_shift.sdc"]
 
+# peak power: the back-to-back full-scale beam IDs of the workload run, with
+# the beamformer reading every cycle, from the first header at the port to the
+# last beam ID written; this bench prints no window, so the times are those
+# that the window's figures gave on it (Runs, run 39)
 [power]
 mode = "func"
+from_ns = 126.07
+to_ns = 3088
 
 # targets of ECO 1, from the gate list of the change: 7 gates decode a write
 # to ERRORS, 4 combine it with the select bits, 32 gate the D inputs of the
