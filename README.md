@@ -67,9 +67,10 @@ two fronthaul periods before the port closed.
   no beam ID in flight, and read 9.8% low (Runs, run 39).
 
 The levels of releases 1.2 to 1.5 (`bwe`, `bwe_eco1`, `bwe_spare`,
-`bwe_eco2`, `bwe_1100`) and the ECO scripts that made them (`flow/eco.tcl`,
-`flow/eco1.tcl`, `flow/eco2.tcl`, `eco/`, `eco2/`) stay in the tree, but
-`make signoff`, `make release` and the landing checks no longer build them.
+`bwe_eco2`, `bwe_1100`) and the scripts of their ECOs and metal change
+(`flow/eco.tcl`, `flow/eco1.tcl`, `flow/eco2.tcl`, `flow/spare_clusters.txt`)
+stay in the tree, but `make signoff`, `make release` and the landing checks
+no longer build them; the RTL patches of `eco/` and `eco2/` stay in use.
 They run at commit ab3b47d, the last commit of release 1.5.  Release 1.5
 has no tag, since its clean release run did not pass as one command.
 Release 1.4 is commit 0ed9747 (tag `release-1.4`), release 1.3 commit
