@@ -41,9 +41,60 @@ What this release closes:
 
 Both levels passed sign-off with ``--record`` in the working tree (SIGNOFF
 PASS, 29 checks each), and every own check and the scan test passed (Runs,
-run 38).  The runs with the release bars had not ended when this was
-written, the hand-off views of release 1.6 were not written, and ``make
-release`` has not run from a clean checkout, so no release tag is set.
+run 38).  With the release bars, ``bwe_1100_r05`` passed (SIGNOFF PASS, 30
+checks) and its views were written and passed the hand-off check and its
+self-test; the run of ``bwe_r04`` with the release bars had not ended
+when this was written, and its views were not written.  ``make release`` has not run from a clean checkout
+for this release, so no release tag is set.
+
+.. list-table:: Views of the 1.1 GHz grade ``bwe_1100_r05``, release 1.6 (Runs, run 38)
+   :header-rows: 1
+
+   * - file
+     - view
+     - SHA-256
+   * - ``bwe.gds``
+     - layout
+     - ``1375b7f14acc412b30033417dd12cb58e209d0b6e041528056c6416ccf408523``
+   * - ``bwe.lef``
+     - abstract, byte-identical to release 1.3's
+     - ``1330dfa14b5987f19094272bb3230020ac0ff54a2288b938ac0ff53ad076d275``
+   * - ``bwe_ss.lib``
+     - timing model, SS
+     - ``d3b33d247edd4d14c6e892b6d63a24da91f00cab326cd41e0453926d65a6d839``
+   * - ``bwe_ff.lib``
+     - timing model, FF
+     - ``38d5133b06cb5ea73082678f1d63c8bc358a466e7f85b7117966e997f085f458``
+   * - ``bwe_ss.spef``
+     - parasitics, SS session
+     - ``af8f4c02d680995d7fc783f21da5b624a6aab96eaa3e347cce4c658ca78fcce3``
+   * - ``bwe_ff.spef``
+     - parasitics, FF session
+     - ``5b55756db96216c90519a9a7f835c0919b2ce7c6bf5b10eaaa413ed8b589613e``
+   * - ``bwe.v``
+     - signed-off netlist with scan chains
+     - ``9677504894f77d7e6cf51ffa930ca92653dd065852459592dbfb9de75d8851de``
+   * - ``bwe.sdc``
+     - functional constraints
+     - ``3a5755454769fbfd5555e5204a9ee9c07b6a0fc1ea0474292d98ea82005e9dc1``
+   * - ``bwe_shift.sdc``
+     - shift constraints, as release 1.3
+     - ``32a7c93b3f8f3444a6d23021c2d02c9d9ef1a82cbb1a4591b66cac9c5d5c5269``
+   * - ``pin_order.txt``
+     - pin order, as release 1.3
+     - ``47f2f983d85a0e3fc658c968bd539c48ff08e45c187fce70b7d35194c33d7c6f``
+   * - ``bwe_pins.txt``
+     - pin table, as release 1.3
+     - ``50b40c14d9182b44a642b0c491e4c1f6a0a7ffcef988b0ea562ab6c9ad4c0aaf``
+   * - ``ir_vdd.png``
+     - VDD drop map
+     - ``b2cf030ebef20c521a0af7f085357ebec78403ace50bfb69625e064f48f104c9``
+   * - ``ir_vss.png``
+     - VSS drop map
+     - ``6dd15b3be81b0784c8ec6434b4c79b34f401ebb88697eae6bd628c38e2648355``
+   * - ``bwe_scan.patterns``
+     - scan patterns
+     - ``5830a70bf3e5e3863423500bf4fcfa05de66957f538b7098e4f5a7a57192eee8``
 
 Release 1.5
 -----------

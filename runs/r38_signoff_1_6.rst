@@ -11,7 +11,17 @@ the record check until its figures are written:
    SIGNOFF PASS bwe_1100_r05: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 With the figures in ``runs/signoff.csv``, each level was run again with
-the release bars; those runs had not ended when this was written.
+the release bars, 8 jobs each:
+
+.. code-block:: text
+
+   SIGNOFF PASS bwe_1100_r05: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The run of ``bwe_r04`` had not ended when this was written.  The views of
+``bwe_1100_r05`` (``make release-views LEVEL=bwe_1100_r05``) passed the
+hand-off check and its self-test; their timing models read setup +12.0 ps
+and hold +18.4 ps at SS, and setup +214.5 ps and hold +6.7 ps at FF, with
+the router's extraction, against sign-off's +17.1 and +5.7 ps.
 
 The faults check plants the old reset order (``core_reset_first``) besides
 the design review's faults and revision 03's, and the bench fails on each.
@@ -92,4 +102,6 @@ Scan test
 
 The 1.0 GHz grade's coverage meets 98% but its interval's lower bound does
 not; the patterns were made on the final netlist with the spares, whose
-flops are off the chains.  The scan fault check was not run.
+flops are off the chains.  ``make scan-fault-check`` passed at
+``bwe_1100_r05``: 16 planted faults as predicted (6 detected, 2 sequential,
+2 shift, 2 redundant, 2 write masked, 2 macro inputs).

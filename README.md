@@ -81,9 +81,11 @@ Release 1.4 is commit 0ed9747 (tag `release-1.4`), release 1.3 commit
 Both levels passed sign-off in the working tree with `--record`, which
 wrote their figures into `runs/signoff.csv` (SIGNOFF PASS, 29 checks
 passed at each; Runs, run 38), and passed every own check and the scan
-test.  The runs with the release bars and the hand-off views were still
-running when this was written, and `make release` has not run from a clean
-checkout for this release, so no release tag is set.
+test.  With the release bars, `bwe_1100_r05` passed (SIGNOFF PASS, 30 checks), and
+its views passed the hand-off check and its self-test; the run of `bwe_r04`
+with the release bars had not ended when this was written, and its views
+were not written.  `make release` has not run from a clean checkout for
+this release, so no release tag is set.
 
 ## Targets and results
 
