@@ -102,6 +102,7 @@ Scan test
 
 The 1.0 GHz grade's coverage meets 98% but its interval's lower bound does
 not; the patterns were made on the final netlist with the spares, whose
-flops are off the chains.  ``make scan-fault-check`` passed at
-``bwe_1100_r05``: 16 planted faults as predicted (6 detected, 2 sequential,
-2 shift, 2 redundant, 2 write masked, 2 macro inputs).
+flops are off the chains.  ``make scan-fault-check`` passed at both
+levels, each with 16 planted faults as predicted (6 detected, 2 sequential,
+2 shift, 2 redundant, 2 write masked, 2 macro inputs), and its self-test
+failed a detected fault claimed to pass at each.

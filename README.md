@@ -264,8 +264,8 @@ netlist with the reset and sequential patterns (`make scan-capture`) and
 stuck-at coverage (`make scan-coverage`).  Each has a self-test on a bad
 input.  `make scan-fault-check`, which is not part of the release, plants
 sampled faults in netlist copies and runs them in the simulator against the
-fault simulator's and the coverage check's verdicts (Runs, run 22); it was
-not run for release 1.6.
+fault simulator's and the coverage check's verdicts (Runs, run 22); it
+passed at both levels of release 1.6, with its self-test (Runs, run 38).
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts in
